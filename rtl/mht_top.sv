@@ -382,6 +382,22 @@ module mht_top
       .event_close (engine_close[engine])
     );
 
+    // Each engine's lanes take the host's calibration write from a registered copy of
+    // their own, so that no route from the register block to a lane carries the write
+    // decode or the core reset.
+    logic        lane_table_write;
+    logic [7:0]  lane_table_address;
+    logic [35:0] lane_table_data;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      lane_table_write   <= calibration_write;
+      lane_table_address <= calibration_address;
+      lane_table_data    <= calibration_data;
+    end
+
+    initial lane_table_write = 1'b0;
+
     for (genvar lane = 0; lane < LANES_PER_ENGINE; lane++) begin : gen_lane
       calib_lane lane_unit (
         .clk_core,
@@ -390,9 +406,9 @@ module mht_top
         .close_in (engine_close[engine]),
         .jet_out (calibrated_jet[LANES_PER_ENGINE*engine + lane]),
         .close_out (lane_close[LANES_PER_ENGINE*engine + lane]),
-        .table_write (calibration_write),
-        .table_address (calibration_address),
-        .table_data (calibration_data)
+        .table_write (lane_table_write),
+        .table_address (lane_table_address),
+        .table_data (lane_table_data)
       );
     end
   end

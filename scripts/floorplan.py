@@ -16,6 +16,10 @@ TILEGRID_DEFAULT = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.js
 FIELDS = ["region", "cells", "x0", "y0", "x1", "y1"]
 FILL_LIMIT = 0.75
 AGREEMENT = 0.75
+# Share of the logic tiles that the flip-flops of the regions may need, after control sets
+TILE_LIMIT = 0.70
+# flip-flops of one logic tile share their clock and set/reset, and those of one slice their enable
+TILE_FFS, TILE_SLICES, SLICE_FFS = 8, 4, 2
 
 # sites of each fabric tile, and what each cell takes
 FABRIC = ("comb", "ff", "ramw")
@@ -342,6 +346,95 @@ def check(regions, labels, types, sites, use, hits, limit=FILL_LIMIT):
     return rows, members, bound, free, errors
 
 
+def control_set(cell):
+    """The clock and set/reset that a flip-flop shares with its whole tile, and the enable that it
+    shares with its slice."""
+    params = cell.get("parameters", {})
+    connections = cell.get("connections", {})
+    lsr = tuple(connections.get("LSR", [])) if params.get("LSRMUX", "LSR") != "0" else None
+    tile_key = (tuple(connections.get("CLK", [])), lsr, params.get("SRMODE", ""), params.get("CLKMUX", ""),
+                params.get("LSRMUX", ""))
+    slice_key = (tuple(connections.get("CE", [])), params.get("CEMUX", ""))
+    return tile_key, slice_key
+
+
+def tile_demand(module, labels):
+    """Logic tiles that each region's flip-flops need at least, because a tile holds one clock and
+    set/reset and a slice one enable."""
+    sets = defaultdict(lambda: defaultdict(Counter))
+    for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            tile_key, slice_key = control_set(cell)
+            sets[labels.get(name, FREE)][tile_key][slice_key] += 1
+    demand = {}
+    for region, tile_sets in sets.items():
+        demand[region] = sum(-(-sum(-(-count // SLICE_FFS) for count in enables.values()) // TILE_SLICES)
+                             for enables in tile_sets.values())
+    return demand, {region: len(tile_sets) for region, tile_sets in sets.items()}
+
+
+def max_flow(capacity, source, sink):
+    """Edmonds-Karp on a small graph given as {node: {node: capacity}}."""
+    residual = defaultdict(lambda: defaultdict(float))
+    for node, edges in capacity.items():
+        for other, value in edges.items():
+            residual[node][other] += value
+    total = 0.0
+    while True:
+        parent = {source: None}
+        queue = [source]
+        while queue and sink not in parent:
+            node = queue.pop(0)
+            for other, value in residual[node].items():
+                if value > 1e-9 and other not in parent:
+                    parent[other] = node
+                    queue.append(other)
+        if sink not in parent:
+            return total
+        path, node = [], sink
+        while parent[node] is not None:
+            path.append((parent[node], node))
+            node = parent[node]
+        push = min(residual[a][b] for a, b in path)
+        for a, b in path:
+            residual[a][b] -= push
+            residual[b][a] += push
+        total += push
+
+
+def tile_check(regions, demand, sites, limit=TILE_LIMIT):
+    """Whether the flip-flop tiles of every region fit at once into the tiles that the region may use,
+    each tile filled to the limit at most. Overlapping regions share tiles, so this is a flow from
+    the regions to the groups of tiles that the same regions cover."""
+    logic_tiles = [tile for tile, kinds in sites.items() if kinds.get("ff")]
+    cover = defaultdict(int)
+    for tile in logic_tiles:
+        key = tuple(region.name for region in regions
+                    if region.x0 <= tile[0] <= region.x1 and region.y0 <= tile[1] <= region.y1)
+        cover[key] += 1
+    graph = defaultdict(dict)
+    for region in regions + [None]:
+        name = region.name if region else FREE
+        graph["source"][("region", name)] = demand.get(name, 0)
+    for key, count in cover.items():
+        graph[("tiles", key)]["sink"] = limit * count
+        graph[("region", FREE)][("tiles", key)] = float("inf")
+        for name in key:
+            graph[("region", name)][("tiles", key)] = float("inf")
+    placed = max_flow(graph, "source", "sink")
+    needed = sum(demand.values())
+    errors = []
+    if placed + 1e-6 < needed:
+        errors.append(f"the flip-flops need {needed} logic tiles after control sets, and only {placed:.0f} "
+                      f"fit into their regions at {limit:.0%} of each tile group")
+    for region in regions:
+        tiles = sum(count for key, count in cover.items() if region.name in key)
+        if demand.get(region.name, 0) > limit * tiles:
+            errors.append(f"region {region.name}: its flip-flops need {demand[region.name]} logic tiles after "
+                          f"control sets, above {limit:.0%} of its {tiles}")
+    return needed, placed, errors
+
+
 def print_report(rows, free):
     print("| Region | Tiles | Cells | LUT | FF | Fill | EBR | MULT18 |")
     print("|---|---|---|---|---|---|---|---|")
@@ -350,11 +443,22 @@ def print_report(rows, free):
     print(f"{free} cells are left to the placer, with the block RAMs and multipliers marked free")
 
 
+def print_tiles(regions, demand, set_counts, sites, needed, placed):
+    print("| Region | Logic tiles | FF tiles after control sets | Control sets |")
+    print("|---|---|---|---|")
+    for region in regions:
+        tiles = sum(1 for tile in region.tiles() if sites.get(tile, {}).get("ff"))
+        print(f"| {region.name} | {tiles} | {demand.get(region.name, 0)} | {set_counts.get(region.name, 0)} |")
+    print(f"| free | | {demand.get(FREE, 0)} | {set_counts.get(FREE, 0)} |")
+    print(f"flip-flop tiles after control sets: {needed} needed, {placed:.0f} fit at {TILE_LIMIT:.0%} of the tiles")
+
+
 def apply(ctx, table, netlist):
     """Constrain the packed design in nextpnr to the regions of the table."""
     regions = read_table(table)
     log(f"{len(regions)} regions from {table}")
-    labels, hits = label_cells(read_netlist(netlist), regions)
+    module = read_netlist(netlist)
+    labels, hits = label_cells(module, regions)
     sites = defaultdict(Counter)
     for bel in ctx.getBels():
         kind = BEL_KIND.get(str(ctx.getBelType(bel)))
@@ -384,16 +488,21 @@ def apply(ctx, table, netlist):
     moved = join(packed, group(pairs))
     log(f"{moved} packed cells follow their carry chain or the flip-flop they feed")
     rows, members, bound, free, errors = check(regions, packed, types, sites, PACKED_USE, hits)
+    demand, set_counts = tile_demand(module, labels)
+    needed, placed, tile_errors = tile_check(regions, demand, sites)
+    errors += tile_errors
     print_report(rows, free)
+    print_tiles(regions, demand, set_counts, sites, needed, placed)
     if errors:
         for error in errors:
             log(f"ERROR: {error}")
         raise FloorplanError(f"{len(errors)} errors in {table}")
 
-    # fix each block RAM and multiplier of a region on a site of its own, nearest the centre first
-    # nextpnr's annealer moves the cell it swaps with without testing that cell's region. A free
-    # block can so push a bound one out of its region, and the annealer then searches without end
-    # for a site near the region, while a fixed block is never moved.
+    # fix each multiplier of a region on a site of its own, nearest the centre first
+    # This keeps each engine's lane multipliers in the multiplier rows beside its lanes. Block RAMs
+    # are only bound to their region, so that the placer puts each one beside the logic that it
+    # feeds: fixed by their distance to the centre, the four blocks of one memory ended up
+    # scattered over the whole region.
     block_sites = defaultdict(list)
     for bel in ctx.getBels():
         kind = BEL_KIND.get(str(ctx.getBelType(bel)))
@@ -404,7 +513,7 @@ def apply(ctx, table, netlist):
     fixed = {}
     for region in regions:
         centre = ((region.x0 + region.x1) / 2, (region.y0 + region.y1) / 2)
-        for kind in set(BLOCKS) & bound[region.name]:
+        for kind in {"mult"} & bound[region.name]:
             free_sites = sorted((abs(x - centre[0]) + abs(y - centre[1]), y, x, z, name)
                                 for x, y, z, name in block_sites[kind]
                                 if region.x0 <= x <= region.x1 and region.y0 <= y <= region.y1 and name not in taken)
@@ -428,7 +537,7 @@ def apply(ctx, table, netlist):
                     ctx.cells[name].setAttr("BEL", fixed[name])
                 count += 1
         log(f"region {region.name}: {count} cells bound to {region.box()}")
-    log(f"{len(fixed)} block RAMs and multipliers fixed on their sites")
+    log(f"{len(fixed)} multipliers fixed on their sites")
 
 
 def main():
@@ -447,10 +556,14 @@ def main():
         labels, hits = label_cells(module, regions)
         types = {name: cell["type"] for name, cell in module["cells"].items()}
         rows, _, _, free, errors = check(regions, labels, types, sites, NETLIST_USE, hits)
+        demand, set_counts = tile_demand(module, labels)
+        needed, placed, tile_errors = tile_check(regions, demand, sites)
+        errors += tile_errors
     except FloorplanError as error:
         print(f"floorplan: ERROR: {error}", file=sys.stderr)
         return 2
     print_report(rows, free)
+    print_tiles(regions, demand, set_counts, sites, needed, placed)
     for error in errors:
         print(f"floorplan: FAIL: {error}")
     print(f"floorplan: {len(regions)} regions, {len(errors)} errors")
