@@ -27,8 +27,23 @@ module bunch_counter (
   logic       last_bc_of_orbit;
   logic [1:0] pass;
 
+  // local copies of the orbit length, a cycle after the register block's, so that the
+  // route from the register block carries no compare
+  logic [11:0] orbit_end;
+  logic [11:0] orbit_last;
+
+  always_ff @(posedge clk_core) begin
+    orbit_end  <= orbit_length;
+    orbit_last <= orbit_length - 12'd1;
+  end
+
+  initial begin
+    orbit_end = mht_pkg::DEFAULT_ORBIT_LENGTH;
+    orbit_last = mht_pkg::DEFAULT_ORBIT_LENGTH - 12'd1;
+  end
+
   assign bcr_rise = bcr_sample && !bcr_previous;
-  assign last_bc_of_orbit = (bcn == orbit_length - 12'd1);
+  assign last_bc_of_orbit = (bcn == orbit_last);
 
   // keep the BC grid through a core reset so that idle words stay aligned
   always_ff @(posedge clk_core) begin
@@ -104,7 +119,7 @@ module bunch_counter (
         running <= 1'b1;
         bcr_error <= running && !(pass == 2'd2 && last_bc_of_orbit);
       end else if (pass == 2'd2) begin
-        bcn <= last_bc_of_orbit || bcn >= orbit_length ? 12'd0 : bcn + 12'd1;
+        bcn <= last_bc_of_orbit || bcn >= orbit_end ? 12'd0 : bcn + 12'd1;
       end
     end
   end

@@ -44,6 +44,15 @@ module column_feed
   // The send count of the next BC is formed over the three passes from the count that follows
   // bcn, one carry chain per pass, so the three word reads can start in pass 0. bcn holds for
   // the whole BC. An off-schedule BCR makes one read wrong, and that event is suppressed anyway.
+  // The feed works from a copy of the orbit length taken a cycle after the register block's,
+  // so that the route from the register block carries no arithmetic.
+  logic [11:0] orbit_local;
+
+  always_ff @(posedge clk_core)
+    orbit_local <= orbit_length;
+
+  initial orbit_local = DEFAULT_ORBIT_LENGTH;
+
   logic [11:0] send_count;
   logic [11:0] send_check;
   logic [11:0] next_bcn;
@@ -51,11 +60,11 @@ module column_feed
 
   always_ff @(posedge clk_core) begin
     if (pass == 2'd0)
-      next_bcn <= (bcn + 12'd1 >= orbit_length) ? 12'd0 : bcn + 12'd1;
+      next_bcn <= (bcn + 12'd1 >= orbit_local) ? 12'd0 : bcn + 12'd1;
     if (pass == 2'd1)
       send_difference <= {1'b0, next_bcn} - {7'd0, align_delay};
     if (pass == 2'd2) begin
-      send_count <= send_difference[12] ? send_difference[11:0] + orbit_length : send_difference[11:0];
+      send_count <= send_difference[12] ? send_difference[11:0] + orbit_local : send_difference[11:0];
       send_check <= send_count;
     end
   end
@@ -115,7 +124,7 @@ module column_feed
       for (int link = 0; link < 4; link++) begin
         logic [12:0] difference;
         difference = {1'b0, send_check} - {7'd0, tag_column[link]};
-        expected_bunch[link] <= difference[12] ? difference[11:0] + orbit_length : difference[11:0];
+        expected_bunch[link] <= difference[12] ? difference[11:0] + orbit_local : difference[11:0];
         column_agrees[link] <= !column_trained || tag_column[link] == column_counter;
         adopt_column[link] <= column_trained ? column_counter : tag_column[link];
         adopt_column_next[link] <= column_trained ? column_counter + 6'd1 : tag_column[link] + 6'd1;
@@ -197,12 +206,12 @@ module column_feed
   logic        schedule_flush;
 
   always_ff @(posedge clk_core) begin
-    schedule_seen <= {orbit_length, align_delay};
+    schedule_seen <= {orbit_local, align_delay};
     if (rst_core) begin
       schedule_moved <= 1'b0;
       schedule_flush <= 1'b0;
     end else begin
-      if (schedule_seen != {orbit_length, align_delay})
+      if (schedule_seen != {orbit_local, align_delay})
         schedule_moved <= 1'b1;
       else if (pass == 2'd1)
         schedule_moved <= 1'b0;
