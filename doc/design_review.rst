@@ -160,3 +160,8 @@ was worked through against the specification and the RTL as they stand.
      - medium
      - Phi comes from a second rotation of MHx and MHy shifted left by a common amount until the larger fills the top bits. MHT keeps its own rotation, so its code is unchanged.
      - ``tests/model/test_cordic.py`` (every vector with \|MHx\| and \|MHy\| up to 64, and 20,000 random vectors of every bit length), and the ``ht_mht`` vectors of ``tb/unit/lanes`` (the same grid and 2,000 random vectors against the model).
+   * - LR-18
+     - The first floorplan gave each receiver region room for its flip-flops by site count (70 to 73% full), but an ECP5 tile shares one clock and set/reset among its eight flip-flops, and with 76 control sets a receiver needed 85 to 89% of its region's tiles. Every release run with that floorplan stalled in nextpnr's strict legalisation.
+     - high
+     - ``scripts/floorplan.py`` counts the tiles that each region's flip-flops need after control sets and requires that all regions fit into 70% of the tiles they may use, overlaps shared. The regions are wide and overlap.
+     - The bad-table case ``tests/cases/flow/floorplan/control_sets.csv`` (59% of the sites, 73% of the tiles), the trials of ``runs/011-floorplan-legalisation.md`` and the release run ``runs/012-release.md``, whose four seeds place with the floorplan.

@@ -18,48 +18,57 @@ Regions
 -------
 
 Coordinates are tile columns (x, 0 at the left) and rows (y, 0 at the top),
-both ends included. Fill is the larger of the LUT and flip-flop use of the
-region's logic sites, from ``scripts/floorplan.py`` on the synthesized netlist.
+both ends included. The last column is the logic tiles that the region's
+flip-flops need at least, once they are grouped as the device requires (see
+Sizing), against the logic tiles of the region. The figures come from
+``scripts/floorplan.py`` on the netlist of commit ``f7d8d18``.
 
-==============  ==================  ===========================================  ====
-Region          Tiles               Cells                                        Fill
-==============  ==================  ===========================================  ====
-receiver0       X2..11, Y2..46      link 0 receiver and capture reset (bank 7)   70%
-receiver1       X2..10, Y47..93     link 1 receiver and capture reset (bank 6)   72%
-receiver2       X115..124, Y2..46   link 2 receiver and capture reset (bank 2)   70%
-receiver3       X116..124, Y47..93  link 3 receiver and capture reset (bank 3)   73%
-engine0         X12..40, Y2..46     bank engine 0, beside receiver 0             70%
-engine1         X11..37, Y47..93    bank engine 1, beside receiver 1             70%
-engine2         X77..105, Y2..46    bank engine 2, beside receiver 2             70%
-engine3         X89..115, Y47..93   bank engine 3, beside receiver 3             71%
-lanes0          X41..47, Y13..45    the four lanes of engine 0                   72%
-lanes1          X38..46, Y47..81    the four lanes of engine 1                   51%
-lanes2          X70..76, Y13..45    the four lanes of engine 2                   70%
-lanes3          X78..88, Y47..81    the four lanes of engine 3                   41%
-multipliers0-3  multiplier rows     each engine's 20 lane multipliers, on the
-                Y10..34 and Y58     multiplier sites nearest its lanes
-sums            X48..69, Y13..56    HT, MHT and phi, between the upper lanes     61%
-sorter          X47..79, Y57..81    the sorter, between the lower lanes          61%
-feed            X41..88, Y13..93    the column feed, over the middle columns     7%
-builder         X106..114, Y11..45  the record builder, toward bank 2            40%
-transmitter     X118..124, Y14..41  the output link logic, beside its pins       4%
-output_word     X121..124, Y14..41  the 27 falling-edge word registers           3%
-control         X38..79, Y2..12     registers, SPI, SDRAM controller, under      63%
-                                    banks 0 and 1
-==============  ==================  ===========================================  ====
+==============  ===================  ==========================================  ==========
+Region          Tiles                Cells                                       FF tiles
+==============  ===================  ==========================================  ==========
+receiver0       X2..22, Y2..48       link 0 receiver and capture reset (bank 7)  349 / 903
+receiver1       X2..22, Y46..93      link 1 receiver and capture reset (bank 6)  349 / 924
+receiver2       X104..124, Y2..48    link 2 receiver and capture reset (bank 2)  349 / 903
+receiver3       X104..124, Y46..93   link 3 receiver and capture reset (bank 3)  353 / 924
+engine0         X2..50, Y2..50       bank engine 0, over receiver 0              835 / 2205
+engine1         X2..50, Y44..93      bank engine 1, over receiver 1              844 / 2254
+engine2         X76..124, Y2..50     bank engine 2, over receiver 2              843 / 2205
+engine3         X76..124, Y44..93    bank engine 3, over receiver 3              855 / 2254
+lanes0          X30..62, Y10..50     the four lanes of engine 0 and their        164 / 1221
+                                     calibration write copy
+lanes1          X30..62, Y44..85     the same for engine 1                       160 / 1254
+lanes2          X64..96, Y10..50     the same for engine 2                       160 / 1221
+lanes3          X64..96, Y44..85     the same for engine 3                       159 / 1254
+multipliers0-3  multiplier rows      each engine's 20 lane multipliers, fixed
+                Y10..34 and Y58      on the multiplier sites nearest its lanes
+sums            X40..86, Y12..58     HT, MHT and phi, between the upper lanes    316 / 2021
+sorter          X40..86, Y50..85     the sorter, between the lower lanes         307 / 1551
+feed            X30..96, Y10..93     the column feed, over the middle columns    277 / 5159
+builder         X96..124, Y8..50     the record builder, toward bank 2           123 / 1131
+transmitter     X114..124, Y10..45   the output link logic, beside its pins      9 / 363
+output_word     X121..124, Y14..41   the 27 falling-edge word registers          4 / 104
+control         X30..96, Y2..23      registers, SPI, SDRAM controller and spy    259 / 1340
+                                     memory, under banks 0 and 1, down to block
+                                     RAM row 22
+==============  ===================  ==========================================  ==========
+
+The 449 cells in no region, among them the bunch counter with its
+replicated pass and reset registers, are left to the placer, so that it can
+put each copy beside its loads.
 
 Why
 ---
 
 The receivers sit beside their banks, so that the 25 lines of a link and the
-phase loop that steers their input delays stay within a few tiles. Run 007,
-without regions, had a receiver's phase loop reach across the die in its
-worst clk_capture path.
+phase loop that steers their input delays stay together. Without regions
+(run 008) a receiver's phase loop and capture reset spread across the die and
+clk_capture reached 138.6 to 154.9 MHz. With them every trial and run since
+has met 160 MHz (``runs/011-floorplan-legalisation.md``).
 
-Each engine sits beside the receiver that carries its rows. Engines 0 and 1
-and engines 2 and 3 are halo neighbours on the same side of the die and are
-placed one above the other. Engines 1 and 2 are halo neighbours too, but the
-pin plan puts their links on opposite sides, so their halo rows cross the
+Each engine sits on the side of the receiver that carries its rows. Engines 0
+and 1 and engines 2 and 3 are halo neighbours on the same side of the die and
+are placed one above the other. Engines 1 and 2 are halo neighbours too, but
+the pin plan puts their links on opposite sides, so their halo rows cross the
 middle columns. The lanes of each engine sit on its inner side, and the sums
 and the sorter between the lanes of the upper and lower engines, where every
 lane's jets arrive within half a die.
@@ -72,30 +81,48 @@ into them and the ``clk_tx`` path out of them depend on that distance. On
 release seed 1 of commit ``ee77dec``, where the placer chose their place, one
 bit crossed in 3.20 ns against its bound of 2.9 ns.
 
-The register block, the SPI slave and the SDRAM controller sit under the top
-banks that hold the SDRAM and SPI pins. The column feed gets the whole middle,
-because it reads all four receivers and feeds all four engines.
+The register block, the SPI slave, the SDRAM controller and the output spy
+sit under the top banks that hold the SDRAM and SPI pins, and reach down to
+block RAM row 22 so that their two memories have sites inside the region.
+The column feed gets the whole middle, because it reads all four receivers
+and feeds all four engines.
 
-Each region is sized from its cell counts with room to spare, and
-``scripts/floorplan.py`` fails when a region is filled above 75%, when a
-pattern matches no cell, or when the region has no sites of a kind that its
-cells need. The check runs on the synthesized netlist and again inside
-nextpnr on the packed cells, whose comb count is higher, so leave the regions
-some 10% below the limit in the netlist check. The block RAMs and multipliers
-of a region are fixed on sites inside it, nearest its centre, because
-nextpnr's annealer can push a block that is only bound to a region out of it
-and then stall (``runs/010-release-attempts.md``). Blocks of a region whose
-rows hold none are left to the placer. Regions may overlap. The feed region
-spans the middle columns under the lanes, sums and sorter, and the control
-region shares its outer three columns with engines 0 and 2.
+Sizing
+------
+
+An ECP5 logic tile holds eight flip-flops that share one clock and one
+set/reset signal, and each slice of two flip-flops shares one clock enable.
+A region can therefore be full long before its flip-flop sites are: a
+receiver has 76 such control sets, and the first floorplan gave each
+receiver 396 to 410 tiles, of which its flip-flops needed 85 to 89% although
+its sites were only 70% full. Both of nextpnr's placers then searched without
+end in strict legalisation (``runs/010-release-attempts.md``,
+``runs/011-floorplan-legalisation.md``). nextpnr's static placer also ignores
+regions in its analytic phase and only rejects sites outside a region when it
+legalises, so a region must leave room near where the cells would go anyway.
+
+The regions are therefore wide and overlap: they keep each unit on its side
+of the die rather than in a tight box. ``scripts/floorplan.py`` checks, on
+the synthesized netlist and again inside nextpnr:
+
+- that each region's LUT and flip-flop sites are filled to 75% at most, on
+  the packed cells inside nextpnr;
+- that the flip-flop tiles of every region, after control sets, fit into 70%
+  of the tiles that the region may use, and that all regions fit at once,
+  each tile shared between overlapping regions (a maximum flow from the
+  regions to the groups of tiles that the same regions cover);
+- that every pattern matches a cell and that every region has sites of each
+  kind that its cells need.
+
+Multipliers are fixed on the sites of their region nearest its centre, which
+puts each engine's lane multipliers in the rows beside its lanes. Block RAMs
+are only bound to their region, because fixed by distance to the centre the
+four blocks of one memory were scattered over the region (run 011).
 
 Placement
 ---------
 
-The picture is seed 1 of a trial of the floorplan on an earlier state of the
-design, before the sorter, sums and core path changes, drawn by
-``scripts/placement_png.py`` from its ``placed.json``. The regions of the sums,
-sorter, control and two lane groups were resized after it, and no release run
-of the final floorplan has finished place and route yet (see the README).
+The picture is seed 1 of the release run (``runs/012-release.md``), drawn by
+``scripts/placement_png.py`` from its ``placed.json``.
 
 .. image:: floorplan.png

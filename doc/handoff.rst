@@ -81,7 +81,7 @@ Python              3.11
 ==================  ==========================================
 
 ``make synth`` runs ``flow/synth.tcl``, ``flow/pnr.sh`` places and routes with
-the floorplan on the seed given, and ``ecppack`` packs
+nextpnr's static placer and the floorplan on the seed given, and ``ecppack`` packs
 ``build/pnr/seed1/mht_top.config`` into ``build/pnr/mht_top.bit``.
 
 Bring-up

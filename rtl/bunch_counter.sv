@@ -6,7 +6,6 @@ module bunch_counter (
   input  logic            bcr_sample,
   input  logic [11:0]     orbit_length,
   output logic [1:0]      feed_pass,
-  output logic [1:0]      feed_pass_next,
   output logic [3:0][1:0] engine_pass,
   output logic [1:0]      sorter_pass,
   output logic [1:0]      builder_pass,
@@ -51,27 +50,40 @@ module bunch_counter (
     pass <= (bcr_rise || pass == 2'd2) ? 2'd0 : pass + 2'd1;
   end
 
-  initial pass = 2'd0;
+  initial begin
+    bcr_previous = 1'b0;
+    pass = 2'd0;
+  end
 
   // count the passes once more for every region
   // Copy 0 feeds the column feed, 1 to 4 the engines, 5 the sorter and 6 the record builder.
   // Each copy counts from its own state in a block marked keep, so synthesis merges none of
-  // them and the placer can put each one beside its loads. The copies see the same BCR edge,
-  // so they always equal pass.
+  // them and the placer can put each one beside its loads. Each copy finds the BCR edge from
+  // the I/O cell's sample against a register of its own, so the sample's route across the die
+  // ends in one gate. The copies see the same BCR edge, so they always equal pass.
   localparam int PASS_COPIES = 7;
 
   logic [PASS_COPIES-1:0][1:0] pass_copy;
+  logic [PASS_COPIES-1:0]      copy_bcr_previous;
 
   for (genvar copy = 0; copy < PASS_COPIES; copy++) begin : gen_pass_copy
-    (* keep *)
-    always_ff @(posedge clk_core)
-      pass_copy[copy] <= (bcr_rise || pass_copy[copy] == 2'd2) ? 2'd0 : pass_copy[copy] + 2'd1;
+    logic copy_bcr_rise;
 
-    initial pass_copy[copy] = 2'd0;
+    assign copy_bcr_rise = bcr_sample && !copy_bcr_previous[copy];
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      copy_bcr_previous[copy] <= bcr_sample;
+      pass_copy[copy] <= (copy_bcr_rise || pass_copy[copy] == 2'd2) ? 2'd0 : pass_copy[copy] + 2'd1;
+    end
+
+    initial begin
+      copy_bcr_previous[copy] = 1'b0;
+      pass_copy[copy] = 2'd0;
+    end
   end
 
   assign feed_pass = pass_copy[0];
-  assign feed_pass_next = (bcr_rise || pass_copy[0] == 2'd2) ? 2'd0 : pass_copy[0] + 2'd1;
   assign engine_pass = pass_copy[4:1];
   assign sorter_pass = pass_copy[5];
   assign builder_pass = pass_copy[6];

@@ -6,7 +6,7 @@ module column_feed
   input  logic               clk_core,
   input  logic               rst_core,
   input  logic [1:0]         pass,
-  input  logic [1:0]         pass_next,
+  input  logic               bcr_sample,
   input  logic [11:0]        bcn,
   input  logic               running,
   input  logic               bcr_error,
@@ -282,7 +282,7 @@ module column_feed
   playback_spy memories (
     .clk_core,
     .pass,
-    .pass_next,
+    .bcr_sample,
     .playback_address ({playback_read_event, column_counter}),
     .playback_towers,
     .spy_write,

@@ -212,7 +212,6 @@ module mht_top
 
   // bunch counter, with a pass and core reset copy per region
   logic [1:0]       feed_pass;
-  logic [1:0]       feed_pass_next;
   logic [3:0][1:0]  engine_pass;
   logic [1:0]       sorter_pass;
   logic [1:0]       builder_pass;
@@ -243,7 +242,6 @@ module mht_top
     .bcr_sample,
     .orbit_length,
     .feed_pass,
-    .feed_pass_next,
     .engine_pass,
     .sorter_pass,
     .builder_pass,
@@ -330,7 +328,7 @@ module mht_top
     .clk_core,
     .rst_core (feed_reset),
     .pass (feed_pass),
-    .pass_next (feed_pass_next),
+    .bcr_sample,
     .bcn,
     .running,
     .bcr_error,

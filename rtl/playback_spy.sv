@@ -3,7 +3,7 @@
 module playback_spy (
   input  logic              clk_core,
   input  logic [1:0]        pass,
-  input  logic [1:0]        pass_next,
+  input  logic              bcr_sample,
 
   input  logic [10:0]       playback_address,
   output logic [3:0][87:0]  playback_towers,
@@ -100,28 +100,43 @@ module playback_spy (
 
   // register the playback write enables for the next host slot
   // The enables reach blocks all over the die, so each one comes straight from a register that
-  // takes the request state and the pass of the coming cycle.
+  // takes the request state and the pass of the coming cycle. The coming pass is 2 exactly when
+  // the pass is 1 and no BCR edge restarts the passes, so the enables are formed from the pass,
+  // and the BCR sample, which comes from the I/O cell at the pin, enters only the last gate of
+  // each enable. The edge is found against a register of the feed's own.
   logic            slot_next;
   logic            write_next;
   /* verilator lint_off UNUSEDSIGNAL */
   // The entry bits are not needed to pick the memory.
   logic [15:0]     address_next;
   /* verilator lint_on UNUSEDSIGNAL */
+  (* keep *) logic [11:0] playback_write_early;
+  (* keep *) logic        bcr_before;
+  logic            bcr_rise;
   logic [11:0]     playback_write;
 
   always_comb begin
-    slot_next = (host_request || (host_pending && !host_slot)) && pass_next == 2'd2;
+    slot_next = (host_request || (host_pending && !host_slot)) && pass == 2'd1;
     write_next = host_request ? host_write : host_pending_write;
     address_next = host_request ? host_address : host_pending_address;
-  end
-
-  always_ff @(posedge clk_core)
     for (int link = 0; link < 4; link++)
       for (int word = 0; word < 3; word++)
-        playback_write[3 * link + word] <= slot_next && write_next && address_next[15:13] == {1'b0, 2'(link)}
-                                        && address_next[1:0] == 2'(word);
+        playback_write_early[3 * link + word] = slot_next && write_next
+                                              && address_next[15:13] == {1'b0, 2'(link)}
+                                              && address_next[1:0] == 2'(word);
+  end
 
-  initial playback_write = '0;
+  assign bcr_rise = bcr_sample && !bcr_before;
+
+  always_ff @(posedge clk_core) begin
+    bcr_before <= bcr_sample;
+    playback_write <= playback_write_early & {12{!bcr_rise}};
+  end
+
+  initial begin
+    bcr_before = 1'b0;
+    playback_write = '0;
+  end
 
   // one 2048 x 32 memory per link, word and direction
   for (genvar link = 0; link < 4; link++) begin : gen_link

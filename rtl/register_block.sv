@@ -204,6 +204,51 @@ module register_block (
     else if (bcr_error_event && bcr_errors != 16'hFFFF)
       bcr_errors <= bcr_errors + 16'd1;
 
+  // status inputs, registered once before the read select
+  // They come from units all over the die, so each route from a unit ends in a register here,
+  // and the read select works on these copies, a cycle after the units.
+  logic             running_q;
+  logic             bcr_error_q;
+  logic             spy_done_q;
+  logic             record_tag_mismatch_q;
+  logic [31:0]      record_count_q;
+  logic             tx_phase_correct_q;
+  logic             tx_phase_measured_q;
+  logic [7:0]       tx_phase_corrections_q;
+  logic [3:0]       link_locked_q;
+  logic [3:0]       link_zeroed_q;
+  logic [3:0]       link_frame_found_q;
+  logic [3:0]       link_lines_converged_q;
+  logic [3:0][4:0]  link_lines_idle_q;
+  logic [3:0][15:0] link_retrain_count_q;
+  logic [3:0][15:0] link_parity_errors_q;
+  logic [3:0][15:0] link_crc_errors_q;
+  logic [3:0][7:0]  link_arrival_earliest_q;
+  logic [3:0][7:0]  link_arrival_latest_q;
+  logic [3:0]       link_arrival_valid_q;
+
+  always_ff @(posedge clk_core) begin
+    running_q <= running;
+    bcr_error_q <= bcr_error;
+    spy_done_q <= spy_done;
+    record_tag_mismatch_q <= record_tag_mismatch;
+    record_count_q <= record_count;
+    tx_phase_correct_q <= tx_phase_correct;
+    tx_phase_measured_q <= tx_phase_measured;
+    tx_phase_corrections_q <= tx_phase_corrections;
+    link_locked_q <= link_locked;
+    link_zeroed_q <= link_zeroed;
+    link_frame_found_q <= link_frame_found;
+    link_lines_converged_q <= link_lines_converged;
+    link_lines_idle_q <= link_lines_idle;
+    link_retrain_count_q <= link_retrain_count;
+    link_parity_errors_q <= link_parity_errors;
+    link_crc_errors_q <= link_crc_errors;
+    link_arrival_earliest_q <= link_arrival_earliest;
+    link_arrival_latest_q <= link_arrival_latest;
+    link_arrival_valid_q <= link_arrival_valid;
+  end
+
   // read registers
   logic [31:0] register_value;
   logic        register_known;
@@ -222,7 +267,7 @@ module register_block (
         register_writable = 1'b1;
       end
       8'h11: begin
-        register_value    = {19'd0, record_tag_mismatch, spy_done, tx_phase_correct, link_locked, link_zeroed, bcr_error, running};
+        register_value    = {19'd0, record_tag_mismatch_q, spy_done_q, tx_phase_correct_q, link_locked_q, link_zeroed_q, bcr_error_q, running_q};
         register_writable = 1'b1;
       end
       8'h12: begin
@@ -254,22 +299,22 @@ module register_block (
       8'h19:
         register_value = {16'd0, bcr_errors};
       8'h20, 8'h21, 8'h22, 8'h23:
-        register_value = {link_retrain_count[link], 3'd0, link_lines_idle[link], 4'd0,
-                          link_lines_converged[link], link_frame_found[link], link_zeroed[link],
-                          link_locked[link]};
+        register_value = {link_retrain_count_q[link], 3'd0, link_lines_idle_q[link], 4'd0,
+                          link_lines_converged_q[link], link_frame_found_q[link], link_zeroed_q[link],
+                          link_locked_q[link]};
       8'h24, 8'h25, 8'h26, 8'h27:
-        register_value = {16'd0, link_parity_errors[link]};
+        register_value = {16'd0, link_parity_errors_q[link]};
       8'h28, 8'h29, 8'h2A, 8'h2B:
-        register_value = {16'd0, link_crc_errors[link]};
+        register_value = {16'd0, link_crc_errors_q[link]};
       8'h2C, 8'h2D, 8'h2E, 8'h2F: begin
-        register_value    = {link_arrival_valid[link], 15'd0, link_arrival_latest[link],
-                             link_arrival_earliest[link]};
+        register_value    = {link_arrival_valid_q[link], 15'd0, link_arrival_latest_q[link],
+                             link_arrival_earliest_q[link]};
         register_writable = 1'b1;
       end
       8'h30:
-        register_value = record_count;
+        register_value = record_count_q;
       8'h31:
-        register_value = {16'd0, tx_phase_corrections, 6'd0, tx_phase_measured, tx_phase_correct};
+        register_value = {16'd0, tx_phase_corrections_q, 6'd0, tx_phase_measured_q, tx_phase_correct_q};
       8'h40:
         register_value = {12'd0, recorder_pointer};
       8'h41:
