@@ -9,7 +9,7 @@ COMMITTED_SEED ?= 1
 UNITS := primitives link_rx bank_engine lanes control
 
 .PHONY: ci lint pins model-test flow-test unit smoke synth pack mutants \
-        release release-sim release-long pnr timing crossings picture coverage netlist-smoke four-state bitstream
+        release release-sim release-long pnr timing crossings sdram-pins picture coverage netlist-smoke four-state bitstream
 
 # CI: everything that fits in about twenty minutes
 ci: lint pins model-test flow-test unit smoke synth pack mutants
@@ -76,7 +76,7 @@ ooc:
 # Place and route comes first, because it is the longest stage and make starts
 # prerequisites from the left. Run it with -j8 so that place and route gets a
 # job as soon as synthesis ends.
-release: timing crossings picture bitstream release-sim release-long coverage netlist-smoke four-state
+release: timing crossings sdram-pins picture bitstream release-sim release-long coverage netlist-smoke four-state
 	@echo "release: every full-size run passed"
 
 release-sim:
@@ -94,6 +94,9 @@ timing: pnr
 
 crossings: pnr
 	$(PYTHON) scripts/crossing_report.py build/pnr/seed$(COMMITTED_SEED)/placed.json --netlist build/synth/mht_top.json
+
+sdram-pins: pnr
+	$(PYTHON) scripts/sdram_pins.py build/pnr/seed$(COMMITTED_SEED)/placed.sdf
 
 picture: pnr
 	$(PYTHON) scripts/placement_png.py build/pnr/seed$(COMMITTED_SEED)/placed.json build/pnr/placement.png

@@ -114,7 +114,7 @@ was worked through against the specification and the RTL as they stand.
      - Run 006 reached 105.0 and 101.0 MHz on clk_core against 120, and 152.5 and 158.7 MHz on clk_capture against 160. The limits were a record builder word select decode, the SDRAM wait counter load, the link status snapshot enable, the frame field checks and the phase loop, all mostly routing.
      - high
      - Word select registered a cycle ahead, wait counter load registered, snapshot enable registered in four copies, frame checks and phase detector one register earlier, sorter and sums restructured, control nets replicated per region, and a floorplan.
-     - Runs 007 and 008 in ``runs/`` on four seeds each. Not met: run 008 met clk_core on seed 1 only, and no run with the floorplan has finished (``runs/010-release-attempts.md``).
+     - The release run ``runs/013-release.md``: every clock met on seeds 1 (committed), 2 and 3; seed 4 misses clk_core at 116.3 MHz (README, Known issues). Runs 007, 008, 011 and 012 record the steps.
    * - LR-9
      - The out-of-context figures in the README (sorter 131 to 139 MHz and others) had no make target or run record, so they could not be reproduced.
      - low
@@ -124,17 +124,17 @@ was worked through against the specification and the RTL as they stand.
      - The known issues said that no floorplan was possible because the LPF has no regions. nextpnr runs a Python script before placement, and its API creates regions and constrains cells to them.
      - medium
      - A committed floorplan script applied by ``flow/pnr.sh`` through ``--pre-place`` (see :doc:`floorplan`).
-     - ``scripts/floorplan.py`` and its failing cases in ``tests/cases/flow/floorplan``, and the release attempts in ``runs/010-release-attempts.md``, whose logs report the cells bound to each region.
+     - ``scripts/floorplan.py`` and its failing cases in ``tests/cases/flow/floorplan``, and the release run ``runs/013-release.md``, whose four seeds bound the cells of all 23 regions.
    * - LR-11
      - The 27 falling-edge output word registers were placed by chance. On release seed 1 one bit crossed in 3.20 ns against its 2.9 ns bound and clk_tx reached 113.3 MHz, while other seeds passed.
      - medium
      - The registers have their own region beside the output link's pins.
-     - Not yet covered by a committed run. A trial of the floorplan on an earlier design state routed the output word in 1.16 and 0.99 ns against 2.9 ns on two seeds, but it is not recorded in ``runs/``.
+     - The crossing report of the release run (``runs/013-release.md``): the 27 output word crossings take 0.43 to 0.73 ns against 2.9 ns on the committed seed, and clk_tx reaches 322 to 355 MHz on all four seeds.
    * - LR-12
      - The SDRAM command, address and data registers were fabric flip-flops, so the command setup margin of 0.67 ns rested on assumed pin delays.
      - medium
      - Every SDRAM command, address, mask, data and data-enable register is packed into its I/O cell. The read data registers stay in the fabric, because an I/O cell has one clock and they run on ``clk_read``.
-     - The SDRAM registers found in the I/O cells of run 008's ``placed.json`` (``runs/008-send-count.md``), ``tests/primitives`` for the pad cells, and the SDRAM table of :doc:`timing_budget` from the routed report.
+     - The SDRAM registers found in the I/O cells of run 008's ``placed.json`` (``runs/008-send-count.md``), ``tests/primitives`` for the pad cells, and the SDRAM table of :doc:`timing_budget` from the release run's SDF (``make sdram-pins``, ``runs/013-release.md``).
    * - LR-13
      - A board with 0.5 ns of trace delay each way misses the fixed read capture window, and a long board can miss it on the other side.
      - high

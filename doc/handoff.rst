@@ -2,8 +2,9 @@ Hand-off to the board and firmware teams
 ========================================
 
 This is what you need to lay out the board, load the image and bring it up.
-It points into the other documents rather than repeating them. The image
-is not released yet, so read the README's status and known issues first.
+It points into the other documents rather than repeating them. The image is
+release 1.0, commit ``d055e1f``; its release run is ``runs/013-release.md``,
+and the README's status and known issues say what it meets and what not.
 
 Pins and banks
 --------------
@@ -61,11 +62,15 @@ must meet the figures marked assumed there, in particular:
 Rebuilding the bitstream
 ------------------------
 
-The bitstream is not kept in the repository. From the release commit, run
+The bitstream is not kept in the repository. From the release commit
+``d055e1f``, run
 
 ::
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
+
+The release run's bitstream of seed 1 had 1,395,753 bytes with a SHA-256
+beginning ``026d9c1dbd9ccd8c``.
 
 with the tool versions of the release run:
 

@@ -4,11 +4,16 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 will be the first image handed to the board and firmware teams.
-It is not released yet: its release run from a clean checkout has not
-finished place and route with the floorplan, and the clocks are not met (see
-the README). The README lists what is met and what is open, and its
-known-issues list gives the reason for every open item.
+Release 1.0 is the first image handed to the board and firmware teams. It
+is made from commit ``d055e1f``, whose release run from a clean checkout
+(``runs/013-release.md``) passed every stage: every clock met on the
+committed seed 1 and on seeds 2 and 3, every crossing within its bound on
+seed 1, every record of the 25 test runs and of the 1,000-event run equal to
+the model, 97.1% line coverage, the netlist and four-state runs, and the
+bitstream of seed 1. The README lists what is met and what is open, and its
+known-issues list gives the reason for every open item, among them clk_core
+on seed 4 (116.3 MHz) and the hold check that nextpnr does not make for
+ECP5.
 
 Function
 ~~~~~~~~
@@ -41,7 +46,16 @@ New since the first landing
   MHT vector.
 - The sorter, the sums, the column feed, the record builder and the link
   receivers were restructured for timing, and the design is placed with a
-  floorplan (:doc:`floorplan`).
+  floorplan (:doc:`floorplan`) whose regions are checked against the
+  device's clock and set/reset sharing per tile.
+- Each engine's lanes take the calibration write from a registered copy, the
+  bunch counter and the column feed compare against a registered copy of
+  ``ORBIT_LENGTH``, which therefore takes effect one ``clk_core`` cycle after
+  the write, each user of the BCR finds its edge itself, and the register
+  block registers every status input before its read select, so that a
+  status read shows the value of one cycle earlier.
+- ``make sdram-pins`` reports the routed SDRAM pin delays of the committed
+  seed.
 - ``make ooc`` times every unit alone, and ``make release-long`` runs 1,000
   consecutive events at full rate.
 

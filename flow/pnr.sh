@@ -11,7 +11,7 @@ status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json build/synth/mht_top.json \
   --lpf constraints/mht_top.lpf \
-  --placer "${PLACER:-static}" \
+  --placer static \
   --pre-place flow/floorplan.py \
   --seed "$seed" \
   --threads 1 \

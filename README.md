@@ -50,10 +50,12 @@ make -k -j8 release
 ```
 
 It runs place and route on four seeds side by side with the floorplan, the
-timing and crossing reports, the placement picture and the bitstream, every
+timing and crossing reports, the routed SDRAM pin delays (`make sdram-pins`),
+the placement picture and the bitstream, every
 test case and scenario in the top-level testbench, the 1,000-event run at
 full rate (`make release-long`), line coverage, the netlist smoke test and the
-four-state run in Icarus.
+four-state run in Icarus. The release run of 1.0 took 40 minutes from a
+clean clone (`runs/013-release.md`).
 
 `make ooc` times each unit alone with nextpnr's out-of-context mode on two
 seeds, against a target a third above the unit's clock (`flow/ooc/units.csv`).
@@ -64,41 +66,42 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not made yet. The RTL is unchanged since commit `e4a1a0a`,
-so the clock figures come from place and route run 008 of that commit
-without the floorplan (`runs/008-send-count.md`). The three release runs
-with the floorplan stopped in the placer before routing
-(`runs/010-release-attempts.md`). The simulation figures come from the
-release attempt of commit `bf8770f` from a clean checkout, whose simulation
-stages finished, unless a row names another run.
+Release 1.0 is made from commit `d055e1f`. Its release run from a clean
+checkout (`make -k -j8 release`, `runs/013-release.md`) passed every stage,
+and every figure below comes from that run unless a row names another. The
+commits after `d055e1f` change only documents, run records, the SDRAM pin
+report script (`make sdram-pins`, run on that run's SDF) and the removal of
+an unused placer variable from `flow/pnr.sh`, which left its command as run.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Every output record matches the bit-exact model | 15 cases and 10 scenarios (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor), 25 runs, every record bit for bit | release attempt `bf8770f` |
-| Full-length run at the stated rate | 1,000 consecutive events with no gap, every record matches, latency 95 BC for all, 20 sampled ring records read back, 2,560 checks | release attempt `bf8770f` |
-| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,335 checks | release attempt `bf8770f` |
-| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, the same for every event and after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst` | release attempt `bf8770f` |
-| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | `arrival` scenario |
-| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | `sdram_bringup` scenario |
-| Out-of-context margin of a third | every unit on both seeds, the smallest margin 1% (sums, seed 1) | run 009, `e4a1a0a` RTL |
+| Every clock met on the committed seed and one other | clk_core, clk_capture, clk_tx and spi_sck met on seeds 1 (committed), 2 and 3: clk_core 124.05, 121.80 and 123.12 MHz against 120; clk_capture 161.16, 167.39 and 176.46 MHz against 160; clk_tx 322.1 to 340.0 MHz against 120. Seed 4 misses clk_core (see Known issues) | run 013 |
+| Every crossing within its routed bound | 1,821 crossings on seed 1, none failing; the output word 0.43 to 0.73 ns against 2.9 ns | run 013 |
+| Every output record matches the bit-exact model | 15 cases and 10 scenarios (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor), 25 runs, every record bit for bit | run 013 |
+| Full-length run at the stated rate | 1,000 consecutive events with no gap, every record matches, latency 95 BC for all, 20 sampled ring records read back, 2,560 checks | run 013 |
+| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,335 checks | run 013 |
+| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, the same for every event and after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst` | run 013 |
+| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 013, `arrival` scenario |
+| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 013, `sdram_bringup` scenario |
+| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad; read data spread 2.17 ns over the 16 bits | run 013 seed 1 |
+| Line coverage of 90% | 97.1% | run 013 |
+| Smoke test on the synthesized netlist | every record matches, 93 checks | run 013 |
+| Four-state run with no unknown control output after reset | Icarus smoke run, 23 checks | run 013 |
+| Bitstream packs | seed 1, 1,395,753 bytes | run 013 |
+| Floorplan applied | all 23 regions bound on every seed, 81 multipliers fixed; each region's flip-flops fit its tiles after control sets | run 013, `doc/floorplan.rst` |
+| Out-of-context margin of a third | every unit on both seeds, the smallest margin 1% (sums, seed 1) | run 009, `e4a1a0a` RTL; not rerun on the release RTL |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 165 pins, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database | `make ci` |
-| Four-state run with no unknown control output after reset | Icarus smoke run, 23 checks | release attempt `517a794` |
-| Smoke test on the synthesized netlist | every record matches, 93 checks | release attempt `517a794` |
 | Planted faults caught | 5 of 5 | `make ci` |
-| CI from a clean clone with an empty HOME | every stage passed, 22.4 minutes while a release run shared the machine | `ae89ff9` |
-| Design review findings covered | DR-1 to DR-8 and LR-1 to LR-17 in `doc/design_review.rst`, with the gaps named there | |
+| Design review findings covered | DR-1 to DR-8 and LR-1 to LR-18 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
 
 | Target | Result | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other | Not met. clk_core 127.3 MHz on seed 1 and 113.8 to 117.1 MHz on seeds 2 to 4 against 120; clk_capture 138.6 to 154.9 MHz against 160; clk_tx 195.4 to 212.0 MHz against 120 | run 008 |
-| Every crossing within its routed bound | not run on the final RTL | |
-| Line coverage of 90% | not measured on the final RTL; 97.0% at `ee77dec` | run 005 |
-| Bitstream packs | not packed from the final RTL; packed at `ee77dec` | run 005 |
-| Release run from a clean checkout | stopped in place and route three times | run 010 |
+| Hold met | not reported by nextpnr 0.11.1 for ECP5, so not checked | run 013 |
+| Every clock on every seed | seed 4 misses clk_core at 116.33 MHz; the release bar (committed seed and one other) is met | run 013 |
 
 ## Known issues
 
@@ -107,15 +110,13 @@ known weakness and every part not yet built.
 
 | Item | Reason |
 |---|---|
-| clk_core misses 120 MHz | 113.8 to 117.1 MHz on three seeds and 127.3 MHz on seed 1 in run 008, after the restructured sorter and sums, the registered word select, the replicated `pass` and reset, and the send count over three passes. The worst paths left are routing across the die: the core reset copy to the lanes' calibration write, the `bcr` sample to a playback write enable and a register read select. The attempts were runs 006, 007 and 008, and the floorplan meant for the rest has not finished a run. |
-| clk_capture misses 160 MHz | 138.6 to 154.9 MHz in run 008. The worst paths are cells of one receiver or its capture reset placed far from the rest (5.1 ns on one net) and the phase loop's select logic (6.5 ns). The receiver meets 213 MHz out of context (run 009), so the cause is placement, which the receiver regions of the floorplan address, but no floorplan run has finished. |
-| Floorplan runs stall | Three release runs with the floorplan stopped in nextpnr's strict legalisation (`runs/010-release-attempts.md`). Fixing the block RAMs and multipliers on sites was not enough. |
-| Crossings, coverage and bitstream of the final RTL | not run, because no place and route of the final commit finished and the coverage stage of the release attempts was stopped with them |
-| Output word crossing | 3.20 ns against 2.9 ns on release seed 1 of `ee77dec`. The output word registers have a region beside the output link, which a trial on an earlier design state routed in 1.16 and 0.99 ns, but no committed run shows it. |
+| clk_core misses 120 MHz on seed 4 | 116.33 MHz on seed 4 of run 013, while seeds 1 to 3 meet it (121.8 to 124.1 MHz). The register block's access decode takes the control reset copy into its logic (`commit` includes `!rst_core`), and on seed 4 the reset copy was placed 19 rows below the control logic (8.60 ns, 81% routing). The same decode is the worst path of seed 3 with 0.21 ns of slack. Registering the decode, or using the reset only as a register reset, would remove the path; it was not done for 1.0. |
+| clk_capture margin is small | 161.16 MHz on the committed seed 1 (0.05 ns of slack) in the phase loop's select, which compares two 7-bit delays and adds the frame select in one cycle; 167.4 to 176.5 MHz on the other seeds (run 013). |
+| Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold is not reported | nextpnr 0.11.1 gives no hold figures for ECP5, so hold inside a clock domain is not checked by any run. The crossing report checks the minimum routed delay of every crossing. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |
-| Out-of-context runs do not time paths from ports | A unit's inputs are unconstrained out of context. The column feed's send count from `bcn` was such a path and showed up only in the full device (run 007). The sums meet their target by 1% on seed 1 (run 009). |
-| SDRAM read data registers are in the fabric | An ECP5 I/O cell has one clock. The output, mask and enable registers take the I/O cells on `clk_core`, so the read data registers on `clk_read` stay in the fabric, with a routed spread of 1.6 ns over the 16 bits before the floorplan. The I/O cell clock-to-output and buffer delays are assumed (`doc/timing_budget.rst`). |
+| Out-of-context runs do not time paths from ports | A unit's inputs are unconstrained out of context. The column feed's send count from `bcn` was such a path and showed up only in the full device (run 007). The sums meet their target by 1% on seed 1 (run 009). `make ooc` was not rerun on the release RTL. |
+| SDRAM read data registers are in the fabric | An ECP5 I/O cell has one clock. The output, mask and enable registers take the I/O cells on `clk_core`, so the read data registers on `clk_read` stay in the fabric, with a routed spread of 2.17 ns over the 16 bits on seed 1 of run 013, which leaves 1.5 ns each side of the capture setting. The I/O cell clock-to-output and buffer delays are assumed (`doc/timing_budget.rst`). |
 | PLL dynamic phase details are assumed | The select encoding, direction, pulse widths of PHASESTEP and PHASELOADREG, and the return to the static phase after a relock are taken from the primitive's port list and marked as assumptions in `doc/clocking.rst`, because the ECP5 sysCLOCK PLL/DLL Design and Usage Guide was not available to the search tool. The simulation model follows the same assumptions. |
 | Bank VCCIO is written after routing | nextpnr sets a bank's VCCIO only from its outputs. `scripts/bank_vccio.py` writes the `BANK_VCC` of the LPF into the routed configuration for banks 3, 6 and 7. The effect on the 100 ohm termination of `bcr` in bank 7 has not been measured on a board. |
 | Link training takes about 130 us | A link needs about 80 events to lock after a reset or a retrain, because the shared phase loop visits each line once in 25 cycles and steps one tap per 4 votes while training. The testbench runs 100 warm-up events before every case. |
