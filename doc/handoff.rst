@@ -70,7 +70,9 @@ The bitstream is not kept in the repository. From the release commit
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
 The release run's bitstream of seed 1 had 1,395,753 bytes with a SHA-256
-beginning ``026d9c1dbd9ccd8c``.
+beginning ``026d9c1dbd9ccd8c``. This command, run from another clean clone of
+``d055e1f`` on the same machine and tools, gave the same bitstream byte for
+byte.
 
 with the tool versions of the release run:
 

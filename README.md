@@ -39,9 +39,9 @@ make -j4 ci
 It lints the RTL, checks the pin plan and the flow settings, runs the model's
 tests, the unit testbenches and the smoke case of the top-level testbench
 against the model, synthesizes the whole design, packs it for the device, and
-checks that every planted fault in `tests/mutants/table.csv` is caught. A
-trial from a clean clone took 9.5 minutes on the 15-core machine while a
-release run shared it.
+checks that every planted fault in `tests/mutants/table.csv` is caught.
+`.ci/run` from a clean clone of commit `13a13ff` with an empty HOME passed in
+19 minutes on the 15-core machine while two place and route runs shared it.
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -89,11 +89,12 @@ an unused placer variable from `flow/pnr.sh`, which left its command as run.
 | Line coverage of 90% | 97.1% | run 013 |
 | Smoke test on the synthesized netlist | every record matches, 93 checks | run 013 |
 | Four-state run with no unknown control output after reset | Icarus smoke run, 23 checks | run 013 |
-| Bitstream packs | seed 1, 1,395,753 bytes | run 013 |
+| Bitstream packs | seed 1, 1,395,753 bytes; `make bitstream COMMITTED_SEED=1 SEEDS=1` from another clean clone of `d055e1f` gave it again byte for byte | run 013 |
 | Floorplan applied | all 23 regions bound on every seed, 81 multipliers fixed; each region's flip-flops fit its tiles after control sets | run 013, `doc/floorplan.rst` |
 | Out-of-context margin of a third | every unit on both seeds, the smallest margin 1% (sums, seed 1) | run 009, `e4a1a0a` RTL; not rerun on the release RTL |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 165 pins, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database | `make ci` |
 | Planted faults caught | 5 of 5 | `make ci` |
+| CI from a clean clone with an empty HOME | every stage passed in 19 minutes | `.ci/run` at `13a13ff` |
 | Design review findings covered | DR-1 to DR-8 and LR-1 to LR-18 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
@@ -110,8 +111,8 @@ known weakness and every part not yet built.
 
 | Item | Reason |
 |---|---|
-| clk_core misses 120 MHz on seed 4 | 116.33 MHz on seed 4 of run 013, while seeds 1 to 3 meet it (121.8 to 124.1 MHz). The register block's access decode takes the control reset copy into its logic (`commit` includes `!rst_core`), and on seed 4 the reset copy was placed 19 rows below the control logic (8.60 ns, 81% routing). The same decode is the worst path of seed 3 with 0.21 ns of slack. Registering the decode, or using the reset only as a register reset, would remove the path; it was not done for 1.0. |
-| clk_capture margin is small | 161.16 MHz on the committed seed 1 (0.05 ns of slack) in the phase loop's select, which compares two 7-bit delays and adds the frame select in one cycle; 167.4 to 176.5 MHz on the other seeds (run 013). |
+| clk_core misses 120 MHz on seed 4 | 116.33 MHz on seed 4 of run 013, while seeds 1 to 3 meet it (121.8 to 124.1 MHz). The register block's access decode takes the control reset copy into its logic (`commit` includes `!rst_core`), and on seed 4 the reset copy was placed 19 rows below the control logic (8.60 ns, 81% routing). The same decode is the worst path of seed 3 with 0.21 ns of slack. A trial with the reset and pass copies placed in the regions of their units met clk_core on all four seeds (121.0 to 127.8 MHz) but moved clk_capture below 160 MHz on two seeds, so it was not adopted (`runs/014-reset-regions.md`). |
+| clk_capture margin is small | 161.16 MHz on the committed seed 1 (0.05 ns of slack) in the phase loop's select, which compares two 7-bit delays and adds the frame select in one cycle; 167.4 to 176.5 MHz on the other seeds (run 013). The frame search, from the receive window's pattern match through six gates into the frame count's reset, reached only 145.2 and 155.3 MHz on two seeds of another placement (run 014), so clk_capture depends on the placement; registering the match a cycle ahead would remove that path. |
 | Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold is not reported | nextpnr 0.11.1 gives no hold figures for ECP5, so hold inside a clock domain is not checked by any run. The crossing report checks the minimum routed delay of every crossing. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |

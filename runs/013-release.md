@@ -70,7 +70,9 @@ Y14..41`). Utilization: 42,588 LUT4, 51,454 flip-flops, 130 DP16KD and 81
 MULT18X18D of the 83,640, 83,640, 208 and 156 of the device.
 
 Bitstream: `build/pnr/mht_top.bit` from seed 1, 1,395,753 bytes, SHA-256
-beginning `026d9c1dbd9ccd8c`. It is not committed.
+beginning `026d9c1dbd9ccd8c`. It is not committed. After the run,
+`make bitstream COMMITTED_SEED=1 SEEDS=1` from another clean clone of
+`d055e1f` gave the same bitstream byte for byte (same size and SHA-256).
 
 ![placement](013-release.png)
 
@@ -89,7 +91,7 @@ beginning `026d9c1dbd9ccd8c`. It is not committed.
 - Seed 4 misses clk_core (116.33 MHz). The register block's access decode
   takes the control reset copy into its logic (`commit` includes
   `!rst_core`), so a reset copy placed away from the control logic lengthens
-  the path. Registering the decode or using the reset only as a register
-  reset would remove it; not done for this release.
+  the path. A trial with the reset copies in their units' regions met
+  clk_core on every seed but lost clk_capture on two (run 014).
 - clk_capture has 0.05 ns of slack on seed 1 in the phase loop's select.
 - Hold is not reported by nextpnr for ECP5.
