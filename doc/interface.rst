@@ -206,7 +206,7 @@ Host write of ``SDRAM_DATA`` while recording    The write finishes when a one-wo
 Host write to playback during playback          The write lands between two column reads. The column read in the same cycle gets the old word or the new word, and the order is free.
 Host read of the input spy during a capture     Returns the word as stored, which can belong to the capture in progress.
 Threshold write during an event                 ``SEED_THRESHOLD`` and ``HT_THRESHOLD`` are sampled when column 0 of an event enters the engines. A write applies to the first event whose column 0 enters after the write's acknowledge.
-``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        Takes effect at once. The event being read at the change is not sent, and the core follows the link column index again from the next accepted entry. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
+``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        ``ALIGN_DELAY`` takes effect at once and ``ORBIT_LENGTH`` one ``clk_core`` cycle after the write. The event being read at the change is not sent, and the core follows the link column index again from the next accepted entry. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
 Calibration write during an event               The lane uses the old or the new entry for a jet calibrated in the same cycle, and the order is free. Load the table with the outputs disabled.
 Access to a domain in reset                     Refused with IN_RESET, with no effect.
 Access while ``clk_core`` is stopped            TIMEOUT, then BUSY until the core acknowledges after it restarts.

@@ -38,16 +38,16 @@ Bunch counter reset
 edge that sees it high starts pass 0, so its arrival must stay clear of the
 sampling edges.
 
-=====================================  ============  ==============================
-Item                                   Value         Note
-=====================================  ============  ==============================
-Source clock to output                 1.0 to 3.0 ns assumed
-Board and input buffer delay           0.5 to 1.5 ns assumed
-Route from the pin to the register     below 2.0 ns  reported by the crossing report
-Arrival at the register                1.5 to 6.5 ns after the bunch clock edge
-Hold margin at the 0 ns edge           1.3 ns        hold time 0.2 ns assumed
-Setup margin at the 8.33 ns edge       1.6 ns        setup time 0.2 ns assumed
-=====================================  ============  ==============================
+=====================================  ==============  ===============================
+Item                                   Value           Note
+=====================================  ==============  ===============================
+Source clock to output                 1.0 to 3.0 ns   assumed
+Board and input buffer delay           0.5 to 1.5 ns   assumed
+Route from the pin to the register     below 2.0 ns    reported by the crossing report
+Arrival at the register                1.5 to 6.5 ns   after the bunch clock edge
+Hold margin at the 0 ns edge           1.3 ns          hold time 0.2 ns assumed
+Setup margin at the 8.33 ns edge       1.6 ns          setup time 0.2 ns assumed
+=====================================  ==============  ===============================
 
 Output link
 -----------
