@@ -70,8 +70,10 @@ Release 1.0 is made from commit `d055e1f`. Its release run from a clean
 checkout (`make -k -j8 release`, `runs/013-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
 commits after `d055e1f` change only documents, run records, the SDRAM pin
-report script (`make sdram-pins`, run on that run's SDF) and the removal of
-an unused placer variable from `flow/pnr.sh`, which left its command as run.
+report (`scripts/sdram_pins.py` with its tests and the `make sdram-pins`
+target, now part of `make release`, run on that run's SDF) and the removal
+of an unused placer variable from `flow/pnr.sh`, which left its command as
+run.
 
 ### Met
 
