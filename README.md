@@ -96,7 +96,7 @@ run.
 | Out-of-context margin of a third | every unit on both seeds, the smallest margin 1% (sums, seed 1) | run 009, `e4a1a0a` RTL; not rerun on the release RTL |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 165 pins, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database | `make ci` |
 | Planted faults caught | 5 of 5 | `make ci` |
-| CI from a clean clone with an empty HOME | every stage passed in 19 minutes | `.ci/run` at `13a13ff` |
+| CI from a clean clone with an empty HOME | every stage passed in 19 minutes, among them every unit testbench, on the RTL, testbenches and models of `d055e1f` | `.ci/run` at `13a13ff` |
 | Design review findings covered | DR-1 to DR-8 and LR-1 to LR-18 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
