@@ -93,7 +93,7 @@ run.
 | Four-state run with no unknown control output after reset | Icarus smoke run, 23 checks | run 013 |
 | Bitstream packs | seed 1, 1,395,753 bytes; `make bitstream COMMITTED_SEED=1 SEEDS=1` from another clean clone of `d055e1f` gave it again byte for byte | run 013 |
 | Floorplan applied | all 23 regions bound on every seed, 81 multipliers fixed; each region's flip-flops fit its tiles after control sets | run 013, `doc/floorplan.rst` |
-| Out-of-context margin of a third | every unit on both seeds, the smallest margin 1% (sums, seed 1) | run 009, `e4a1a0a` RTL; not rerun on the release RTL |
+| Out-of-context margin of a third | every unit on both seeds, the smallest margins 1% (`ht_mht` and `register_block`, seed 1) | run 015, the release RTL |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 165 pins, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database | `make ci` |
 | Planted faults caught | 5 of 5 | `make ci` |
 | CI from a clean clone with an empty HOME | every stage passed in 19 minutes, among them every unit testbench, on the RTL, testbenches and models of `d055e1f` | `.ci/run` at `13a13ff` |
@@ -118,7 +118,7 @@ known weakness and every part not yet built.
 | Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold is not reported | nextpnr 0.11.1 gives no hold figures for ECP5, so hold inside a clock domain is not checked by any run. The crossing report checks the minimum routed delay of every crossing. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |
-| Out-of-context runs do not time paths from ports | A unit's inputs are unconstrained out of context. The column feed's send count from `bcn` was such a path and showed up only in the full device (run 007). The sums meet their target by 1% on seed 1 (run 009). `make ooc` was not rerun on the release RTL. |
+| Out-of-context runs do not time paths from ports | A unit's inputs are unconstrained out of context. The column feed's send count from `bcn` was such a path and showed up only in the full device (run 007). The HT and MHT unit and the register block meet their target by 1% on seed 1 (run 015). |
 | SDRAM read data registers are in the fabric | An ECP5 I/O cell has one clock. The output, mask and enable registers take the I/O cells on `clk_core`, so the read data registers on `clk_read` stay in the fabric, with a routed spread of 2.17 ns over the 16 bits on seed 1 of run 013, which leaves 1.5 ns each side of the capture setting. The I/O cell clock-to-output and buffer delays are assumed (`doc/timing_budget.rst`). |
 | PLL dynamic phase details are assumed | The select encoding, direction, pulse widths of PHASESTEP and PHASELOADREG, and the return to the static phase after a relock are taken from the primitive's port list and marked as assumptions in `doc/clocking.rst`, because the ECP5 sysCLOCK PLL/DLL Design and Usage Guide was not available to the search tool. The simulation model follows the same assumptions. |
 | Bank VCCIO is written after routing | nextpnr sets a bank's VCCIO only from its outputs. `scripts/bank_vccio.py` writes the `BANK_VCC` of the LPF into the routed configuration for banks 3, 6 and 7. The effect on the 100 ohm termination of `bcr` in bank 7 has not been measured on a board. |
