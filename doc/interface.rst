@@ -107,6 +107,8 @@ Address     Name                  Access  Reset         Fields
 0x000017    SPY_EVENTS            RW      32            5:0, 1 to 32
 0x000018    LINK_RETRAIN          WO      \-            3:0, write 1 to retrain link 0 to 3
 0x000019    BCR_ERRORS            RO      0             15:0, off-schedule BCRs since the last core reset, saturating
+0x00001A    CENTRAL_BAND          RW      22            4:0, half-width of the central band in rows, 1 to 22
+0x00001B    CENTRAL_THRESHOLD     RW      30            11:0, GeV
 0x000020+l  LINK_STATUS           RO      \-            0: locked, 1: zeroed, 2: frame found, 3: all lines converged, 12:8: lines idle, 31:16: retrain count
 0x000024+l  LINK_PARITY_ERRORS    RO      0             Count of failing BCs, saturating
 0x000028+l  LINK_CRC_ERRORS       RO      0             Count of failing blocks, saturating
@@ -205,7 +207,7 @@ Host write of ``SDRAM_DATA`` while recording    The write finishes when a one-wo
 ``SDRAM_DATA`` read while the phase moves       The read waits until bit 31 of ``SDRAM_CAPTURE`` is 0, and a word fetched ahead before the ``SDRAM_CAPTURE`` write is fetched again, so every read that follows the write's acknowledge returns a word captured at the new setting. A move takes at most 1.6 us and ends before a 20 MHz host can launch its next read, but the move after a core reset can make a read answer TIMEOUT, so poll bit 31 first. Writes do not wait.
 Host write to playback during playback          The write lands between two column reads. The column read in the same cycle gets the old word or the new word, and the order is free.
 Host read of the input spy during a capture     Returns the word as stored, which can belong to the capture in progress.
-Threshold write during an event                 ``SEED_THRESHOLD`` and ``HT_THRESHOLD`` are sampled when column 0 of an event enters the engines. A write applies to the first event whose column 0 enters after the write's acknowledge.
+Threshold or band write during an event         ``SEED_THRESHOLD``, ``HT_THRESHOLD``, ``CENTRAL_BAND`` and ``CENTRAL_THRESHOLD`` are sampled when column 0 of an event enters the engines. A write applies to the first event whose column 0 enters after the write's acknowledge, at full rate too. The events already inside keep the values they sampled, so no event mixes old and new values, and the seam jets of an event are judged with its own values after the next event has started.
 ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        ``ALIGN_DELAY`` takes effect at once and ``ORBIT_LENGTH`` one ``clk_core`` cycle after the write. The event being read at the change is not sent, and the core follows the link column index again from the next accepted entry. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
 Calibration write during an event               The lane uses the old or the new entry for a jet calibrated in the same cycle, and the order is free. Load the table with the outputs disabled.
 Access to a domain in reset                     Refused with IN_RESET, with no effect.

@@ -324,6 +324,43 @@ When a flagged jet has ``E' > HT_THRESHOLD``, HT and MHT are both sent as 255.
 The MHT phi is computed as usual. A flagged jet below the threshold changes no
 sum. Every jet carries its flag into the record.
 
+Central HT and MHT
+~~~~~~~~~~~~~~~~~~
+
+A second set of sums is formed over the central jets only. A jet is central
+when its seed row ``r`` lies within ``CENTRAL_BAND`` rows of eta 0, which runs
+between rows 21 and 22:
+
+    ``22 - CENTRAL_BAND <= r <= 21 + CENTRAL_BAND``
+
+With ``CENTRAL_BAND`` = ``B`` the band is ``|eta| < 0.1 B``. The supported
+values are 1 (rows 21 and 22) to 22 (every row). A value of 0 makes no jet
+central, and values above 22 act as 22.
+
+A central jet enters the central sums when ``E' > CENTRAL_THRESHOLD``, the
+same compare as for ``HT_THRESHOLD``. Then central ``HT = sum E'``, central
+``MHx = -sum Ex`` and central ``MHy = -sum Ey`` over those jets. Central MHT and
+its phi follow from central MHx and MHy by the same rotations, rounding, phi
+code and quad-linear code as the full-grid values. A flagged central jet with
+``E' > CENTRAL_THRESHOLD`` sets central HT and central MHT to 255. A flagged
+jet outside the band changes no central field, and the full-grid fields
+follow the full-grid rule above whatever the band.
+
+The two thresholds are independent. A jet can enter the central sums and not
+the full-grid sums when ``CENTRAL_THRESHOLD`` is below ``HT_THRESHOLD``.
+
+After a board reset the band is 22 and the central threshold is 30, equal to
+the HT threshold, so the central fields equal the full-grid fields until the
+band or the threshold is set. The band that a trigger menu wants depends on the
+downstream selection, and a board that has not yet been configured then sends
+central values that are consistent with the full-grid ones rather than a band
+that no menu asked for.
+
+``CENTRAL_BAND`` and ``CENTRAL_THRESHOLD`` are sampled with ``HT_THRESHOLD`` when
+column 0 of an event enters the engines, and every jet of the event, including
+the seam jets that leave the engines after the next event's column 0, is
+judged against the band and thresholds of its own event.
+
 Sort order
 ~~~~~~~~~~
 
@@ -347,9 +384,9 @@ Bits         Field
 23 to 30     HT, quad-linear code
 31 to 38     MHT, quad-linear code
 39 to 46     MHT phi code
-47 to 54     Central HT (reserved, 0)
-55 to 62     Central MHT (reserved, 0)
-63 to 70     Central MHT phi (reserved, 0)
+47 to 54     Central HT, quad-linear code
+55 to 62     Central MHT, quad-linear code
+63 to 70     Central MHT phi code
 71 to 77     Jet count, saturating at 127
 78 to 377    Twelve jets, jet ``n`` at ``78 + 25 n``
 378          Playback, 1 when the event came from the playback memories
@@ -363,10 +400,10 @@ to 23 and the flag in bit 24. The CRC-16 uses the polynomial 0x1021, starts from
 the link CRC.
 
 The requirements estimate a record of about 352 bits in five BCs. The fields
-above take 379 bits, and the later central HT, MHT and phi add at least 22 bits
-to the 352, so neither fits the 360 bits of five BCs. The record is six BCs
-from the first release, with the central fields reserved, so that adding them
-changes neither the layout nor the latency.
+above take 379 bits, so they do not fit the 360 bits of five BCs. The record
+has been six BCs since the first release, which held bits 47 to 70 at zero for
+the central fields, so adding them changed neither the layout, the CRC range
+nor the latency.
 
 Output link
 ~~~~~~~~~~~

@@ -15,6 +15,8 @@ module column_feed
   input  logic [5:0]         align_delay,
   input  logic [7:0]         seed_threshold,
   input  logic [11:0]        ht_threshold,
+  input  logic [4:0]         central_band,
+  input  logic [11:0]        central_threshold,
   input  logic               playback_enable,
   input  logic [5:0]         playback_events,
   input  logic               spy_arm,
@@ -358,6 +360,8 @@ module column_feed
   logic [11:0] event_bunch;
   logic [7:0]  event_seed_threshold;
   logic [11:0] event_ht_threshold;
+  logic [4:0]  event_central_band;
+  logic [11:0] event_central_threshold;
   logic        event_bcr_error;
   logic        event_playback;
   logic        spy_next_event;
@@ -415,6 +419,8 @@ module column_feed
             event_bunch <= checked_send;
             event_seed_threshold <= seed_threshold;
             event_ht_threshold <= ht_threshold;
+            event_central_band <= central_band;
+            event_central_threshold <= central_threshold;
             event_bcr_error <= bcr_error;
             event_playback <= playback_enable;
             playback_active <= playback_enable;
@@ -442,6 +448,8 @@ module column_feed
           column_info.bunch <= checked_first ? checked_send : event_bunch;
           column_info.seed_threshold <= checked_first ? seed_threshold : event_seed_threshold;
           column_info.ht_threshold <= checked_first ? ht_threshold : event_ht_threshold;
+          column_info.central_band <= checked_first ? central_band : event_central_band;
+          column_info.central_threshold <= checked_first ? central_threshold : event_central_threshold;
 
           column_towers <= presented_towers;
           spy_towers <= presented_towers;

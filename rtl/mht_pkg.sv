@@ -35,6 +35,8 @@ package mht_pkg;
   localparam logic [5:0] DEFAULT_ALIGN_DELAY = 6'd10;
   localparam logic [7:0] DEFAULT_SEED_THRESHOLD = 8'd4;
   localparam logic [11:0] DEFAULT_HT_THRESHOLD = 12'd30;
+  localparam logic [4:0] DEFAULT_CENTRAL_BAND = 5'd22;
+  localparam logic [11:0] DEFAULT_CENTRAL_THRESHOLD = 12'd30;
 
   typedef logic [ROWS-1:0][TOWER_WIDTH-1:0] column_t;
 
@@ -46,6 +48,8 @@ package mht_pkg;
     logic [11:0] bunch;
     logic [7:0]  seed_threshold;
     logic [11:0] ht_threshold;
+    logic [4:0]  central_band;
+    logic [11:0] central_threshold;
   } column_info_t;
 
   // event summary taken at column 63

@@ -202,6 +202,8 @@ module mht_top
   logic [5:0]  align_delay;
   logic [7:0]  seed_threshold;
   logic [11:0] ht_threshold;
+  logic [4:0]  central_band;
+  logic [11:0] central_threshold;
   logic        playback_enable;
   logic        spy_arm;
   logic        output_enable;
@@ -336,6 +338,8 @@ module mht_top
     .align_delay,
     .seed_threshold,
     .ht_threshold,
+    .central_band,
+    .central_threshold,
     .playback_enable,
     .playback_events,
     .spy_arm,
@@ -539,6 +543,8 @@ module mht_top
     .align_delay,
     .seed_threshold,
     .ht_threshold,
+    .central_band,
+    .central_threshold,
     .playback_enable,
     .spy_arm,
     .output_enable,

@@ -23,6 +23,8 @@ module register_block (
   output logic [5:0]       align_delay,
   output logic [7:0]       seed_threshold,
   output logic [11:0]      ht_threshold,
+  output logic [4:0]       central_band,
+  output logic [11:0]      central_threshold,
   output logic             playback_enable,
   output logic             recorder_enable,
   output logic             recorder_freeze,
@@ -298,6 +300,14 @@ module register_block (
         register_writable = 1'b1;
       8'h19:
         register_value = {16'd0, bcr_errors};
+      8'h1A: begin
+        register_value    = {27'd0, central_band};
+        register_writable = 1'b1;
+      end
+      8'h1B: begin
+        register_value    = {20'd0, central_threshold};
+        register_writable = 1'b1;
+      end
       8'h20, 8'h21, 8'h22, 8'h23:
         register_value = {link_retrain_count_q[link], 3'd0, link_lines_idle_q[link], 4'd0,
                           link_lines_converged_q[link], link_frame_found_q[link], link_zeroed_q[link],
@@ -457,6 +467,8 @@ module register_block (
       align_delay     <= mht_pkg::DEFAULT_ALIGN_DELAY;
       seed_threshold  <= mht_pkg::DEFAULT_SEED_THRESHOLD;
       ht_threshold    <= mht_pkg::DEFAULT_HT_THRESHOLD;
+      central_band    <= mht_pkg::DEFAULT_CENTRAL_BAND;
+      central_threshold <= mht_pkg::DEFAULT_CENTRAL_THRESHOLD;
       playback_events <= 6'd32;
       spy_events      <= 6'd32;
       sdram_capture_phase <= 5'd8;
@@ -469,6 +481,8 @@ module register_block (
         8'h13: align_delay     <= request_data[5:0];
         8'h14: seed_threshold  <= request_data[7:0];
         8'h15: ht_threshold    <= request_data[11:0];
+        8'h1A: central_band    <= request_data[4:0];
+        8'h1B: central_threshold <= request_data[11:0];
         8'h16: playback_events <= request_data[5:0];
         8'h17: spy_events      <= request_data[5:0];
         8'h44: {sdram_capture_cycle, sdram_capture_phase} <= {request_data[9:8], request_data[4:0]};
