@@ -24,6 +24,7 @@ lint_off -rule UNUSEDSIGNAL -file "*mht_top.sv" -match "*lane_close*"
 // The record builder runs on its fixed schedule and checks tags, so the done pulses are spare.
 lint_off -rule UNUSEDSIGNAL -file "*mht_top.sv" -match "*sorter_done*"
 lint_off -rule UNUSEDSIGNAL -file "*mht_top.sv" -match "*sums_done*"
+lint_off -rule UNUSEDSIGNAL -file "*mht_top.sv" -match "*central_done*"
 
 // The held event's valid bit is implied by the pending flag.
 lint_off -rule UNUSEDSIGNAL -file "*record_builder.sv" -match "*held_event*"

@@ -6,8 +6,8 @@ module ht_mht
   input  logic                        clk_core,
   input  logic                        rst_core,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Only column 0 and its threshold are used, and the close's copy of the
-  // threshold is not needed.
+  // Only column 0 and its thresholds and band are used, and the close's copy
+  // of the threshold is not needed.
   input  column_info_t                column_info,
   input  calibrated_jet_t [LANES-1:0] jet,
   input  event_close_t                event_close,
@@ -16,7 +16,12 @@ module ht_mht
   output logic [7:0]                  mht_code,
   output logic [7:0]                  phi_code,
   output logic [1:0]                  tag,
-  output logic                        done
+  output logic                        done,
+  output logic [7:0]                  central_ht_code,
+  output logic [7:0]                  central_mht_code,
+  output logic [7:0]                  central_phi_code,
+  output logic [1:0]                  central_tag,
+  output logic                        central_done
 );
 
   localparam int VECTOR_WIDTH = 26;
@@ -24,39 +29,67 @@ module ht_mht
   localparam logic [15:0] PHI_ROUNDING = 16'd128;
   localparam logic [15:0] GAIN_INVERSE = 16'd39797;
 
-  // Latch the threshold of each event at its column 0. Events two tags apart
-  // never overlap, so tag bit 0 is enough to tell them apart.
+  // Latch the thresholds and band of each event at its column 0. Events two
+  // tags apart never overlap, so tag bit 0 is enough to tell them apart.
   logic [1:0][11:0] threshold;
+  logic [1:0][11:0] central_threshold;
+  logic [1:0][5:0]  band_low;
+  logic [1:0][5:0]  band_high;
 
   always_ff @(posedge clk_core)
-    if (rst_core)
+    if (rst_core) begin
       threshold <= {2{DEFAULT_HT_THRESHOLD}};
-    else if (column_info.valid && column_info.column == 6'd0)
+      central_threshold <= {2{DEFAULT_CENTRAL_THRESHOLD}};
+      band_low <= '0;
+      band_high <= {2{6'd43}};
+    end else if (column_info.valid && column_info.column == 6'd0) begin
       threshold[column_info.tag[0]] <= column_info.ht_threshold;
+      central_threshold[column_info.tag[0]] <= column_info.central_threshold;
+      band_low[column_info.tag[0]] <= column_info.central_band >= 5'd22 ? 6'd0 : 6'd22 - 6'(column_info.central_band);
+      band_high[column_info.tag[0]] <= 6'd21 + 6'(column_info.central_band);
+    end
 
-  // Compare with both thresholds and pick by tag, which keeps the tag off the
-  // carry chains. Each compare is the borrow of one subtraction, so that a
-  // single LUT follows the chains.
+  // Compare with both copies and pick by tag, which keeps the tag off the
+  // carry chains. Each compare is the borrow of one subtraction, so that
+  // short LUT logic follows the chains. Set 0 holds the full grid and set 1
+  // the central jets.
+  localparam int SETS = 2;
+
   logic [LANES-1:0][CALIBRATED_WIDTH-1:0]        energy_1;
   logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] x_1;
   logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] y_1;
   logic [LANES-1:0]                              flag_1;
-  logic [LANES-1:0]                              kept;
+  logic [SETS-1:0][LANES-1:0]                    kept;
 
   for (genvar k = 0; k < LANES; k++) begin : gen_compare
-    logic [CALIBRATED_WIDTH:0] even_difference;
-    logic [CALIBRATED_WIDTH:0] odd_difference;
+    logic [1:0] above;
+    logic [1:0] central_above;
+    logic [1:0] in_band;
 
-    assign even_difference = {1'b0, threshold[0]} - {1'b0, jet[k].energy};
-    assign odd_difference = {1'b0, threshold[1]} - {1'b0, jet[k].energy};
+    for (genvar c = 0; c < 2; c++) begin : gen_copy
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [CALIBRATED_WIDTH:0] difference;
+      logic [CALIBRATED_WIDTH:0] central_difference;
+      logic [6:0]                below_low;
+      logic [6:0]                above_high;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      assign difference = {1'b0, threshold[c]} - {1'b0, jet[k].energy};
+      assign central_difference = {1'b0, central_threshold[c]} - {1'b0, jet[k].energy};
+      assign below_low = {1'b0, jet[k].eta} - {1'b0, band_low[c]};
+      assign above_high = {1'b0, band_high[c]} - {1'b0, jet[k].eta};
+      assign above[c] = difference[CALIBRATED_WIDTH];
+      assign central_above[c] = central_difference[CALIBRATED_WIDTH];
+      assign in_band[c] = !below_low[6] && !above_high[6];
+    end
 
     always_ff @(posedge clk_core) begin
       energy_1[k] <= jet[k].energy;
       x_1[k] <= jet[k].ex;
       y_1[k] <= jet[k].ey;
       flag_1[k] <= jet[k].flag;
-      kept[k] <= jet[k].valid
-                 && (jet[k].tag[0] ? odd_difference[CALIBRATED_WIDTH] : even_difference[CALIBRATED_WIDTH]);
+      kept[0][k] <= jet[k].valid && above[jet[k].tag[0]];
+      kept[1][k] <= jet[k].valid && central_above[jet[k].tag[0]] && in_band[jet[k].tag[0]];
     end
   end
 
@@ -85,132 +118,178 @@ module ht_mht
     return sum[20:1];
   endfunction
 
-  // Keep the jets above the threshold of their own event and add them in pairs
-  localparam int LANE_PAIRS = LANES / 2;
-
-  logic [LANES-1:0][CALIBRATED_WIDTH-1:0]        kept_energy;
-  logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] kept_x;
-  logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] kept_y;
-  logic [LANE_PAIRS-1:0][12:0]                   pair_energy;
-  logic signed [LANE_PAIRS-1:0][13:0]            pair_x;
-  logic signed [LANE_PAIRS-1:0][13:0]            pair_y;
-  logic [LANE_PAIRS-1:0]                         pair_flag;
-
-  always_comb
-    for (int k = 0; k < LANES; k++) begin
-      kept_energy[k] = kept[k] ? energy_1[k] : '0;
-      kept_x[k] = kept[k] ? x_1[k] : '0;
-      kept_y[k] = kept[k] ? y_1[k] : '0;
-    end
-
-  always_ff @(posedge clk_core)
-    for (int k = 0; k < LANE_PAIRS; k++) begin
-      pair_energy[k] <= 13'(chain_add(20'(kept_energy[2*k]), 20'(kept_energy[2*k+1])));
-      pair_x[k] <= 14'(chain_add(20'(signed'(kept_x[2*k])), 20'(signed'(kept_x[2*k+1]))));
-      pair_y[k] <= 14'(chain_add(20'(signed'(kept_y[2*k])), 20'(signed'(kept_y[2*k+1]))));
-      pair_flag[k] <= (kept[2*k] && flag_1[2*k]) || (kept[2*k+1] && flag_1[2*k+1]);
-    end
-
-  // Add four pairs per half in two levels
-  logic [14:0]        half_energy [2];
-  logic signed [15:0] half_x [2];
-  logic signed [15:0] half_y [2];
-  logic               half_flag;
-
-  for (genvar h = 0; h < 2; h++) begin : gen_half
-    logic [13:0]        energy_second [2];
-    logic signed [14:0] x_second [2];
-    logic signed [14:0] y_second [2];
-
-    for (genvar i = 0; i < 2; i++) begin : gen_second
-      localparam int A = LANE_PAIRS / 2 * h + 2 * i;
-
-      assign energy_second[i] = 14'(chain_add(20'(pair_energy[A]), 20'(pair_energy[A+1])));
-      assign x_second[i] = 15'(chain_add(20'(signed'(pair_x[A])), 20'(signed'(pair_x[A+1]))));
-      assign y_second[i] = 15'(chain_add(20'(signed'(pair_y[A])), 20'(signed'(pair_y[A+1]))));
-    end
-
-    always_ff @(posedge clk_core) begin
-      half_energy[h] <= 15'(chain_add(20'(energy_second[0]), 20'(energy_second[1])));
-      half_x[h] <= 16'(chain_add(20'(x_second[0]), 20'(x_second[1])));
-      half_y[h] <= 16'(chain_add(20'(y_second[0]), 20'(y_second[1])));
-    end
-  end
-
-  always_ff @(posedge clk_core)
-    half_flag <= |pair_flag;
-
   // Delay the close to the accumulators. The jets of an event end at least one
   // cycle before its close, so they are all in by then.
   logic       close_1;
   logic [1:0] close_tag_1;
   logic       close_2;
   logic [1:0] close_tag_2;
+  logic       close_3;
 
   always_ff @(posedge clk_core) begin
     close_1 <= event_close.valid && !rst_core;
     close_tag_1 <= event_close.tag;
     close_2 <= close_1 && !rst_core;
     close_tag_2 <= close_tag_1;
+    close_3 <= close_2 && !rst_core;
   end
 
-  // Accumulate the sums, and -sum Ex and -sum Ey beside them
-  logic [19:0]        half_x_0;
-  logic [19:0]        half_x_1;
-  logic [19:0]        half_y_0;
-  logic [19:0]        half_y_1;
-  logic [18:0]        ht_next;
-  logic signed [19:0] x_next;
-  logic signed [19:0] x_negative_next;
-  logic signed [19:0] y_next;
-  logic signed [19:0] y_negative_next;
-  logic signed [19:0] y_less_next;
-  logic signed [19:0] y_negative_less_next;
-  logic [18:0]        ht_total;
-  logic signed [19:0] x_total;
-  logic signed [19:0] x_negative_total;
-  logic signed [19:0] y_total;
-  logic signed [19:0] y_negative_total;
-  logic signed [19:0] y_less_total;
-  logic signed [19:0] y_negative_less_total;
-  logic               saturated_total;
+  // Start values of the rotations, taken at the close
+  typedef struct packed {
+    logic [18:0] ht;
+    logic        saturated;
+    logic        turned;
+    logic [19:0] magnitude_x;
+    logic [19:0] magnitude_y;
+    logic [19:0] w;
+    logic [19:0] v;
+  } start_t;
 
-  assign half_x_0 = 20'(half_x[0]);
-  assign half_x_1 = 20'(half_x[1]);
-  assign half_y_0 = 20'(half_y[0]);
-  assign half_y_1 = 20'(half_y[1]);
-  assign ht_next = 19'(add_three(20'(ht_total), 20'(half_energy[0]), 20'(half_energy[1]), 1'b0));
-  assign x_next = add_three(x_total, half_x_0, half_x_1, 1'b0);
-  assign x_negative_next = add_three(x_negative_total, ~half_x_0, ~half_x_1, 1'b1);
-  assign y_next = add_three(y_total, half_y_0, half_y_1, 1'b0);
-  assign y_negative_next = add_three(y_negative_total, ~half_y_0, ~half_y_1, 1'b1);
-  assign y_less_next = add_three(y_less_total, half_y_0, half_y_1, 1'b0);
-  assign y_negative_less_next = add_three(y_negative_less_total, ~half_y_0, ~half_y_1, 1'b1);
+  start_t [SETS-1:0] close_start;
 
-  always_ff @(posedge clk_core)
-    if (rst_core || close_2) begin
-      ht_total <= '0;
-      x_total <= '0;
-      x_negative_total <= '0;
-      y_total <= '0;
-      y_negative_total <= '0;
-      y_less_total <= '1;
-      y_negative_less_total <= '1;
-      saturated_total <= 1'b0;
-    end else begin
-      ht_total <= ht_next;
-      x_total <= x_next;
-      x_negative_total <= x_negative_next;
-      y_total <= y_next;
-      y_negative_total <= y_negative_next;
-      y_less_total <= y_less_next;
-      y_negative_less_total <= y_negative_less_next;
-      saturated_total <= saturated_total || half_flag;
+  localparam int LANE_PAIRS = LANES / 2;
+
+  for (genvar set = 0; set < SETS; set++) begin : gen_set
+    // Keep the jets of the set and add them in pairs
+    logic [LANES-1:0][CALIBRATED_WIDTH-1:0]        kept_energy;
+    logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] kept_x;
+    logic signed [LANES-1:0][PROJECTION_WIDTH-1:0] kept_y;
+    logic [LANE_PAIRS-1:0][12:0]                   pair_energy;
+    logic signed [LANE_PAIRS-1:0][13:0]            pair_x;
+    logic signed [LANE_PAIRS-1:0][13:0]            pair_y;
+    logic [LANE_PAIRS-1:0]                         pair_flag;
+
+    always_comb
+      for (int k = 0; k < LANES; k++) begin
+        kept_energy[k] = kept[set][k] ? energy_1[k] : '0;
+        kept_x[k] = kept[set][k] ? x_1[k] : '0;
+        kept_y[k] = kept[set][k] ? y_1[k] : '0;
+      end
+
+    always_ff @(posedge clk_core)
+      for (int k = 0; k < LANE_PAIRS; k++) begin
+        pair_energy[k] <= 13'(chain_add(20'(kept_energy[2*k]), 20'(kept_energy[2*k+1])));
+        pair_x[k] <= 14'(chain_add(20'(signed'(kept_x[2*k])), 20'(signed'(kept_x[2*k+1]))));
+        pair_y[k] <= 14'(chain_add(20'(signed'(kept_y[2*k])), 20'(signed'(kept_y[2*k+1]))));
+        pair_flag[k] <= (kept[set][2*k] && flag_1[2*k]) || (kept[set][2*k+1] && flag_1[2*k+1]);
+      end
+
+    // Add four pairs per half in two levels
+    logic [14:0]        half_energy [2];
+    logic signed [15:0] half_x [2];
+    logic signed [15:0] half_y [2];
+    logic               half_flag;
+
+    for (genvar h = 0; h < 2; h++) begin : gen_half
+      logic [13:0]        energy_second [2];
+      logic signed [14:0] x_second [2];
+      logic signed [14:0] y_second [2];
+
+      for (genvar i = 0; i < 2; i++) begin : gen_second
+        localparam int A = LANE_PAIRS / 2 * h + 2 * i;
+
+        assign energy_second[i] = 14'(chain_add(20'(pair_energy[A]), 20'(pair_energy[A+1])));
+        assign x_second[i] = 15'(chain_add(20'(signed'(pair_x[A])), 20'(signed'(pair_x[A+1]))));
+        assign y_second[i] = 15'(chain_add(20'(signed'(pair_y[A])), 20'(signed'(pair_y[A+1]))));
+      end
+
+      always_ff @(posedge clk_core) begin
+        half_energy[h] <= 15'(chain_add(20'(energy_second[0]), 20'(energy_second[1])));
+        half_x[h] <= 16'(chain_add(20'(x_second[0]), 20'(x_second[1])));
+        half_y[h] <= 16'(chain_add(20'(y_second[0]), 20'(y_second[1])));
+      end
     end
 
-  // Take |MHx|, |MHy|, w = -y after the turn and v = w - 1 at the close. The
-  // unsigned magnitudes also hold 2^19. The accumulators of sum Ey - 1 and
-  // MHy - 1 start from -1, so that v needs no subtraction of its own.
+    always_ff @(posedge clk_core)
+      half_flag <= |pair_flag;
+
+    // Accumulate the sums, and -sum Ex and -sum Ey beside them
+    logic [19:0]        half_x_0;
+    logic [19:0]        half_x_1;
+    logic [19:0]        half_y_0;
+    logic [19:0]        half_y_1;
+    logic [18:0]        ht_next;
+    logic signed [19:0] x_next;
+    logic signed [19:0] x_negative_next;
+    logic signed [19:0] y_next;
+    logic signed [19:0] y_negative_next;
+    logic signed [19:0] y_less_next;
+    logic signed [19:0] y_negative_less_next;
+    logic [18:0]        ht_total;
+    logic signed [19:0] x_total;
+    logic signed [19:0] x_negative_total;
+    logic signed [19:0] y_total;
+    logic signed [19:0] y_negative_total;
+    logic signed [19:0] y_less_total;
+    logic signed [19:0] y_negative_less_total;
+    logic               saturated_total;
+
+    assign half_x_0 = 20'(half_x[0]);
+    assign half_x_1 = 20'(half_x[1]);
+    assign half_y_0 = 20'(half_y[0]);
+    assign half_y_1 = 20'(half_y[1]);
+    assign ht_next = 19'(add_three(20'(ht_total), 20'(half_energy[0]), 20'(half_energy[1]), 1'b0));
+    assign x_next = add_three(x_total, half_x_0, half_x_1, 1'b0);
+    assign x_negative_next = add_three(x_negative_total, ~half_x_0, ~half_x_1, 1'b1);
+    assign y_next = add_three(y_total, half_y_0, half_y_1, 1'b0);
+    assign y_negative_next = add_three(y_negative_total, ~half_y_0, ~half_y_1, 1'b1);
+    assign y_less_next = add_three(y_less_total, half_y_0, half_y_1, 1'b0);
+    assign y_negative_less_next = add_three(y_negative_less_total, ~half_y_0, ~half_y_1, 1'b1);
+
+    always_ff @(posedge clk_core)
+      if (rst_core || close_2) begin
+        ht_total <= '0;
+        x_total <= '0;
+        x_negative_total <= '0;
+        y_total <= '0;
+        y_negative_total <= '0;
+        y_less_total <= '1;
+        y_negative_less_total <= '1;
+        saturated_total <= 1'b0;
+      end else begin
+        ht_total <= ht_next;
+        x_total <= x_next;
+        x_negative_total <= x_negative_next;
+        y_total <= y_next;
+        y_negative_total <= y_negative_next;
+        y_less_total <= y_less_next;
+        y_negative_less_total <= y_negative_less_next;
+        saturated_total <= saturated_total || half_flag;
+      end
+
+    // Take |MHx|, |MHy|, w = -y after the turn and v = w - 1 at the close.
+    // The unsigned magnitudes also hold 2^19. The accumulators of sum Ey - 1
+    // and MHy - 1 start from -1, so that v needs no subtraction of its own.
+    assign close_start[set] = '{
+      ht: ht_next,
+      saturated: saturated_total || half_flag,
+      turned: x_negative_next[19],
+      magnitude_x: x_negative_next[19] ? x_next : x_negative_next,
+      magnitude_y: y_negative_next[19] ? y_next : y_negative_next,
+      w: x_negative_next[19] ? y_negative_next : y_next,
+      v: x_negative_next[19] ? y_negative_less_next : y_less_next
+    };
+  end
+
+  // Send the full-grid vector through the rotations at the close and the
+  // central vector one cycle behind it, which the free-running pipelines
+  // take without a stall
+  start_t     central_held;
+  start_t     start;
+  logic [1:0] start_tag;
+  logic       start_central;
+
+  always_ff @(posedge clk_core)
+    if (close_2) begin
+      central_held <= close_start[1];
+      start <= close_start[0];
+      start_tag <= close_tag_2;
+      start_central <= 1'b0;
+    end else if (close_3) begin
+      start <= central_held;
+      start_central <= 1'b1;
+    end
+
   logic [18:0] ht_final;
   logic [19:0] magnitude_x;
   logic [19:0] magnitude_y;
@@ -218,19 +297,14 @@ module ht_mht
   logic [19:0] start_v;
   logic        turned;
   logic        saturated_final;
-  logic [1:0]  start_tag;
 
-  always_ff @(posedge clk_core)
-    if (close_2) begin
-      ht_final <= ht_next;
-      saturated_final <= saturated_total || half_flag;
-      start_tag <= close_tag_2;
-      turned <= x_negative_next[19];
-      magnitude_x <= x_negative_next[19] ? x_next : x_negative_next;
-      magnitude_y <= y_negative_next[19] ? y_next : y_negative_next;
-      start_w <= x_negative_next[19] ? y_negative_next : y_next;
-      start_v <= x_negative_next[19] ? y_negative_less_next : y_less_next;
-    end
+  assign ht_final = start.ht;
+  assign saturated_final = start.saturated;
+  assign turned = start.turned;
+  assign magnitude_x = start.magnitude_x;
+  assign magnitude_y = start.magnitude_y;
+  assign start_w = start.w;
+  assign start_v = start.v;
 
   // Run the first two steps of the phi rotation on the guard-bit vector. The
   // normalized vector differs from it by a power of two, and these steps lose
@@ -268,28 +342,25 @@ module ht_mht
   // code of prefix ORs. Only t / 4 is decided here. The last two bits of t
   // take three more levels of logic, so they are decided from the registered
   // code while the vector is shifted by 4 (t / 4).
-  logic [19:0] magnitude_either;
   logic [19:0] longer;
   logic [2:0]  quarter;
 
-  assign magnitude_either = magnitude_x | magnitude_y;
-
-  // OR the magnitudes in pairs of bits first. The keep attribute holds this
-  // level, since synthesis otherwise shares the prefixes into a long chain
-  // of LUTs.
+  // OR both magnitudes in pairs of bits first, four bits to a LUT. The keep
+  // attribute holds this level, since synthesis otherwise shares the
+  // prefixes into a long chain of LUTs.
   (* keep *) logic [9:0] pair_set;
 
   for (genvar j = 0; j < 10; j++) begin : gen_pair_set
-    assign pair_set[j] = |magnitude_either[2*j+1:2*j];
+    assign pair_set[j] = |{magnitude_x[2*j+1:2*j], magnitude_y[2*j+1:2*j]};
   end
 
   for (genvar b = 0; b < 20; b++) begin : gen_longer
     if (b % 2 == 0) begin : gen_even
       assign longer[b] = |pair_set[9:b/2];
     end else if (b < 19) begin : gen_odd
-      assign longer[b] = magnitude_either[b] || |pair_set[9:b/2+1];
+      assign longer[b] = magnitude_x[b] || magnitude_y[b] || |pair_set[9:b/2+1];
     end else begin : gen_top
-      assign longer[b] = magnitude_either[b];
+      assign longer[b] = magnitude_x[b] || magnitude_y[b];
     end
   end
 
@@ -432,6 +503,7 @@ module ht_mht
 
   // Carry the flags, tag and HT beside the rotations
   typedef struct packed {
+    logic        central;
     logic        zero;
     logic        large_vector;
     logic        saturated;
@@ -447,8 +519,8 @@ module ht_mht
   logic                      final_valid;
 
   always_ff @(posedge clk_core) begin
-    stage_valid <= rst_core ? '0 : {stage_valid[SIDE_STAGES-1:0], close_2};
-    side <= {side[SIDE_STAGES-2:0], {magnitude_either == '0, longer[13], saturated_final, start_tag, ht_final}};
+    stage_valid <= rst_core ? '0 : {stage_valid[SIDE_STAGES-1:0], close_2 || close_3};
+    side <= {side[SIDE_STAGES-2:0], {start_central, pair_set == '0, longer[13], saturated_final, start_tag, ht_final}};
   end
 
   assign final_side = side[SIDE_STAGES-1];
@@ -461,6 +533,7 @@ module ht_mht
   logic [35:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        over;
+  logic        central_m;
   logic        zero_m;
   logic        saturated_m;
   logic [1:0]  tag_m;
@@ -524,6 +597,7 @@ module ht_mht
     below_1024 <= final_x[17:0] < X_BELOW_1024;
     below_4096 <= final_x[17:0] < X_BELOW_4096;
     over <= final_x[MAGNITUDE_WIDTH-1:18] != '0 || final_side.large_vector;
+    central_m <= final_side.central;
     zero_m <= final_side.zero;
     saturated_m <= final_side.saturated;
     tag_m <= final_side.tag;
@@ -554,6 +628,15 @@ module ht_mht
     else
       mht_quad = 8'd255;
 
+  // Hand out the full-grid codes and, one cycle later, the central codes
+  logic [7:0] ht_result;
+  logic [7:0] mht_result;
+  logic [7:0] phi_result;
+
+  assign ht_result = saturated_m ? 8'd255 : ht_quad_m;
+  assign mht_result = (saturated_m || over) ? 8'd255 : mht_quad;
+  assign phi_result = zero_m ? 8'd0 : final_z[15:8];
+
   always_ff @(posedge clk_core)
     if (rst_core) begin
       ht_code <= '0;
@@ -561,13 +644,25 @@ module ht_mht
       phi_code <= '0;
       tag <= '0;
       done <= 1'b0;
+      central_ht_code <= '0;
+      central_mht_code <= '0;
+      central_phi_code <= '0;
+      central_tag <= '0;
+      central_done <= 1'b0;
     end else begin
-      done <= valid_m;
-      if (valid_m) begin
-        ht_code <= saturated_m ? 8'd255 : ht_quad_m;
-        mht_code <= (saturated_m || over) ? 8'd255 : mht_quad;
-        phi_code <= zero_m ? 8'd0 : final_z[15:8];
+      done <= valid_m && !central_m;
+      central_done <= valid_m && central_m;
+      if (valid_m && !central_m) begin
+        ht_code <= ht_result;
+        mht_code <= mht_result;
+        phi_code <= phi_result;
         tag <= tag_m;
+      end
+      if (valid_m && central_m) begin
+        central_ht_code <= ht_result;
+        central_mht_code <= mht_result;
+        central_phi_code <= phi_result;
+        central_tag <= tag_m;
       end
     end
 

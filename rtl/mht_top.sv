@@ -425,6 +425,11 @@ module mht_top
   logic [7:0]         phi_code;
   logic [1:0]         sums_tag;
   logic               sums_done;
+  logic [7:0]         central_ht_code;
+  logic [7:0]         central_mht_code;
+  logic [7:0]         central_phi_code;
+  logic [1:0]         central_tag;
+  logic               central_done;
 
   jet_sorter sorter (
     .clk_core,
@@ -448,7 +453,12 @@ module mht_top
     .mht_code,
     .phi_code,
     .tag (sums_tag),
-    .done (sums_done)
+    .done (sums_done),
+    .central_ht_code,
+    .central_mht_code,
+    .central_phi_code,
+    .central_tag,
+    .central_done
   );
 
   // record and output link
@@ -488,6 +498,10 @@ module mht_top
     .mht_code,
     .phi_code,
     .sums_tag,
+    .central_ht_code,
+    .central_mht_code,
+    .central_phi_code,
+    .central_tag,
     .transmit_word,
     .transmit_start,
     .transmit_pass,

@@ -18,6 +18,10 @@ module record_builder
   input  logic [7:0]         mht_code,
   input  logic [7:0]         phi_code,
   input  logic [1:0]         sums_tag,
+  input  logic [7:0]         central_ht_code,
+  input  logic [7:0]         central_mht_code,
+  input  logic [7:0]         central_phi_code,
+  input  logic [1:0]         central_tag,
 
   output logic [23:0]        transmit_word,
   output logic               transmit_start,
@@ -34,6 +38,7 @@ module record_builder
   localparam int LAST_BC = 23;
   localparam int CRC_STEP = 32;
   localparam int CRC_STEPS = 13;
+  localparam int CENTRAL_FIRST = 47;
 
   // count BCs from the close of an event
   logic              pending;
@@ -121,6 +126,16 @@ module record_builder
       end else if (crc_busy) begin
         crc <= crc16_update(crc, crc_chunk);
         crc_data <= crc_data >> CRC_STEP;
+
+        // Take the central codes, which come one cycle after the full-grid
+        // codes. The first CRC step covers bits 0 to 31 only, so they are
+        // still in time for the second.
+        if (crc_step == 5'd0) begin
+          record[CENTRAL_FIRST +: 24] <= {central_phi_code, central_mht_code, central_ht_code};
+          crc_data[CENTRAL_FIRST - CRC_STEP +: 24] <= {central_phi_code, central_mht_code, central_ht_code};
+          if (held_event.complete && central_tag != held_event.tag)
+            tag_mismatch <= 1'b1;
+        end
         crc_step <= crc_step + 5'd1;
         if (crc_step == 5'(CRC_STEPS - 1))
           crc_busy <= 1'b0;
