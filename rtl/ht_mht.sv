@@ -134,18 +134,24 @@ module ht_mht
     close_3 <= close_2 && !rst_core;
   end
 
-  // Start values of the rotations, taken at the close
+  // Running sums of a set, with -sum Ex and -sum Ey beside them. The sums of
+  // Ey - 1 and MHy - 1 start from -1, so that v = w - 1 needs no subtraction
+  // of its own at the close.
   typedef struct packed {
-    logic [18:0] ht;
-    logic        saturated;
-    logic        turned;
-    logic [19:0] magnitude_x;
-    logic [19:0] magnitude_y;
-    logic [19:0] w;
-    logic [19:0] v;
-  } start_t;
+    logic [18:0]        ht;
+    logic signed [19:0] x;
+    logic signed [19:0] x_negative;
+    logic signed [19:0] y;
+    logic signed [19:0] y_negative;
+    logic signed [19:0] y_less;
+    logic signed [19:0] y_negative_less;
+    logic               saturated;
+  } total_t;
 
-  start_t [SETS-1:0] close_start;
+  localparam logic [$bits(total_t)-1:0] EMPTY_TOTAL = {19'd0, {4{20'd0}}, {2{20'hFFFFF}}, 1'b0};
+
+  total_t [SETS-1:0] total;
+  total_t [SETS-1:0] total_next;
 
   localparam int LANE_PAIRS = LANES / 2;
 
@@ -203,93 +209,57 @@ module ht_mht
     always_ff @(posedge clk_core)
       half_flag <= |pair_flag;
 
-    // Accumulate the sums, and -sum Ex and -sum Ey beside them
-    logic [19:0]        half_x_0;
-    logic [19:0]        half_x_1;
-    logic [19:0]        half_y_0;
-    logic [19:0]        half_y_1;
-    logic [18:0]        ht_next;
-    logic signed [19:0] x_next;
-    logic signed [19:0] x_negative_next;
-    logic signed [19:0] y_next;
-    logic signed [19:0] y_negative_next;
-    logic signed [19:0] y_less_next;
-    logic signed [19:0] y_negative_less_next;
-    logic [18:0]        ht_total;
-    logic signed [19:0] x_total;
-    logic signed [19:0] x_negative_total;
-    logic signed [19:0] y_total;
-    logic signed [19:0] y_negative_total;
-    logic signed [19:0] y_less_total;
-    logic signed [19:0] y_negative_less_total;
-    logic               saturated_total;
+    // Add the halves to the running sums
+    logic [19:0] half_x_0;
+    logic [19:0] half_x_1;
+    logic [19:0] half_y_0;
+    logic [19:0] half_y_1;
 
     assign half_x_0 = 20'(half_x[0]);
     assign half_x_1 = 20'(half_x[1]);
     assign half_y_0 = 20'(half_y[0]);
     assign half_y_1 = 20'(half_y[1]);
-    assign ht_next = 19'(add_three(20'(ht_total), 20'(half_energy[0]), 20'(half_energy[1]), 1'b0));
-    assign x_next = add_three(x_total, half_x_0, half_x_1, 1'b0);
-    assign x_negative_next = add_three(x_negative_total, ~half_x_0, ~half_x_1, 1'b1);
-    assign y_next = add_three(y_total, half_y_0, half_y_1, 1'b0);
-    assign y_negative_next = add_three(y_negative_total, ~half_y_0, ~half_y_1, 1'b1);
-    assign y_less_next = add_three(y_less_total, half_y_0, half_y_1, 1'b0);
-    assign y_negative_less_next = add_three(y_negative_less_total, ~half_y_0, ~half_y_1, 1'b1);
-
-    always_ff @(posedge clk_core)
-      if (rst_core || close_2) begin
-        ht_total <= '0;
-        x_total <= '0;
-        x_negative_total <= '0;
-        y_total <= '0;
-        y_negative_total <= '0;
-        y_less_total <= '1;
-        y_negative_less_total <= '1;
-        saturated_total <= 1'b0;
-      end else begin
-        ht_total <= ht_next;
-        x_total <= x_next;
-        x_negative_total <= x_negative_next;
-        y_total <= y_next;
-        y_negative_total <= y_negative_next;
-        y_less_total <= y_less_next;
-        y_negative_less_total <= y_negative_less_next;
-        saturated_total <= saturated_total || half_flag;
-      end
-
-    // Take |MHx|, |MHy|, w = -y after the turn and v = w - 1 at the close.
-    // The unsigned magnitudes also hold 2^19. The accumulators of sum Ey - 1
-    // and MHy - 1 start from -1, so that v needs no subtraction of its own.
-    assign close_start[set] = '{
-      ht: ht_next,
-      saturated: saturated_total || half_flag,
-      turned: x_negative_next[19],
-      magnitude_x: x_negative_next[19] ? x_next : x_negative_next,
-      magnitude_y: y_negative_next[19] ? y_next : y_negative_next,
-      w: x_negative_next[19] ? y_negative_next : y_next,
-      v: x_negative_next[19] ? y_negative_less_next : y_less_next
-    };
+    assign total_next[set].ht = 19'(add_three(20'(total[set].ht), 20'(half_energy[0]), 20'(half_energy[1]), 1'b0));
+    assign total_next[set].x = add_three(total[set].x, half_x_0, half_x_1, 1'b0);
+    assign total_next[set].x_negative = add_three(total[set].x_negative, ~half_x_0, ~half_x_1, 1'b1);
+    assign total_next[set].y = add_three(total[set].y, half_y_0, half_y_1, 1'b0);
+    assign total_next[set].y_negative = add_three(total[set].y_negative, ~half_y_0, ~half_y_1, 1'b1);
+    assign total_next[set].y_less = add_three(total[set].y_less, half_y_0, half_y_1, 1'b0);
+    assign total_next[set].y_negative_less = add_three(total[set].y_negative_less, ~half_y_0, ~half_y_1, 1'b1);
+    assign total_next[set].saturated = total[set].saturated || half_flag;
   end
 
-  // Send the full-grid vector through the rotations at the close and the
-  // central vector one cycle behind it, which the free-running pipelines
-  // take without a stall
-  start_t     central_held;
-  start_t     start;
-  logic [1:0] start_tag;
-  logic       start_central;
+  // Hand the central sums over to the full-grid accumulators at the close, so
+  // that the central vector reaches the rotations one cycle after the
+  // full-grid one through the same start logic. This needs the halves to be
+  // empty in the cycle after the close, which holds because no jet arrives
+  // in the cycle of a close.
+  always_ff @(posedge clk_core) begin
+    if (rst_core || close_2)
+      total[1] <= EMPTY_TOTAL;
+    else
+      total[1] <= total_next[1];
 
-  always_ff @(posedge clk_core)
-    if (close_2) begin
-      central_held <= close_start[1];
-      start <= close_start[0];
-      start_tag <= close_tag_2;
-      start_central <= 1'b0;
-    end else if (close_3) begin
-      start <= central_held;
-      start_central <= 1'b1;
-    end
+    if (rst_core || close_3)
+      total[0] <= EMPTY_TOTAL;
+    else if (close_2)
+      total[0] <= total_next[1];
+    else
+      total[0] <= total_next[0];
+  end
 
+`ifndef SYNTHESIS
+  // Check that no jet arrives with a close
+  always @(posedge clk_core)
+    if (!rst_core && event_close.valid)
+      for (int k = 0; k < LANES; k++)
+        if (jet[k].valid)
+          $fatal(1, "ht_mht: a jet in lane %0d arrives in the cycle of a close", k);
+`endif
+
+  // Take |MHx|, |MHy| and w = -y after the turn at the close, and v = w - 1.
+  // The unsigned magnitudes also hold 2^19. The central vector follows in the
+  // next cycle.
   logic [18:0] ht_final;
   logic [19:0] magnitude_x;
   logic [19:0] magnitude_y;
@@ -297,14 +267,43 @@ module ht_mht
   logic [19:0] start_v;
   logic        turned;
   logic        saturated_final;
+  logic [1:0]  start_tag;
+  logic        start_central;
+  total_t      closing;
 
-  assign ht_final = start.ht;
-  assign saturated_final = start.saturated;
-  assign turned = start.turned;
-  assign magnitude_x = start.magnitude_x;
-  assign magnitude_y = start.magnitude_y;
-  assign start_w = start.w;
-  assign start_v = start.v;
+  assign closing = total_next[0];
+
+  always_ff @(posedge clk_core)
+    if (close_2 || close_3) begin
+      ht_final <= closing.ht;
+      saturated_final <= closing.saturated;
+      turned <= closing.x_negative[19];
+      magnitude_x <= closing.x_negative[19] ? closing.x : closing.x_negative;
+      magnitude_y <= closing.y_negative[19] ? closing.y : closing.y_negative;
+      start_w <= closing.x_negative[19] ? closing.y_negative : closing.y;
+      start_v <= closing.x_negative[19] ? closing.y_negative_less : closing.y_less;
+      start_central <= close_3;
+    end
+
+  always_ff @(posedge clk_core)
+    if (close_2)
+      start_tag <= close_tag_2;
+
+  // Give the MHT rotation its own copy of the start values. The keep
+  // attribute holds the copy, which spares the first rotation stage the
+  // route from the widely loaded start registers.
+  (* keep *) logic [15:0] rotation_x;
+  (* keep *) logic [15:0] rotation_w;
+  (* keep *) logic [15:0] rotation_v;
+  (* keep *) logic [2:0]  rotation_sign;
+
+  always_ff @(posedge clk_core)
+    if (close_2 || close_3) begin
+      rotation_x <= 16'(closing.x_negative[19] ? closing.x : closing.x_negative);
+      rotation_w <= 16'(closing.x_negative[19] ? closing.y_negative : closing.y);
+      rotation_v <= 16'(closing.x_negative[19] ? closing.y_negative_less : closing.y_less);
+      rotation_sign <= {3{closing.x_negative[19] ? closing.y_negative[19] : closing.y[19]}};
+    end
 
   // Run the first two steps of the phi rotation on the guard-bit vector. The
   // normalized vector differs from it by a power of two, and these steps lose
@@ -468,10 +467,10 @@ module ht_mht
     .W_OUT (1'b0)
   ) magnitude_rotation (
     .clk_core,
-    .x_in ({magnitude_x[15:0], 4'b0000}),
-    .w_in ({start_w[15:0], 4'b0000}),
-    .v_in ({start_v[15:0], 4'b1111}),
-    .w_sign_in ({3{start_w[19]}}),
+    .x_in ({rotation_x, 4'b0000}),
+    .w_in ({rotation_w, 4'b0000}),
+    .v_in ({rotation_v, 4'b1111}),
+    .w_sign_in (rotation_sign),
     .z_in (16'd0),
     .x_out (final_x),
     .w_out (w_magnitude_unused),
