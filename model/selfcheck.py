@@ -75,6 +75,43 @@ def read_expected(path, check):
     return rows
 
 
+def read_settings(path, case, check):
+    # Rebuild each case event's register values from settings.txt alone
+    values = {}
+    writes = []
+    for number, text in enumerate(path.read_text().splitlines(), 1):
+        parts = text.split()
+        if parts and parts[0] == "write":
+            if not check.expect(len(parts) == 4, f"settings line {number}: write needs K, ADDRESS and VALUE"):
+                continue
+            try:
+                writes.append((int(parts[1]), int(parts[2], 16), int(parts[3])))
+            except ValueError:
+                check.expect(False, f"settings line {number}: write is not decimal, hex, decimal")
+            continue
+        if check.expect(len(parts) == 2, f"settings line {number}: not a name and a value"):
+            values[parts[0]] = parts[1]
+
+    addresses = {address: setting for setting, address, _ in stimulus.REGISTERS.values()}
+    current = {}
+    for setting in addresses.values():
+        if check.expect(setting in values, f"settings.txt has no {setting}"):
+            current[setting] = int(values[setting])
+            check.expect(current[setting] == case["settings"][setting], f"settings.txt {setting} differs from the case")
+    for event, address, _ in writes:
+        check.expect(address in addresses, f"settings.txt writes unknown address {address:06x}")
+        check.expect(1 <= event < len(case["grids"]), f"settings.txt writes at event {event}, not a later case event")
+    check.expect(len(writes) == len(case["writes"]), f"settings.txt has {len(writes)} writes, the case {len(case['writes'])}")
+
+    per_event = []
+    for index in range(len(case["grids"])):
+        for event, address, value in writes:
+            if event == index and address in addresses:
+                current[addresses[address]] = value
+        per_event.append(dict(current))
+    return per_event
+
+
 def expected_failures(errors, warm_up):
     parity, crc = set(), set()
     for error in errors:
@@ -153,7 +190,7 @@ def check_stimulus(case, lines, check):
     return decoded
 
 
-def check_records(case, decoded, rows, check):
+def check_records(case, decoded, rows, values, check):
     settings = case["settings"]
     warm_up = settings["warm_up"]
     count = len(case["grids"])
@@ -176,12 +213,15 @@ def check_records(case, decoded, rows, check):
 
         # Rebuild the record from the decoded wire towers
         state = states[case_index]
+        in_force = values[case_index]
         result = algorithm.process_event(
-            board.zero_links(event["grid"], state), settings["seed_threshold"], settings["ht_threshold"], case["table"])
+            board.zero_links(event["grid"], state), settings["seed_threshold"], in_force["ht_threshold"], case["table"],
+            central_band=in_force["central_band"], central_threshold=in_force["central_threshold"])
         number = board.record_event_number(state, [event["event_number"]] * LINKS, previous)
+        central = {name: result[name] for name in ("central_ht_code", "central_mht_code", "central_phi_code")}
         rebuilt = record.build_record(
             event["bunch"], number, board.link_error_flags(state), result["ht_code"], result["mht_code"],
-            result["phi_code"], result["jet_count"], result["jets"], settings["playback"])
+            result["phi_code"], result["jet_count"], result["jets"], settings["playback"], **central)
         check.expect(rebuilt == value, f"record {e}: differs from the model run on the decoded stimulus")
         previous = number
 
@@ -192,8 +232,15 @@ def check_records(case, decoded, rows, check):
         check.expect(fields["jet_count"] == min(result["jet_count"], 127), f"record {e}: jet count field")
         again = record.build_record(
             fields["bunch"], fields["event_number"], fields["link_error"], fields["ht_code"], fields["mht_code"],
-            fields["phi_code"], fields["jet_count"], fields["jets"], fields["playback"])
+            fields["phi_code"], fields["jet_count"], fields["jets"], fields["playback"],
+            central_ht_code=fields["central_ht_code"], central_mht_code=fields["central_mht_code"],
+            central_phi_code=fields["central_phi_code"])
         check.expect(again == value, f"record {e}: unpack and build do not round-trip")
+
+        # Compare the fields worked out by hand
+        hand = case["hands"][case_index]
+        for name in hand or {}:
+            check.expect(fields[name] == hand[name], f"record {e}: {name} {fields[name]}, by hand {hand[name]}")
         words = record.output_link_words(value)
         serial = [(words[j][p] >> b) & 1 for j in range(6) for p in range(6) for b in range(12)]
         check.expect(serial == bits, f"record {e}: output link words do not carry the record in order")
@@ -229,6 +276,9 @@ def check_anchors(check):
     for mhx, mhy, phi in ((1000, 0, 0), (0, 1000, 64), (-1000, 0, 128), (0, -1000, 192)):
         mht, code = algorithm.cordic(mhx, mhy)
         check.expect(abs(mht - 1000) <= 8 and code == phi, f"cordic({mhx}, {mhy}) = {mht}, {code}")
+    central_rows = {band: [r for r in range(44) if algorithm.is_central(r, band)] for band in (0, 1, 10, 22, 31)}
+    check.expect(central_rows[0] == [] and central_rows[1] == [21, 22] and central_rows[10] == list(range(12, 32))
+                 and central_rows[22] == central_rows[31] == list(range(44)), "central rows of bands 0, 1, 10, 22, 31")
     towers = [[0] * COLUMNS for _ in range(44)]
     towers[10][63] = towers[11][0] = towers[30][5] = towers[30][7] = 50
     check.expect(len(algorithm.find_seeds(towers, 4)) == 2, "one seed from each pair of equal towers")
@@ -242,9 +292,10 @@ def check_case(case_path, out_dir, regenerate):
             stimulus.run_case(case_path, out_dir, progress=lambda text: None)
         lines = read_stimulus(out_dir / "stimulus.hex", check)
         rows = read_expected(out_dir / "expected.hex", check)
+        values = read_settings(out_dir / "settings.txt", case, check)
         decoded = check_stimulus(case, lines, check)
         if decoded:
-            check_records(case, decoded, rows, check)
+            check_records(case, decoded, rows, values, check)
     except Exception as error:  # noqa: BLE001
         # Report a crash on bad input as a failure of this case
         check.expect(False, f"{type(error).__name__}: {error}")

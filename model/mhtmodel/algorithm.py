@@ -2,7 +2,15 @@
 
 import math
 
-from .constants import CALIBRATED_MAX, COLUMNS, ROWS, TABLE_ENTRIES, TOWER_MAX
+from .constants import (
+    CALIBRATED_MAX,
+    COLUMNS,
+    DEFAULT_CENTRAL_BAND,
+    DEFAULT_CENTRAL_THRESHOLD,
+    ROWS,
+    TABLE_ENTRIES,
+    TOWER_MAX,
+)
 
 WINDOW = 4
 CONE_RADIUS_SQUARED = 16
@@ -176,19 +184,16 @@ def sort_jets(jets):
     return sorted(jets, key=sort_key)
 
 
-def process_event(towers, seed_threshold, ht_threshold, table):
-    jets = []
-    for row, col in find_seeds(towers, seed_threshold):
-        raw, flag = cone_sum(towers, row, col)
-        energy = calibrate(raw, row, table)
-        ex, ey = project(energy, col)
-        jets.append(dict(energy=energy, eta=row, phi=col, flag=flag, raw=raw, ex=ex, ey=ey))
+def is_central(row, band):
+    # Count rows from eta 0, which lies between rows 21 and 22
+    return ROWS // 2 - band <= row < ROWS // 2 + band
 
-    # Sum jets above the HT threshold
+
+def energy_sums(jets, threshold):
     ht = mhx = mhy = 0
     saturated = False
     for jet in jets:
-        if jet["energy"] > ht_threshold:
+        if jet["energy"] > threshold:
             ht += jet["energy"]
             mhx -= jet["ex"]
             mhy -= jet["ey"]
@@ -196,8 +201,6 @@ def process_event(towers, seed_threshold, ht_threshold, table):
 
     mht, phi_code = cordic(mhx, mhy)
     return dict(
-        jets=sort_jets(jets),
-        jet_count=len(jets),
         ht=ht,
         mhx=mhx,
         mhy=mhy,
@@ -207,3 +210,27 @@ def process_event(towers, seed_threshold, ht_threshold, table):
         mht_code=255 if saturated else quad_linear(mht),
         phi_code=phi_code,
     )
+
+
+def process_event(
+    towers,
+    seed_threshold,
+    ht_threshold,
+    table,
+    central_band=DEFAULT_CENTRAL_BAND,
+    central_threshold=DEFAULT_CENTRAL_THRESHOLD,
+):
+    jets = []
+    for row, col in find_seeds(towers, seed_threshold):
+        raw, flag = cone_sum(towers, row, col)
+        energy = calibrate(raw, row, table)
+        ex, ey = project(energy, col)
+        jets.append(dict(energy=energy, eta=row, phi=col, flag=flag, raw=raw, ex=ex, ey=ey))
+
+    # Sum the full grid, then the central jets alone
+    full = energy_sums(jets, ht_threshold)
+    central = energy_sums([jet for jet in jets if is_central(jet["eta"], central_band)], central_threshold)
+
+    result = dict(jets=sort_jets(jets), jet_count=len(jets), **full)
+    result.update({f"central_{key}": value for key, value in central.items()})
+    return result

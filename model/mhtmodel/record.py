@@ -55,7 +55,21 @@ def unpack_jet(word):
     return dict(energy=word & 0xFFF, eta=(word >> 12) & 0x3F, phi=(word >> 18) & 0x3F, flag=bool(word >> 24))
 
 
-def build_record(bunch, event_number, link_error, ht_code, mht_code, phi_code, jet_count, jets, playback):
+def build_record(
+    bunch,
+    event_number,
+    link_error,
+    ht_code,
+    mht_code,
+    phi_code,
+    jet_count,
+    jets,
+    playback,
+    *,
+    central_ht_code,
+    central_mht_code,
+    central_phi_code,
+):
     value = 0
     for name, content in (
         ("bunch", bunch),
@@ -64,6 +78,9 @@ def build_record(bunch, event_number, link_error, ht_code, mht_code, phi_code, j
         ("ht_code", ht_code),
         ("mht_code", mht_code),
         ("phi_code", phi_code),
+        ("central_ht_code", central_ht_code),
+        ("central_mht_code", central_mht_code),
+        ("central_phi_code", central_phi_code),
         ("jet_count", min(jet_count, JET_COUNT_MAX)),
         ("playback", int(bool(playback))),
     ):

@@ -7,7 +7,10 @@ import sys
 
 from . import algorithm, board, link, record, tables
 from .constants import (
+    CENTRAL_BAND_BITS,
     COLUMNS,
+    DEFAULT_CENTRAL_BAND,
+    DEFAULT_CENTRAL_THRESHOLD,
     DEFAULT_HT_THRESHOLD,
     DEFAULT_ORBIT_LENGTH,
     DEFAULT_SEED_THRESHOLD,
@@ -15,12 +18,15 @@ from .constants import (
     EVENT_NUMBER_MODULUS,
     LINKS,
     ROWS,
+    THRESHOLD_BITS,
     TOWER_MAX,
 )
 
 DEFAULT_SETTINGS = dict(
     seed_threshold=DEFAULT_SEED_THRESHOLD,
     ht_threshold=DEFAULT_HT_THRESHOLD,
+    central_band=DEFAULT_CENTRAL_BAND,
+    central_threshold=DEFAULT_CENTRAL_THRESHOLD,
     orbit_length=DEFAULT_ORBIT_LENGTH,
     first_bunch=0,
     first_event=0,
@@ -33,6 +39,14 @@ DONT_CARE_INDEX = -1
 DONT_CARE_RECORD = "x" * 108
 PLAYBACK_BASE = 0x010000
 PLAYBACK_EVENTS = 32
+
+# Registers a case may write between events: setting, address, width
+REGISTERS = {
+    "HT_THRESHOLD": ("ht_threshold", 0x000015, THRESHOLD_BITS),
+    "CENTRAL_BAND": ("central_band", 0x00001A, CENTRAL_BAND_BITS),
+    "CENTRAL_THRESHOLD": ("central_threshold", 0x00001B, THRESHOLD_BITS),
+}
+HAND_FIELDS = ("ht_code", "mht_code", "phi_code", "central_ht_code", "central_mht_code", "central_phi_code")
 
 # Where an injected error flips a bit: (column in block, line, word)
 ERROR_DEFAULTS = {"parity": (None, link.FRAME_LINE, 3), "crc": (1, 5, 2)}
@@ -74,6 +88,54 @@ def normalise_error(error, event_count):
     return normalised
 
 
+def check_register_value(register, value):
+    setting, _, width = REGISTERS[register]
+    if isinstance(value, bool) or not isinstance(value, int) or not 0 <= value < (1 << width):
+        raise ValueError(f"{setting} {value!r} does not fit the {width} bits of {register}")
+    return value
+
+
+def normalise_writes(writes, event_count):
+    normalised = []
+    seen = set()
+    for write in writes:
+        if set(write) != {"event", "register", "value"}:
+            raise ValueError(f"write {write} needs exactly event, register and value")
+        register, event = write["register"], write["event"]
+        if register not in REGISTERS:
+            raise ValueError(f"write {write} names no register of {sorted(REGISTERS)}")
+        if isinstance(event, bool) or not isinstance(event, int) or not 1 <= event < event_count:
+            raise ValueError(f"write {write} must name case event 1 to {event_count - 1}")
+        if (event, register) in seen:
+            raise ValueError(f"two writes of {register} take effect at event {event}")
+        seen.add((event, register))
+        normalised.append(dict(event=event, register=register, value=check_register_value(register, write["value"])))
+    return sorted(normalised, key=lambda write: (write["event"], REGISTERS[write["register"]][1]))
+
+
+def event_values(settings, writes, event_count):
+    # Give every case event the register values in force when its column 0 enters
+    current = {REGISTERS[register][0]: settings[REGISTERS[register][0]] for register in REGISTERS}
+    values = []
+    for index in range(event_count):
+        for write in writes:
+            if write["event"] == index:
+                current[REGISTERS[write["register"]][0]] = write["value"]
+        values.append(dict(current))
+    return values
+
+
+def check_hand(hand, index):
+    if hand is None:
+        return None
+    if set(hand) != set(HAND_FIELDS):
+        raise ValueError(f"event {index}: hand fields {sorted(hand)}, wanted exactly {list(HAND_FIELDS)}")
+    for name, value in hand.items():
+        if isinstance(value, bool) or not isinstance(value, int) or not 0 <= value < 256:
+            raise ValueError(f"event {index}: hand {name} {value!r} is not an 8-bit code")
+    return dict(hand)
+
+
 def load_case(path):
     with open(path) as handle:
         case = json.load(handle)
@@ -87,6 +149,8 @@ def load_case(path):
     # Merge settings with defaults
     settings = dict(DEFAULT_SETTINGS)
     settings.update(case.get("settings", {}))
+    for register, (setting, _, _) in REGISTERS.items():
+        check_register_value(register, settings[setting])
     if settings["calibration"] == "default":
         table = algorithm.default_calibration()
     else:
@@ -94,6 +158,7 @@ def load_case(path):
 
     grids = [event_grid(spec) for spec in case["events"]]
     errors = [normalise_error(error, len(grids)) for error in case.get("link_errors", [])]
+    writes = normalise_writes(case.get("writes", []), len(grids))
     if settings["playback"] and errors:
         raise ValueError(f"{path}: link errors in a playback case are not modelled")
     if settings["playback"] and len(grids) > PLAYBACK_EVENTS:
@@ -106,7 +171,10 @@ def load_case(path):
         table=table,
         grids=grids,
         notes=[spec.get("note", "") for spec in case["events"]],
+        hands=[check_hand(spec.get("hand"), i) for i, spec in enumerate(case["events"])],
         errors=errors,
+        writes=writes,
+        values=event_values(settings, writes, len(grids)),
     )
 
 
@@ -149,15 +217,19 @@ def build_run(case):
         # Model the record of a case event
         if index >= 0:
             link_state = states[index]
+            values = case["values"][index]
             result = algorithm.process_event(
                 board.zero_links(grid, link_state),
                 settings["seed_threshold"],
-                settings["ht_threshold"],
+                values["ht_threshold"],
                 case["table"],
+                central_band=values["central_band"],
+                central_threshold=values["central_threshold"],
             )
             number = board.record_event_number(link_state, [event_number] * LINKS, previous_number)
             event.update(
                 result=result,
+                values=values,
                 link_error=board.link_error_flags(link_state),
                 record_event_number=number,
                 record=record.build_record(
@@ -170,13 +242,26 @@ def build_run(case):
                     result["jet_count"],
                     result["jets"],
                     settings["playback"],
+                    central_ht_code=result["central_ht_code"],
+                    central_mht_code=result["central_mht_code"],
+                    central_phi_code=result["central_phi_code"],
                 ),
             )
+            check_record_by_hand(event["record"], case["hands"][index], index)
             previous_number = number
         else:
             previous_number = event_number
         events.append(event)
     return events
+
+
+def check_record_by_hand(value, hand, index):
+    if hand is None:
+        return
+    fields = record.unpack_record(value)
+    differ = [f"{name} {fields[name]} (hand {hand[name]})" for name in HAND_FIELDS if fields[name] != hand[name]]
+    if differ:
+        raise ValueError(f"event {index}: the model's record differs from the hand values: " + ", ".join(differ))
 
 
 def stimulus_lines(events, orbit):
@@ -210,14 +295,19 @@ def describe_record(event, note):
         f"  HT {result['ht']} code {fields['ht_code']}  MHx {result['mhx']}  MHy {result['mhy']}"
         f"  MHT {result['mht']} code {fields['mht_code']}  phi code {fields['phi_code']}"
         f"  saturated {'yes' if result['saturated'] else 'no'}",
+        f"  central band {event['values']['central_band']} threshold {event['values']['central_threshold']}"
+        f"  HT {result['central_ht']} code {fields['central_ht_code']}  MHx {result['central_mhx']}"
+        f"  MHy {result['central_mhy']}  MHT {result['central_mht']} code {fields['central_mht_code']}"
+        f"  phi code {fields['central_phi_code']}  saturated {'yes' if result['central_saturated'] else 'no'}",
         f"  jets {fields['jet_count']}, leading {len(fields['jets'])}",
     ]
     if fields["jets"]:
-        lines.append("     n  energy  row  col  flag    raw     Ex     Ey")
+        lines.append("     n  energy  row  col  flag    raw     Ex     Ey  central")
     for n, jet in enumerate(result["jets"][:len(fields["jets"])]):
         lines.append(
             f"    {n:2d}  {jet['energy']:6d}  {jet['eta']:3d}  {jet['phi']:3d}  {int(jet['flag']):4d}"
             f"  {jet['raw']:5d}  {jet['ex']:5d}  {jet['ey']:5d}"
+            f"  {'yes' if algorithm.is_central(jet['eta'], event['values']['central_band']) else 'no':>7}"
         )
     lines += [f"  record {record.format_record(event['record'])}", ""]
     return lines
@@ -250,8 +340,12 @@ def settings_lines(case, events):
         f"orbit_length {settings['orbit_length']}",
         f"seed_threshold {settings['seed_threshold']}",
         f"ht_threshold {settings['ht_threshold']}",
+        f"central_band {settings['central_band']}",
+        f"central_threshold {settings['central_threshold']}",
         f"playback {int(bool(settings['playback']))}",
         f"calibration {calibration}",
+    ] + [
+        f"write {write['event']} {REGISTERS[write['register']][1]:06X} {write['value']}" for write in case["writes"]
     ]
 
 
@@ -268,7 +362,7 @@ def run_case(case_json_path, out_dir, progress=print):
     out.mkdir(parents=True, exist_ok=True)
     progress(
         f"{case['name']}: {len(case['grids'])} events after {settings['warm_up']} warm-up,"
-        f" {settings['tail']} tail, {len(case['errors'])} link errors"
+        f" {settings['tail']} tail, {len(case['errors'])} link errors, {len(case['writes'])} register writes"
     )
 
     events = build_run(case)
@@ -277,7 +371,8 @@ def run_case(case_json_path, out_dir, progress=print):
             result = event["result"]
             progress(
                 f"  event {event['index']:3d}  bunch {event['bunch']:4d}  jets {result['jet_count']:3d}"
-                f"  HT {result['ht']:6d}  MHT {result['mht']:6d}  links {event['link_error']:04b}"
+                f"  HT {result['ht']:6d}  MHT {result['mht']:6d}  central HT {result['central_ht']:6d}"
+                f"  MHT {result['central_mht']:6d}  links {event['link_error']:04b}"
             )
 
     # Write the output files

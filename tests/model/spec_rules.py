@@ -210,27 +210,22 @@ def quad_linear(v):
     return 255
 
 
-def process(towers, seed_threshold, ht_threshold, table):
-    jets = []
+def central(r, band):
+    return 22 - band <= r <= 21 + band
+
+
+def sums(jets, threshold):
     ht = mhx = mhy = 0
     saturated = False
-    for r, c in seeds(towers, seed_threshold):
-        raw, flag = cone(towers, r, c)
-        energy = calibrate(raw, r, table)
-        jets.append(dict(energy=energy, eta=r, phi=c, flag=flag, raw=raw))
-
-        # Sum jets above the HT threshold
-        if energy > ht_threshold:
-            ex, ey = project(energy, c)
-            ht += energy
+    for jet in jets:
+        if jet["energy"] > threshold:
+            ex, ey = project(jet["energy"], jet["phi"])
+            ht += jet["energy"]
             mhx -= ex
             mhy -= ey
-            saturated = saturated or flag
-    jets.sort(key=lambda j: (-j["energy"], j["eta"], j["phi"]))
+            saturated = saturated or jet["flag"]
     mht, phi_code = cordic(mhx, mhy)
     return dict(
-        jets=jets,
-        jet_count=len(jets),
         ht=ht,
         mhx=mhx,
         mhy=mhy,
@@ -240,11 +235,29 @@ def process(towers, seed_threshold, ht_threshold, table):
     )
 
 
+def process(towers, seed_threshold, ht_threshold, table, central_band=22, central_threshold=30):
+    jets = []
+    for r, c in seeds(towers, seed_threshold):
+        raw, flag = cone(towers, r, c)
+        energy = calibrate(raw, r, table)
+        jets.append(dict(energy=energy, eta=r, phi=c, flag=flag, raw=raw))
+    result = dict(jet_count=len(jets), **sums(jets, ht_threshold))
+
+    # Sum the central jets with their own threshold
+    inside = [jet for jet in jets if central(jet["eta"], central_band)]
+    result.update({"central_" + key: value for key, value in sums(inside, central_threshold).items()})
+    jets.sort(key=lambda j: (-j["energy"], j["eta"], j["phi"]))
+    result["jets"] = jets
+    return result
+
+
 # Record
 
-def record(bunch, event_number, link_error, ht_code, mht_code, phi_code, jet_count, jets, playback):
+def record(bunch, event_number, link_error, ht_code, mht_code, phi_code, jet_count, jets, playback,
+           central_ht_code, central_mht_code, central_phi_code):
     value = bunch | (event_number << 12) | (link_error << 19)
-    value |= (ht_code << 23) | (mht_code << 31) | (phi_code << 39) | (jet_count << 71)
+    value |= (ht_code << 23) | (mht_code << 31) | (phi_code << 39)
+    value |= (central_ht_code << 47) | (central_mht_code << 55) | (central_phi_code << 63) | (jet_count << 71)
     for n, jet in enumerate(jets[:12]):
         word = jet["energy"] | (jet["eta"] << 12) | (jet["phi"] << 18) | (int(bool(jet["flag"])) << 24)
         value |= word << (78 + 25 * n)

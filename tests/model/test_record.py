@@ -25,8 +25,12 @@ def word_constant(*names):
     raise AssertionError("mhtmodel.record has none of " + ", ".join(names))
 
 
-def sample_record():
-    return record.build_record(0xABC, 0x5A, 0b1010, 0x81, 0x42, 0xC3, 3, JETS, True)
+NO_CENTRAL = dict(central_ht_code=0, central_mht_code=0, central_phi_code=0)
+SAMPLE_CENTRAL = dict(central_ht_code=0x9D, central_mht_code=0x26, central_phi_code=0xE4)
+
+
+def sample_record(playback=True):
+    return record.build_record(0xABC, 0x5A, 0b1010, 0x81, 0x42, 0xC3, 3, JETS, playback, **SAMPLE_CENTRAL)
 
 
 @pytest.mark.parametrize(
@@ -68,14 +72,16 @@ def test_record_header_fields():
     assert field(value, 23, 8) == 0x81
     assert field(value, 31, 8) == 0x42
     assert field(value, 39, 8) == 0xC3
-    assert field(value, 47, 24) == 0
+    assert field(value, 47, 8) == 0x9D
+    assert field(value, 55, 8) == 0x26
+    assert field(value, 63, 8) == 0xE4
     assert field(value, 71, 7) == 3
 
 
 def test_record_link_flag_bits():
     """The error flag of link l is record bit 19 + l."""
     for link_number in range(4):
-        value = record.build_record(0, 0, 1 << link_number, 0, 0, 0, 0, [], False)
+        value = record.build_record(0, 0, 1 << link_number, 0, 0, 0, 0, [], False, **NO_CENTRAL)
         assert field(value, 0, 416) == 1 << (19 + link_number)
 
 
@@ -97,15 +103,39 @@ def test_record_missing_jets_are_zero():
 def test_record_playback_bit():
     """Bit 378 is the playback bit."""
     assert field(sample_record(), 378, 1) == 1
-    assert field(record.build_record(0xABC, 0x5A, 0b1010, 0x81, 0x42, 0xC3, 3, JETS, False), 378, 1) == 0
+    assert field(sample_record(playback=False), 378, 1) == 0
 
 
 def test_record_twelve_jets():
     """A record with twelve jets puts the twelfth at bits 353 to 377."""
     jets = [dict(energy=4095 - n, eta=n, phi=2 * n, flag=n % 2 == 1, raw=0) for n in range(12)]
-    value = record.build_record(1, 2, 0, 3, 4, 5, 12, jets, False)
+    value = record.build_record(1, 2, 0, 3, 4, 5, 12, jets, False, **NO_CENTRAL)
     assert field(value, 353, 25) == 4084 | (11 << 12) | (22 << 18) | (1 << 24)
     assert field(value, 378, 38) == 0
+
+
+def test_record_central_fields_one_at_a_time():
+    """Each central code fills its own eight bits and no other bit of 0 to 415."""
+    for name, first in (("central_ht_code", 47), ("central_mht_code", 55), ("central_phi_code", 63)):
+        codes = dict(NO_CENTRAL)
+        codes[name] = 0xFF
+        value = record.build_record(0, 0, 0, 0, 0, 0, 0, [], False, **codes)
+        assert field(value, 0, 416) == 0xFF << first
+
+
+def test_record_central_codes_are_required():
+    """build_record refuses a call without the central codes, and codes above 255."""
+    with pytest.raises(TypeError):
+        record.build_record(0, 0, 0, 0, 0, 0, 0, [], False)
+    with pytest.raises(ValueError):
+        record.build_record(0, 0, 0, 0, 0, 0, 0, [], False, **dict(NO_CENTRAL, central_mht_code=256))
+
+
+def test_record_central_fields_unpack():
+    """unpack_record gives back the three central codes."""
+    fields = record.unpack_record(sample_record())
+    assert (fields["central_ht_code"], fields["central_mht_code"], fields["central_phi_code"]) == (0x9D, 0x26, 0xE4)
+    assert fields["crc_good"]
 
 
 def test_record_crc():
@@ -124,7 +154,9 @@ def test_record_matches_spec_layout():
                      flag=rng.random() < 0.3, raw=rng.randrange(12496)) for _ in range(count)]
         args = (rng.randrange(4096), rng.randrange(128), rng.randrange(16), rng.randrange(256),
                 rng.randrange(256), rng.randrange(256), count, jets, rng.random() < 0.5)
-        assert record.build_record(*args) == rules.record(*args)
+        central = (rng.randrange(256), rng.randrange(256), rng.randrange(256))
+        value = record.build_record(*args, **dict(zip(("central_ht_code", "central_mht_code", "central_phi_code"), central)))
+        assert value == rules.record(*args, *central)
 
 
 def test_output_words_placement():

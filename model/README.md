@@ -9,11 +9,20 @@ testbench must see.
 | Module | Contents |
 |---|---|
 | `link` | word mask, parity, CRC-8, control blocks, `encode_link_event`, `decode_link_bc`, `corrupt_parity`, `corrupt_crc` |
-| `algorithm` | seeds, cone sums, calibration, cos and sin, CORDIC, quad-linear code, sort, `process_event` |
+| `algorithm` | seeds, cone sums, calibration, cos and sin, CORDIC, quad-linear code, sort, `is_central`, `process_event` |
 | `record` | CRC-16, `build_record`, `unpack_record`, output link words, idle and start words, SDRAM words |
 | `board` | event sequence, link outages, zeroing, record event number |
 | `stimulus` | case loading and the output files |
 | `tables` | memory image files |
+
+`process_event(towers, seed_threshold, ht_threshold, table, central_band=22,
+central_threshold=30)` returns the jets in sort order, the jet count, `ht`,
+`mhx`, `mhy`, `mht`, `saturated`, `ht_code`, `mht_code` and `phi_code`, and the
+same eight values over the central jets with the prefix `central_`.
+`is_central(row, band)` is true when `22 - band <= row <= 21 + band`, so band
+0 marks no row and any band from 22 up marks every row. `build_record` takes
+the three central codes as the keyword arguments `central_ht_code`,
+`central_mht_code` and `central_phi_code`, which have no default.
 
 Of two equal towers in each other's window, the one at the lower column (or
 the lower row in the same column) wins, and across the seam column 63 beats
@@ -33,7 +42,7 @@ The command prints one line per event and writes these files:
 | `stimulus.hex` | One line per BC: the send count in decimal, then sixteen 25-bit words as 7 hex digits (link 0 words 0 to 3, then links 1 to 3), data line `i` in bit `i`, frame line in bit 24 |
 | `expected.hex` | One line per event: bunch number, event index in the case (both decimal) and the record as 108 hex digits, record bit 0 in the last digit |
 | `records.txt` | Each record decoded, with the model's HT, MHx, MHy, MHT and raw jet sums, for debugging a mismatch |
-| `settings.txt` | `name value` lines: thresholds, orbit length, warm-up, tail, BC count, first send count, playback, calibration |
+| `settings.txt` | `name value` lines: thresholds, central band, orbit length, warm-up, tail, BC count, first send count, playback, calibration, then one `write K ADDRESS VALUE` line per register write |
 | `calibration.hex` | The case's table in the format of `rtl/mem/calibration_default.hex` (non-default tables only) |
 | `playback.hex` | `address data` pairs in hex for the `PLAYBACK` writes (playback cases only) |
 
@@ -52,18 +61,38 @@ modulo the orbit length. Issue a BCR whenever the send count returns to 0.
 ## Case files
 
 A case is a JSON object with `name`, `description`, `covers`, `settings`,
-`events` and `link_errors`. An event holds an optional `fill` value and a list
-of `[row, column, value]` towers, with an optional `note`.
+`events`, `link_errors` and an optional `writes`. An event holds an optional
+`fill` value and a list of `[row, column, value]` towers, with an optional
+`note` and an optional `hand`.
 
 | Setting | Default | Meaning |
 |---|---|---|
 | `seed_threshold` | 4 | `SEED_THRESHOLD` |
 | `ht_threshold` | 30 | `HT_THRESHOLD` |
+| `central_band` | 22 | `CENTRAL_BAND`, 0 to 31 |
+| `central_threshold` | 30 | `CENTRAL_THRESHOLD` |
 | `orbit_length` | 3564 | `ORBIT_LENGTH` |
 | `first_bunch`, `first_event` | 0, 0 | Bunch and event number of case event 0 |
 | `warm_up`, `tail` | 12, 2 | Empty events before and after the case |
 | `calibration` | `"default"` | Or a list of 256 `[c0, c1, c2]` |
 | `playback` | false | Run the case events from the playback memories |
+
+The settings hold the register values at the start of the case. A write
+`{"event": K, "register": R, "value": V}` changes `HT_THRESHOLD`,
+`CENTRAL_BAND` or `CENTRAL_THRESHOLD` from case event `K` on (`K` at least 1,
+counted from case event 0), and the model computes every event with the values
+in force for it. `settings.txt` then holds `write K ADDRESS VALUE`, with `K`
+in decimal, the register address in six hex digits and the value in decimal.
+The testbench must write the register so that its acknowledge falls inside
+event `K - 1`, after that event's column 0 has entered the engines and well
+before the column 0 of event `K`. At most one write per register and event is
+accepted.
+
+A `hand` object gives the record's `ht_code`, `mht_code`, `phi_code`,
+`central_ht_code`, `central_mht_code` and `central_phi_code` as worked out by
+hand. The stimulus writer stops with an error when the model's record differs
+from any of them, and the self-check compares them with the decoded record
+again.
 
 A link error is `{"kind": "parity", "event": N, "link": L, "column": C}` or
 `{"kind": "crc", "event": N, "link": L, "block": K}`. A parity error flips `P`
@@ -105,5 +134,7 @@ the links, no link is zeroed or flagged, and link errors are refused.
 own decoder and CRC by polynomial division, checks parity and CRC failures
 against the injected errors, rebuilds every record from the decoded towers,
 checks the output link and SDRAM images and the memory files, and compares a
-few values worked by hand. It exits non-zero on any failure. Use
+few values worked by hand. It takes the register values of every event from
+`settings.txt` and its write lines, not from the case, and compares the record
+fields with the case's `hand` values. It exits non-zero on any failure. Use
 `--existing DIR CASE` to check files that are already written.
