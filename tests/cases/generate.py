@@ -11,7 +11,7 @@ HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from mhtmodel import algorithm, board  # noqa: E402
+from mhtmodel import algorithm, board, stimulus  # noqa: E402
 from mhtmodel.constants import COLUMNS, ROWS  # noqa: E402
 
 TABLE = algorithm.default_calibration()
@@ -22,6 +22,7 @@ class Event:
         self.note = note
         self.fill = fill
         self.towers = {}
+        self.hand = None
 
     def set(self, row, col, value):
         self.towers[(row, col % COLUMNS)] = value
@@ -48,6 +49,8 @@ class Event:
         if self.fill:
             spec["fill"] = self.fill
         spec["towers"] = [[r, c, v] for (r, c), v in sorted(self.towers.items()) if v != self.fill]
+        if self.hand:
+            spec["hand"] = dict(self.hand)
         return spec
 
 
@@ -72,8 +75,8 @@ def result_of(event, seed_threshold=4, ht_threshold=30, table=TABLE):
     return algorithm.process_event(event.grid(), seed_threshold, ht_threshold, table)
 
 
-def case(name, description, covers, events, settings=None, link_errors=None):
-    return dict(
+def case(name, description, covers, events, settings=None, link_errors=None, writes=None):
+    content = dict(
         name=name,
         description=description,
         covers=covers,
@@ -81,6 +84,9 @@ def case(name, description, covers, events, settings=None, link_errors=None):
         events=[event.to_json() for event in events],
         link_errors=link_errors or [],
     )
+    if writes:
+        content["writes"] = writes
+    return content
 
 
 def realistic_event(rng, note, jets=(1, 5), noise=0.15, low=20, high=400):
@@ -631,8 +637,274 @@ def long_run(count=1000, seed=1010):
     )
 
 
+# Central sums
+
+def in_force(settings, writes, count):
+    # Give each event the register values of the case, as the model applies them
+    merged = dict(stimulus.DEFAULT_SETTINGS)
+    merged.update(settings)
+    return stimulus.event_values(merged, stimulus.normalise_writes(writes, count), count)
+
+
+def central_results(events, settings, writes, table=TABLE):
+    values = in_force(settings, writes, len(events))
+    return [
+        algorithm.process_event(event.grid(), settings.get("seed_threshold", 4), value["ht_threshold"], table,
+                                central_band=value["central_band"], central_threshold=value["central_threshold"])
+        for event, value in zip(events, values)
+    ], values
+
+
+def write(event, register, value):
+    return {"event": event, "register": register, "value": value}
+
+
+def central_energies(result, band, threshold):
+    return sorted(j["energy"] for j in result["jets"] if algorithm.is_central(j["eta"], band) and j["energy"] > threshold)
+
+
+def central_band_edges():
+    settings = {"central_band": 10}
+    writes = [write(1, "CENTRAL_BAND", 1), write(2, "CENTRAL_BAND", 22), write(3, "CENTRAL_BAND", 5)]
+
+    # Put jets on the rows just outside and just inside each band
+    layouts = [
+        ("band 10: jets on rows 11 and 32 outside, 12 and 31 inside", [11, 12, 31, 32]),
+        ("band 1: jets on rows 20 and 23 outside, 21 and 22 inside", [20, 21, 22, 23]),
+        ("band 22: jets on rows 0 and 43 and on the band 10 edges, all inside", [0, 11, 12, 31, 32, 43]),
+        ("band 5: jets on rows 16 and 27 outside, 17 and 26 inside", [16, 17, 26, 27]),
+    ]
+    events = []
+    for note, rows in layouts:
+        event = Event(note)
+        for n, row in enumerate(rows):
+            event.jet(row, 6 + 10 * n, 60 + 17 * n)
+        expect_seeds(event, [(row, 6 + 10 * n) for n, row in enumerate(rows)])
+        events.append(event)
+
+    # Check that exactly the inner rows enter the central sums
+    results, values = central_results(events, settings, writes)
+    wanted = [[12, 31], [21, 22], [0, 11, 12, 31, 32, 43], [17, 26]]
+    for result, value, rows in zip(results, values, wanted):
+        inside = sorted(j["eta"] for j in result["jets"] if algorithm.is_central(j["eta"], value["central_band"]))
+        if inside != rows or result["central_ht"] != sum(central_energies(result, value["central_band"], 30)):
+            raise AssertionError(f"central_band_edges: band {value['central_band']} takes rows {inside}, wanted {rows}")
+        if value["central_band"] != 22 and result["central_ht"] == result["ht"]:
+            raise AssertionError("central_band_edges: the rows outside the band must change the sums")
+
+    return case(
+        "central_band_edges",
+        "Jets on the rows just inside and just outside the central band (rows 22 - B - 1, 22 - B, 21 + B and 21 + B + 1) at bands 10, 1, 22 and 5, the band written between events.",
+        ["central band edge", "CENTRAL_BAND write", "band 1", "band 22"],
+        events,
+        settings=settings,
+        writes=writes,
+    )
+
+
+def seam_jets(event, placed):
+    for row, col, seed in placed:
+        event.jet(row, col, seed, spread=0.3)
+    return event
+
+
+def central_seam():
+    writes = [write(1, "CENTRAL_BAND", 1), write(2, "CENTRAL_BAND", 22)]
+
+    # Mirror the design's failing case: a jet of E' 100 at row 5, column 1 under band 22
+    first = Event("band 22: seam jets, one of E' 100 at row 5 column 1, central here but not under the next band")
+    first.set(5, 1, 88)
+    seam_jets(first, [(21, 60, 70), (12, 62, 90), (22, 2, 110), (30, 63, 80), (16, 3, 60), (40, 61, 130),
+                      (35, 3, 75)])
+    expect_seeds(first, [(5, 1), (21, 60), (12, 62), (22, 2), (30, 63), (16, 3), (40, 61), (35, 3)])
+
+    second = Event("band 1: seam jets on rows 21 and 22 and outside the band, judged with band 1 after band 22")
+    seam_jets(second, [(21, 1, 95), (22, 60, 85), (6, 63, 120), (33, 0, 100), (14, 2, 70), (40, 60, 65),
+                       (27, 3, 90)])
+    expect_seeds(second, [(21, 1), (22, 60), (6, 63), (33, 0), (14, 2), (40, 60), (27, 3)])
+
+    third = Event("band 22 again: seam jets outside band 1, central here")
+    seam_jets(third, [(5, 1, 120), (21, 61, 90), (37, 63, 110), (12, 0, 80), (28, 3, 95)])
+    expect_seeds(third, [(5, 1), (21, 61), (37, 63), (12, 0), (28, 3)])
+
+    last = Event("empty after the seam events")
+    events = [first, second, third, last]
+
+    # Check that each seam event's central codes change under its neighbour's band
+    results, values = central_results(events, {}, writes)
+    if [value["central_band"] for value in values] != [22, 1, 22, 22]:
+        raise AssertionError("central_seam: bands per event")
+    jet = next(j for j in results[0]["jets"] if (j["eta"], j["phi"]) == (5, 1))
+    if not 95 <= jet["energy"] <= 105:
+        raise AssertionError(f"central_seam: the row 5 jet has E' {jet['energy']}, wanted near 100")
+    for n in range(3):
+        own, other = values[n]["central_band"], values[n + 1]["central_band"] if n < 2 else values[n - 1]["central_band"]
+        seam = [j for j in results[n]["jets"] if j["phi"] >= 60 or j["phi"] <= 3]
+        marks = [j for j in seam if algorithm.is_central(j["eta"], own) != algorithm.is_central(j["eta"], other)]
+        wrong = algorithm.process_event(events[n].grid(), 4, 30, TABLE, central_band=other)
+        if not marks or wrong["central_ht_code"] == results[n]["central_ht_code"]:
+            raise AssertionError(f"central_seam: event {n} is not changed by band {other}")
+
+    return case(
+        "central_seam",
+        "Seam jets in columns 60 to 63 and 0 to 3 with CENTRAL_BAND written from 22 to 1 and back between back-to-back events, so each event's seam jets leave the lanes after the next event's band is sampled; event 0 holds a jet of E' 100 at row 5, column 1.",
+        ["phi seam", "CENTRAL_BAND write", "band per event", "CR-2"],
+        events,
+        writes=writes,
+    )
+
+
+def central_flags():
+    settings = {"central_band": 5, "ht_threshold": 100, "central_threshold": 100}
+    writes = [
+        write(1, "HT_THRESHOLD", 400), write(2, "HT_THRESHOLD", 100), write(2, "CENTRAL_THRESHOLD", 400),
+        write(3, "HT_THRESHOLD", 400), write(4, "HT_THRESHOLD", 100), write(4, "CENTRAL_THRESHOLD", 100),
+        write(5, "HT_THRESHOLD", 400),
+    ]
+    layouts = [
+        ("flagged jet inside the band, above both thresholds", 21, (True, True)),
+        ("flagged jet inside the band, above CENTRAL_THRESHOLD and below HT_THRESHOLD", 21, (True, False)),
+        ("flagged jet inside the band, below CENTRAL_THRESHOLD and above HT_THRESHOLD", 22, (False, True)),
+        ("flagged jet inside the band, below both thresholds", 22, (False, False)),
+        ("flagged jet outside the band, above both thresholds", 8, (False, True)),
+        ("flagged jet outside the band, above CENTRAL_THRESHOLD and below HT_THRESHOLD", 35, (False, False)),
+    ]
+    events = []
+    for note, row, _ in layouts:
+        event = Event(note)
+        event.set(row, 20, 255).jet(25, 45, 150, spread=0.2).jet(10, 5, 120, spread=0.2).jet(18, 35, 200, spread=0.6)
+        expect_seeds(event, [(row, 20), (25, 45), (10, 5), (18, 35)])
+        events.append(event)
+
+    # Check which sums each flagged jet saturates
+    results, values = central_results(events, settings, writes)
+    for n, (result, (_, row, wanted)) in enumerate(zip(results, layouts)):
+        flagged = next(j for j in result["jets"] if j["flag"])
+        central = algorithm.is_central(row, 5)
+        states = (result["central_saturated"], result["saturated"])
+        if states != wanted or flagged["energy"] <= 200 or central != (row in (21, 22)):
+            raise AssertionError(f"central_flags: event {n} saturates {states}, wanted {wanted}")
+        if not result["central_saturated"] and result["central_ht"] == 0:
+            raise AssertionError(f"central_flags: event {n} needs a central sum beside the flag")
+
+    return case(
+        "central_flags",
+        "A flagged jet (one 255 tower) inside and outside band 5, above and below CENTRAL_THRESHOLD and HT_THRESHOLD in turn, with unflagged jets in the sums beside it; the thresholds are written between events.",
+        ["saturation", "central saturation", "flag outside band", "HT_THRESHOLD write", "CENTRAL_THRESHOLD write"],
+        events,
+        settings=settings,
+        writes=writes,
+    )
+
+
+def calibrated_raw(row, energy):
+    return next(raw for raw in range(1, 256) if algorithm.calibrate(raw, row, TABLE) == energy)
+
+
+def central_thresholds():
+    settings = {"ht_threshold": 100, "central_threshold": 60}
+    writes = [write(1, "CENTRAL_THRESHOLD", 150), write(2, "CENTRAL_THRESHOLD", 100)]
+
+    # Place lone towers whose calibrated energies sit at and around both thresholds
+    energies = [(14, 50), (18, 60), (22, 61), (26, 100), (30, 101), (34, 150), (10, 151), (20, 220)]
+    events = []
+    for note in ("CENTRAL_THRESHOLD 60 below HT_THRESHOLD 100", "CENTRAL_THRESHOLD 150 above HT_THRESHOLD 100",
+                 "CENTRAL_THRESHOLD equal to HT_THRESHOLD at 100"):
+        event = Event(f"{note}, jets of E' 50, 60, 61, 100, 101, 150, 151 and 220")
+        for n, (row, energy) in enumerate(energies):
+            event.set(row, 4 + 8 * n, calibrated_raw(row, energy))
+        events.append(event)
+
+    results, _ = central_results(events, settings, writes)
+    wanted = [[61, 100, 101, 150, 151, 220], [151, 220], [101, 150, 151, 220]]
+    for result, central in zip(results, wanted):
+        got = sorted(j["energy"] for j in result["jets"])
+        if got != sorted(e for _, e in energies) or result["central_ht"] != sum(central) or result["ht"] != 622:
+            raise AssertionError(f"central_thresholds: energies {got}, central HT {result['central_ht']}")
+
+    return case(
+        "central_thresholds",
+        "CENTRAL_THRESHOLD below, above and equal to HT_THRESHOLD 100 at band 22, with jets calibrated to exactly each threshold and one above.",
+        ["central threshold", "HT threshold", "CENTRAL_THRESHOLD write"],
+        events,
+        settings=settings,
+        writes=writes,
+    )
+
+
+def central_whole_band():
+    writes = [write(1, "CENTRAL_BAND", 1), write(3, "CENTRAL_BAND", 22)]
+    rng = random.Random(1111)
+    whole = realistic_event(rng, "band 22: jets anywhere and a flagged jet, central equal to full grid", jets=(4, 6))
+    whole.set(2, 40, 255).set(2, 39, 200)
+
+    narrow = Event("band 1: jets on rows 21 and 22 only, central equal to full grid")
+    narrow.jet(21, 10, 150).jet(22, 30, 90).jet(21, 50, 200)
+    expect_seeds(narrow, [(21, 10), (22, 30), (21, 50)])
+
+    mixed = Event("band 1: jets on rows 20 to 23, central differs from full grid")
+    mixed.jet(20, 5, 80).jet(21, 20, 120).jet(22, 35, 100).jet(23, 50, 140)
+    expect_seeds(mixed, [(20, 5), (21, 20), (22, 35), (23, 50)])
+
+    again = Event("band 22: the same jets on rows 20 to 23, central equal to full grid")
+    again.towers = dict(mixed.towers)
+    events = [whole, narrow, mixed, again]
+
+    results, _ = central_results(events, {}, writes)
+    same = [all(r["central_" + key] == r[key] for key in ("ht", "mhx", "mhy", "ht_code", "mht_code", "phi_code"))
+            for r in results]
+    if same != [True, True, False, True] or not results[0]["saturated"]:
+        raise AssertionError(f"central_whole_band: central equals full grid {same}")
+
+    return case(
+        "central_whole_band",
+        "Band 22 and band 1 with equal thresholds: central fields equal the full-grid fields when every jet lies in the band, and differ at band 1 when jets lie outside it.",
+        ["band 1", "band 22", "central equals full grid", "CENTRAL_BAND write"],
+        events,
+        writes=writes,
+    )
+
+
+def central_hand():
+    settings = {"central_band": 10}
+    writes = [write(1, "CENTRAL_BAND", 22), write(2, "CENTRAL_BAND", 1), write(2, "CENTRAL_THRESHOLD", 101),
+              write(3, "CENTRAL_THRESHOLD", 100)]
+
+    # Work the codes out by hand, as in tests/model/test_central.py:
+    # row 22 raw 100 calibrates to 101 and projects on column 16 (-50, 1,023) to (-5, 100),
+    # row 5 raw 72 calibrates to 82 and projects on column 0 (1,023, 50) to (81, 4).
+    # Full grid: HT 183 (code 109), MHT |(-76, -104)| = 129 (code 96), phi step 166.29 (166).
+    # Row 22 alone: HT 101 (code 89), MHT |(5, -100)| = 100 (code 89), phi step 194.04 (194).
+    full = dict(ht_code=109, mht_code=96, phi_code=166)
+    hands = [
+        ("band 10: row 22 central, row 5 not", dict(central_ht_code=89, central_mht_code=89, central_phi_code=194)),
+        ("band 22: both jets central", dict(central_ht_code=109, central_mht_code=96, central_phi_code=166)),
+        ("band 1, CENTRAL_THRESHOLD 101: the row 22 jet of E' 101 is not above it",
+         dict(central_ht_code=0, central_mht_code=0, central_phi_code=0)),
+        ("band 1, CENTRAL_THRESHOLD 100: the row 22 jet enters", dict(central_ht_code=89, central_mht_code=89,
+                                                                       central_phi_code=194)),
+    ]
+    events = []
+    for note, central in hands:
+        event = Event(f"{note}; codes worked out by hand").set(22, 16, 100).set(5, 0, 72)
+        event.hand = dict(full, **central)
+        events.append(event)
+
+    return case(
+        "central_hand",
+        "One central jet (row 22, column 16) and one non-central jet (row 5, column 0) with their full-grid and central codes worked out by hand from the calibration and projection tables, under bands 10, 22 and 1 and central thresholds at and below the central jet's E'.",
+        ["hand-computed codes", "central and full-grid fields apart", "CR-3", "CENTRAL_BAND write",
+         "CENTRAL_THRESHOLD write"],
+        events,
+        settings=settings,
+        writes=writes,
+    )
+
+
+CENTRAL_CASES = [central_band_edges, central_seam, central_flags, central_thresholds, central_whole_band, central_hand]
+
 CASES = [smoke, bank_boundaries, seam, cone_offsets, ties, saturation, empty_full, dense, link_parity, link_crc,
-         random_events, orbit_wrap, calibration_custom, thresholds, playback]
+         random_events, orbit_wrap, calibration_custom, thresholds, playback] + CENTRAL_CASES
 
 
 def dump(value, indent=0):
@@ -674,7 +946,11 @@ def main():
             board.link_outage(error["event"], error.get("block", error.get("column", 0) // 4))
         path = HERE / f"{content['name']}.json"
         path.write_text(dump(content) + "\n")
-        print(f"wrote {path.relative_to(ROOT)}: {len(content['events'])} events")
+
+        # Load the written case back, which checks the writes and the hand fields
+        if build in CENTRAL_CASES:
+            stimulus.build_run(stimulus.load_case(path))
+        print(f"wrote {path.relative_to(ROOT)}: {len(content['events'])} events, {len(content.get('writes', []))} writes")
     return 0
 
 
