@@ -350,11 +350,11 @@ The two thresholds are independent. A jet can enter the central sums and not
 the full-grid sums when ``CENTRAL_THRESHOLD`` is below ``HT_THRESHOLD``.
 
 After a board reset the band is 22 and the central threshold is 30, equal to
-the HT threshold, so the central fields equal the full-grid fields until the
-band or the threshold is set. The band that a trigger menu wants depends on the
-downstream selection, and a board that has not yet been configured then sends
-central values that are consistent with the full-grid ones rather than a band
-that no menu asked for.
+the HT threshold, so the central fields equal the full-grid fields until
+``CENTRAL_BAND``, ``CENTRAL_THRESHOLD`` or ``HT_THRESHOLD`` is changed. The
+band that a trigger menu wants depends on the downstream selection, and a board
+that has not yet been configured then sends central values that are consistent
+with the full-grid ones rather than a band that no menu asked for.
 
 ``CENTRAL_BAND`` and ``CENTRAL_THRESHOLD`` are sampled with ``HT_THRESHOLD`` when
 column 0 of an event enters the engines, and every jet of the event, including
@@ -439,33 +439,58 @@ corrected phase (see :doc:`clocking`), and the BCN is restored by the next BCR.
 
 The requirements' limit is taken at the last bit. Let column 63 reach the pins
 of the latest link in BC ``t``. The last record bit must leave by the end of BC
-``t + 40``. The planned budget is:
+``t + 40``. The budget below gives the stage lengths of the build. The core
+stages are counted in ``clk_core`` cycles, three to a BC, and each starts in
+the cycle after the one before it ends.
 
-=====================================================  ====
-Stage                                                  BC
-=====================================================  ====
-Capture, framing and crossing into the core            2
-CRC block hold and buffer write                        4
-Alignment margin over the latest link                  1
-Halo and window                                        1
-Seam seeds of columns 60 to 63 and 0 to 3              8
-Jet sum and seed select                                1
-Calibration lane                                       2
-Sorter final merge, HT, MHT, phi and code              2
-Record build and crossing to the transmitter           1
-Margin for closure                                     5
-Board count and transmitter pipeline                   2
-Record on the wire                                     6
-Total                                                  35
-=====================================================  ====
+===============================================  ======  =====
+Stage                                            Cycles  BC
+===============================================  ======  =====
+Capture, framing and crossing into the core      6       2
+CRC block hold and buffer write                  12      4
+Alignment margin over the latest link            3       1
+Column feed, read of column 63 to the engines    6       2
+Seam seeds of columns 60 to 63 and 0 to 3        24      8
+Engine input, window, cone sum and seed select   7       2.33
+Event close behind the last jets                 1       0.33
+Calibration lane                                 8       2.67
+HT, MHT, phi and codes                           11      3.67
+Record latch and load of record BC 0             3       1
+Margin for closure                               0       0
+Board count and transmitter pipeline             6       2
+Record on the wire                               18      6
+Total                                            105     35
+===============================================  ======  =====
 
 With ``ALIGN_DELAY`` set to the cable delay plus 7 BC, column 63 is read in BC
 ``t + 7``, the record's first bit leaves in BC ``t + 29`` and its last bit in BC
 ``t + 35``, 5 BC inside the limit of ``t + 40``. ``ALIGN_DELAY`` can therefore
-be up to 5 BC above this minimum. The
-fixed offset of 20 BC from the read of column 63 to the record start holds the
-15 BC of the stages after the read and 5 BC of margin, of which the start word
-takes one.
+be up to 5 BC above this minimum.
+
+The fixed offset of 20 BC from the read of column 63 to record BC 0 is taken up
+whole by the core stages, and no cycle of it is left as margin. BCs are counted
+here from the close, which is BC 0, the BC in which column 63 enters the
+engines. The engines send their last seam jets 31 cycles after the start of
+BC 0 and their close one cycle later. The lanes pass the close on 8 cycles
+after that, and the sums register their codes 11 cycles later still, at the
+last edge of BC 16. The record builder latches the record at the next edge,
+pass 0 of BC 17 (``LATCH_BC`` and ``START_BC`` are 17), and loads record BC 0
+two cycles later, at the pass 2 edge of BC 17, while the start word is sent.
+The sorter finishes 3 cycles before the latch. The central codes follow the
+full-grid codes by one cycle and are taken at the pass 1 edge of BC 17, between
+the latch and the load, so they add no cycle. The CRC takes 13 cycles for its
+416 bits and is in place before record BC 5 is loaded. A stage added to the
+engines, lanes or sums would move the record and change the latency, which must
+not change.
+
+The core cycle counts were read from the RTL of the column feed, the bank
+engine, the calibration lane, the sorter, the sums and the record builder. A
+top-level simulation of the ``smoke`` case with ``ALIGN_DELAY`` 10, with the
+stage outputs printed, gave the same counts at all 239 event closes of the run
+and a latency of 95 BC with the first bit 20.83 ns into the BC. The rows before
+the column feed and the transmitter pipeline were checked only through that
+total. The central codes were not simulated, because their RTL is not yet in
+place.
 
 Resets
 ------
