@@ -165,3 +165,23 @@ was worked through against the specification and the RTL as they stand.
      - high
      - ``scripts/floorplan.py`` counts the tiles that each region's flip-flops need after control sets and requires that all regions fit into 70% of the tiles they may use, overlaps shared. The regions are wide and overlap.
      - The bad-table case ``tests/cases/flow/floorplan/control_sets.csv`` (59% of the sites, 73% of the tiles), the trials of ``runs/011-floorplan-legalisation.md`` and the release run ``runs/012-release.md``, whose four seeds place with the floorplan.
+   * - CR-1
+     - The plan for the central HT and MHT took the cycles of a shared rotation from the latency budget's 5 BC of margin, but the build had used that margin. The record builder latches at pass 0 of BC 17 after the close (``LATCH_BC`` = ``START_BC`` = 17), one cycle after the sums finish, and loads record BC 0, which holds bits 47 to 70, two cycles later. Central codes two or more cycles behind the full-grid codes would put the previous event's central fields, and a CRC over them, into every record.
+     - high
+     - The central codes are ready at most one cycle after the full-grid codes and the builder takes them in that cycle, at the pass 1 edge of BC 17, so the pin latency does not change. A second rotation runs beside the first if the shared one cannot meet this. The specification's latency budget now gives the build's stage lengths, which fill the 20 BC from the read of column 63 to record BC 0 with no cycle left.
+     - Top-level suite and 1,000-event run, with the latency check of every record, and the budget table in :doc:`spec` (Latency), whose core cycle counts were read from the RTL and agree with a simulation of ``smoke``.
+   * - CR-2
+     - A band latched at column 0 and applied in the lane marks the seam jets of an event with the next event's band. With band 22 for event N and band 1 for N+1, written before N+1's column 0, a jet of N at row 5, column 1 with E' = 100 leaves its lane after N+1's column 0, is marked non-central, and N's central HT is wrong. About 10 of the 64 columns are affected at every band change.
+     - high
+     - The sums unit marks a jet central from its row against the band of its own event, kept as two copies selected by the event tag, like the thresholds.
+     - Top-level case ``central_seam`` (seam jets in columns 60 to 63 and 0 to 3, the band written from 22 to 1 and back between back-to-back events, and that jet of E' 100 at row 5, column 1), ``central_band_edges``, and ``tests/model/test_case_writes.py`` for the register values of each event.
+   * - CR-3
+     - Regenerating every expected record from the model removes the independent check on the unchanged fields. A swap of the full-grid and central fields made in both the model and the RTL passes every case, and is invisible at band 22 with equal thresholds.
+     - medium
+     - Each regenerated record may differ from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 must give back the 1.0 CRC. One directed case has its central and full-grid codes worked out by hand.
+     - ``tests/model/test_release_records.py`` against the 1.0 records that ``tests/cases/release_records.py`` writes from ``d055e1f`` (a changed bit 23, a stale CRC and a 1.0 record with a central bit set are kept as failing inputs), ``tests/model/test_central.py`` (the event worked by hand), and the top-level case ``central_hand``, whose events carry their hand-worked codes.
+   * - CR-4
+     - The closure list re-timed only the sums unit. The two new registers widen the register block's address decode and read select, whose access decode is already the worst ``clk_core`` path (seed 4 at 116.33 MHz, seed 3 with 0.21 ns of slack) and which meets its out-of-context target by 1%.
+     - medium
+     - Out-of-context timing of every changed unit, and the new addresses decoded ahead of the access commit.
+     - ``make ooc`` on the changed units and the four seeds of the release run.

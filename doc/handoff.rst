@@ -91,11 +91,39 @@ Python              3.11
 nextpnr's static placer and the floorplan on the seed given, and ``ecppack`` packs
 ``build/pnr/seed1/mht_top.config`` into ``build/pnr/mht_top.bit``.
 
+Registers you set
+-----------------
+
+The register map and the procedures are in :doc:`interface`. These are the
+registers that the firmware sets for a run. Each keeps its value over a core
+reset and returns to its reset value only on a board reset.
+
+==========  ======================  =========  ==================================================
+Address     Register                Reset      Set it to
+==========  ======================  =========  ==================================================
+0x000010    ``CONTROL``             0x12       Recorder and output enable, playback and spy as the run needs
+0x000012    ``ORBIT_LENGTH``        3564       BCs per orbit of the machine
+0x000013    ``ALIGN_DELAY``         10         The value from the link arrival procedure, 7 to 48
+0x000014    ``SEED_THRESHOLD``      4          Seed threshold of the trigger menu, GeV
+0x000015    ``HT_THRESHOLD``        30         Jet threshold of the full-grid HT and MHT, GeV
+0x00001A    ``CENTRAL_BAND``        22         Half-width of the central band in rows, 1 to 22
+0x00001B    ``CENTRAL_THRESHOLD``   30         Jet threshold of the central HT and MHT, GeV
+0x000044    ``SDRAM_CAPTURE``       0x108      The setting from the SDRAM read capture sweep
+0x001000    ``CALIBRATION``         default    The calibration table of the menu, if it is not the default
+==========  ======================  =========  ==================================================
+
+A jet is central when its seed row ``r`` satisfies
+``22 - CENTRAL_BAND <= r <= 21 + CENTRAL_BAND``, so band 1 holds rows 21 and
+22 and band 22 the whole grid. With the reset values the central fields equal
+the full-grid fields. The four threshold and band registers are sampled when
+column 0 of an event enters the engines, so a write takes effect from the
+first event that starts after its acknowledge, and no event mixes old and new
+values.
+
 Bring-up
 --------
 
-The register map and the procedures are in :doc:`interface`. Bring the board
-up in this order:
+Bring the board up in this order:
 
 #. Apply ``bunch_clk`` and release ``board_rst_n``. Read ``STATUS`` until bit
    0 (PLL locked) is set. ``ID`` answers even before that.
@@ -108,6 +136,11 @@ up in this order:
 #. Find the SDRAM read capture setting by the sweep in :doc:`interface`
    (Procedures), write it into ``SDRAM_CAPTURE``, and enable the recorder.
 #. Check ``TX_PHASE`` bit 0, then set ``CONTROL.output_enable``.
+#. Leave ``CENTRAL_BAND`` at 22 and ``CENTRAL_THRESHOLD`` equal to
+   ``HT_THRESHOLD``, and check in the output spy that the central HT, MHT and
+   phi codes of the records equal the full-grid codes. Then write the menu's
+   ``CENTRAL_BAND`` and ``CENTRAL_THRESHOLD``, read both back, and check that
+   the central codes of events with jets outside the band now differ.
 
 After any relock, check ``PLL_LOSSES`` and repeat from step 2. The capture
 setting and ``ALIGN_DELAY`` are registers and keep their values.
@@ -116,7 +149,32 @@ The downstream receiver
 -----------------------
 
 The output link is specified in :doc:`spec` (Output link and Record). The
-receiver must
+record carries these fields, bit 0 first:
+
+===========  ==============================================
+Bits         Field
+===========  ==============================================
+0 to 11      Bunch number
+12 to 18     Event number
+19 to 22     Link error flags, bit ``19 + l`` for link ``l``
+23 to 30     HT, quad-linear code
+31 to 38     MHT, quad-linear code
+39 to 46     MHT phi code
+47 to 54     Central HT, quad-linear code
+55 to 62     Central MHT, quad-linear code
+63 to 70     Central MHT phi code
+71 to 77     Jet count, saturating at 127
+78 to 377    Twelve jets of 25 bits, jet ``n`` at ``78 + 25 n``
+378          Playback
+379 to 415   Zero
+416 to 431   CRC-16 of bits 0 to 415
+===========  ==============================================
+
+A code of 255 in the HT or MHT field, full-grid or central, means overflow or
+a saturated tower in a jet of that sum. Release 1.0 sends bits 47 to 70 as
+zero, and its CRC covers them as zero.
+
+The receiver must
 
 - delay the forwarded 240 MHz clock by a quarter period (1.04 ns) and sample
   each pair on both edges,
