@@ -105,6 +105,18 @@ checks that each event gives the seeds it was built for, taking exactly one
 winner from each group of equal towers, so the cases hold for either tie
 direction. Run it again after you change a case.
 
+## Release 1.0 records
+
+`tests/cases/release_records.py` takes the model and the cases of release 1.0
+(commit `d055e1f`) with `git archive`, runs that model on every case, and
+writes the case records into `tests/cases/release_1_0_records.txt`.
+`tests/model/test_release_records.py` regenerates each of those cases with the
+current model and fails unless every record differs from its 1.0 record only in
+bits 47 to 70 and the CRC, zeroing bits 47 to 70 gives back the 1.0 CRC, and
+the new CRC is right. The central cases have no 1.0 record, and the test lists
+them. A change to the events of a 1.0 case fails this test, so add a new case
+instead.
+
 ## Link outages
 
 An error in block `k` of event `N` zeroes and flags the link in events `N`
