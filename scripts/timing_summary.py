@@ -4,6 +4,7 @@
 import argparse
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -18,12 +19,22 @@ FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)'
                   r"(\d+\.\d+) MHz \((PASS|FAIL) at (\d+\.\d+) MHz\)$")
 FMAX_PAIR = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for\s+(.+?) -> (.+?): "
                        r"(\d+\.\d+) MHz \((PASS|FAIL) at (\d+\.\d+) MHz\)$")
-HOLD_COUNT = re.compile(r"^(?:Info|Warning|ERROR): (\d+) Hold/min time violations")
-HOLD_PATH = re.compile(r"^(?:Info|Warning|ERROR): Hold/min time violation for "
-                       r"(?:clock '([^']+)'|path '([^']+)' -> '([^']+)')")
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing 10 worst paths\):$")
+HOLD_PATH = re.compile(r"^(?:Warning|ERROR): Hold/min time violation for "
+                       r"(?:clock '([^']+)'|path '([^']+)' -> '([^']+)'):$")
+HOLD_END = re.compile(r"^Info: +hold +(-?\d+\.\d+) +(-?\d+\.\d+) Source (\S+)$")
+HOLD_SHOWN = 10
+REPORT_START = "Info: Critical path report for "
 PATH_START = re.compile(r"^Info: Critical path report for clock '([^']+)' \((\w+) -> (\w+)\):$")
 PATH_SHARE = re.compile(r"^Info: (-?\d+\.\d+) ns logic, (-?\d+\.\d+) ns routing$")
 ROUTED = "Info: Routing complete."
+
+# nextpnr versions whose last timing report checks hold
+# nextpnr 0.11.1 lists hold violations between the path reports and the Fmax lines,
+# and prints nothing there when it finds none. So a missing list counts as zero only
+# for these versions and only with both neighbours of the list in the log.
+HOLD_VERSIONS = {"nextpnr-0.11.1"}
+VERSION = re.compile(r"\(Version (nextpnr-[^)\s]+)\)")
 
 # tolerances of the two decimals in the log
 MHZ_TOLERANCE = 0.011
@@ -82,11 +93,19 @@ def read_log(path):
     fmax = {}
     pairs = []
     holds = []
-    hold_count = 0
+    hold_count = None
+    open_hold = None
+    path_reports = 0
     shares = {}
     current_path = None
     for number, line in enumerate(lines, routed[-1] + 1):
+        if line.startswith(REPORT_START):
+            if fmax or pairs:
+                raise InputError(f"{path}:{number}: path report after the Fmax lines")
+            path_reports += 1
         if FMAX_START in line:
+            if open_hold:
+                raise InputError(f"{path}:{open_hold['line']}: hold path without its end")
             match = FMAX.match(line)
             pair = FMAX_PAIR.match(line)
             if match:
@@ -101,17 +120,31 @@ def read_log(path):
                 raise InputError(f"{path}:{number}: unparsed line: {line}")
             continue
 
+        # take each hold violation and its slack
         if "Hold/min time violation" in line:
             count = HOLD_COUNT.match(line)
             single = HOLD_PATH.match(line)
-            if count:
-                hold_count = max(hold_count, int(count.group(1)))
-            elif single:
+            if fmax or pairs:
+                raise InputError(f"{path}:{number}: hold report after the Fmax lines")
+            if count and hold_count is None:
+                hold_count = int(count.group(1))
+            elif single and hold_count is not None and open_hold is None:
                 start = single.group(1) or single.group(2)
                 end = single.group(1) or single.group(3)
-                holds.append({"from": start, "to": end, "line": number})
+                open_hold = {"from": start, "to": end, "line": number}
             else:
                 raise InputError(f"{path}:{number}: unparsed line: {line}")
+            continue
+        if open_hold:
+            end = HOLD_END.match(line)
+            if end:
+                open_hold["slack"] = float(end.group(2))
+                open_hold["endpoint"] = end.group(3)
+            elif PATH_SHARE.match(line):
+                if "slack" not in open_hold:
+                    raise InputError(f"{path}:{open_hold['line']}: hold path without a hold line")
+                holds.append(open_hold)
+                open_hold = None
             continue
 
         start = PATH_START.match(line)
@@ -127,8 +160,13 @@ def read_log(path):
 
     if not fmax:
         raise InputError(f"{path}: no '{FMAX_START}' line after routing")
-    hold_count = max(hold_count, len(holds))
-    return {"fmax": fmax, "pairs": pairs, "holds": holds, "hold_count": hold_count, "shares": shares}
+    if open_hold:
+        raise InputError(f"{path}:{open_hold['line']}: hold path without its end")
+    shown = min(hold_count or 0, HOLD_SHOWN)
+    if len(holds) != shown:
+        raise InputError(f"{path}: {len(holds)} hold paths listed, the count line says {hold_count}")
+    return {"fmax": fmax, "pairs": pairs, "holds": holds, "hold_count": hold_count or 0,
+            "path_reports": path_reports, "shares": shares}
 
 
 def worst_paths(report, fmax):
@@ -166,9 +204,27 @@ def worst_paths(report, fmax):
     return worst
 
 
-def summarize_seed(directory, clocks):
+def nextpnr_version(binary):
+    # The logs do not name the version, so ask the nextpnr that the flow runs.
+    try:
+        result = subprocess.run([binary, "--version"], capture_output=True, text=True, timeout=120)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"hold: cannot run {binary} --version ({error})", file=sys.stderr)
+        return None
+    match = VERSION.search(result.stdout + result.stderr)
+    version = match.group(1) if match else None
+    print(f"hold: {binary} is {version or 'of unknown version'}", file=sys.stderr)
+    return version
+
+
+def hold_status(count):
+    return f"checked, {count} violation{'' if count == 1 else 's'}"
+
+
+def summarize_seed(directory, clocks, version):
     print(f"reading {directory}", file=sys.stderr)
-    seed = {"name": directory.name, "directory": str(directory), "errors": [], "failures": []}
+    seed = {"name": directory.name, "directory": str(directory), "errors": [], "failures": [],
+            "hold": "not analyzed"}
     try:
         seed["exit_code"] = read_exit_code(directory / "exit_code")
         report = read_report(directory / "report.json")
@@ -225,9 +281,17 @@ def summarize_seed(directory, clocks):
             continue
         seed["utilization"][label] = {"used": int(entry["used"]), "available": int(entry["available"])}
 
+    # accept the hold result only where the analysis is known to run
     seed["clock_pairs"] = log["pairs"]
     seed["holds"] = log["holds"]
     seed["hold_count"] = log["hold_count"]
+    if version not in HOLD_VERSIONS:
+        seed["errors"].append(f"hold not analyzed: {version or 'nextpnr of unknown version'} "
+                              f"is not known to check hold")
+    elif not log["path_reports"]:
+        seed["errors"].append("hold not analyzed: no path report after routing, where the hold list belongs")
+    else:
+        seed["hold"] = hold_status(log["hold_count"])
 
     # decide the seed
     if seed["exit_code"] != 0:
@@ -249,7 +313,7 @@ def meets(seed):
     return not seed["errors"] and not seed["failures"]
 
 
-def markdown(seeds, clocks):
+def markdown(seeds, clocks, version):
     lines = ["## Timing by seed", ""]
     header = ["Seed", "Exit"] + [f"{name} (MHz)" for name in clocks] + ["Hold", "Result"]
     lines.append("| " + " | ".join(header) + " |")
@@ -263,9 +327,12 @@ def markdown(seeds, clocks):
                 row.append(f"{values['achieved']:.2f} / {values['constraint']:.2f}{mark}")
             else:
                 row.append("missing")
-        row.append(str(seed.get("hold_count", "?")))
+        row.append(seed["hold"])
         row.append("meets" if meets(seed) else "error" if seed["errors"] else "fails")
         lines.append("| " + " | ".join(row) + " |")
+    if version in HOLD_VERSIONS:
+        lines += ["", f"Hold is checked by {version} within each clock edge and between related clocks. "
+                  "Its model gives global clock nets no delay."]
 
     lines += ["", "## Worst setup path", ""]
     lines.append("| Seed | Clock | Start | End | Delay (ns) | Logic | Routing | Slack (ns) |")
@@ -292,7 +359,8 @@ def markdown(seeds, clocks):
     for seed in seeds:
         notes += [f"- {seed['name']}: {text}" for text in seed["errors"]]
         notes += [f"- {seed['name']}: {text}" for text in seed["failures"]]
-        notes += [f"- {seed['name']}: hold violation {hold['from']} -> {hold['to']}" for hold in seed.get("holds", [])]
+        notes += [f"- {seed['name']}: hold violation {hold['from']} -> {hold['to']} at {hold['endpoint']}, "
+                  f"slack {hold['slack']:.2f} ns" for hold in seed.get("holds", [])]
         notes += [f"- {seed['name']}: unexpected clock {name}" for name in seed.get("extra_clocks", [])]
     if notes:
         lines += ["", "## Findings", ""] + notes
@@ -305,10 +373,12 @@ def main():
     parser.add_argument("--json", type=Path, default=ROOT / "build" / "flow" / "timing_summary.json")
     parser.add_argument("--clocks", default=",".join(CLOCKS), help="clocks that every seed must report")
     parser.add_argument("--min-seeds", type=int, default=4, help="seeds that a release must report")
+    parser.add_argument("--nextpnr", default="nextpnr-ecp5", help="nextpnr binary that wrote the logs")
     args = parser.parse_args()
     clocks = [name for name in args.clocks.split(",") if name]
 
-    seeds = [summarize_seed(directory, clocks) for directory in args.seeds]
+    version = nextpnr_version(args.nextpnr)
+    seeds = [summarize_seed(directory, clocks, version) for directory in args.seeds]
 
     # apply the release rule
     reasons = []
@@ -321,12 +391,12 @@ def main():
         reasons.append("no other seed meets timing")
     input_errors = [f"{seed['name']}: {text}" for seed in seeds for text in seed["errors"]]
 
-    print(markdown(seeds, clocks))
+    print(markdown(seeds, clocks, version))
     print()
     verdict = "pass" if not reasons and not input_errors else "fail"
     print(f"Release rule: {verdict}" + ("" if verdict == "pass" else " (" + "; ".join(input_errors + reasons) + ")"))
 
-    summary = {"committed": committed["name"], "clocks": clocks, "seeds": seeds,
+    summary = {"committed": committed["name"], "clocks": clocks, "nextpnr": version, "seeds": seeds,
                "input_errors": input_errors, "rule_failures": reasons, "result": verdict}
     args.json.parent.mkdir(parents=True, exist_ok=True)
     args.json.write_text(json.dumps(summary, indent=2) + "\n")
