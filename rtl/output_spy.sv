@@ -49,13 +49,17 @@ module output_spy (
       word    <= '0;
     end
 
+  // Shift the record out from its low word, which spares the memory's write
+  // data a 14-way select
   always_ff @(posedge clk_core)
     if (!writing && record_valid)
       buffer <= {16'd0, record};
+    else if (writing)
+      buffer <= buffer >> 32;
 
   always_ff @(posedge clk_core)
     if (writing)
-      memory[{slot, word}] <= buffer[32 * word +: 32];
+      memory[{slot, word}] <= buffer[31:0];
 
   assign pointer = slot;
 
