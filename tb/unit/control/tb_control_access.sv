@@ -110,6 +110,8 @@ module tb_control_access;
   logic [5:0]  align_delay;
   logic [7:0]  seed_threshold;
   logic [11:0] ht_threshold;
+  logic [4:0]  central_band;
+  logic [11:0] central_threshold;
   logic        playback_enable;
   logic        recorder_enable;
   logic        recorder_freeze;
@@ -197,6 +199,8 @@ module tb_control_access;
     .align_delay              (align_delay),
     .seed_threshold           (seed_threshold),
     .ht_threshold             (ht_threshold),
+    .central_band             (central_band),
+    .central_threshold        (central_threshold),
     .playback_enable          (playback_enable),
     .recorder_enable          (recorder_enable),
     .recorder_freeze          (recorder_freeze),
@@ -470,11 +474,14 @@ module tb_control_access;
     expect_read(24'h000015, 32'd30, "HT_THRESHOLD default");
     expect_read(24'h000016, 32'd32, "PLAYBACK_EVENTS default");
     expect_read(24'h000017, 32'd32, "SPY_EVENTS default");
+    expect_read(24'h00001A, 32'd22, "CENTRAL_BAND default");
+    expect_read(24'h00001B, 32'd30, "CENTRAL_THRESHOLD default");
     expect_read(24'h000011, 32'd0, "RUN_STATUS default");
     expect_read(24'h000042, 32'd0, "SDRAM_ADDRESS default");
     check(orbit_length == 12'd3564 && align_delay == 6'd10 && seed_threshold == 8'd4 &&
           ht_threshold == 12'd30 && playback_events == 6'd32 && spy_events == 6'd32 &&
           recorder_enable && output_enable && !recorder_freeze && !playback_enable, "default outputs");
+    check(central_band == 5'd22 && central_threshold == 12'd30, "central band and threshold default outputs");
   endtask
 
   task automatic test_registers();
@@ -498,6 +505,14 @@ module tb_control_access;
       expect_write(24'h000015, value, "HT_THRESHOLD write");
       expect_read(24'h000015, value & 32'hFFF, "HT_THRESHOLD read");
       check(ht_threshold == value[11:0], "ht_threshold output");
+      value = $urandom;
+      expect_write(24'h00001A, value, "CENTRAL_BAND write");
+      expect_read(24'h00001A, value & 32'h1F, "CENTRAL_BAND read");
+      check(central_band == value[4:0], "central_band output");
+      value = $urandom;
+      expect_write(24'h00001B, value, "CENTRAL_THRESHOLD write");
+      expect_read(24'h00001B, value & 32'hFFF, "CENTRAL_THRESHOLD read");
+      check(central_threshold == value[11:0], "central_threshold output");
       value = $urandom;
       expect_write(24'h000016, value, "PLAYBACK_EVENTS write");
       expect_read(24'h000016, value & 32'h3F, "PLAYBACK_EVENTS read");
@@ -557,8 +572,8 @@ module tb_control_access;
     // refusals
     spi_read(24'h000004, value, status);
     expect_status(status, STATUS_BAD_ADDRESS, "read 0x000004");
-    spi_read(24'h00001A, value, status);
-    expect_status(status, STATUS_BAD_ADDRESS, "read 0x00001A");
+    spi_read(24'h00001C, value, status);
+    expect_status(status, STATUS_BAD_ADDRESS, "read 0x00001C");
     spi_write(24'h000003, 32'h1, status);
     expect_status(status, STATUS_BAD_ADDRESS, "write PLL_LOSSES");
     spi_write(24'h000019, 32'h1, status);
@@ -740,6 +755,8 @@ module tb_control_access;
     int          starts;
     $display("IN_RESET and reset effects");
     expect_write(24'h000014, 32'd99, "SEED_THRESHOLD before core reset");
+    expect_write(24'h00001A, 32'd9, "CENTRAL_BAND before core reset");
+    expect_write(24'h00001B, 32'd250, "CENTRAL_THRESHOLD before core reset");
 
     // held by RESET_CONTROL
     expect_write(24'h000002, 32'h1, "hold core reset");
@@ -749,15 +766,24 @@ module tb_control_access;
     expect_status(status, STATUS_IN_RESET, "read in core reset");
     spi_write(24'h000014, 32'd7, status);
     expect_status(status, STATUS_IN_RESET, "write in core reset");
+    spi_write(24'h00001A, 32'd3, status);
+    expect_status(status, STATUS_IN_RESET, "CENTRAL_BAND write in core reset");
+    spi_write(24'h00001B, 32'd77, status);
+    expect_status(status, STATUS_IN_RESET, "CENTRAL_THRESHOLD write in core reset");
     expect_read(24'h000001, 32'h00000203, "STATUS last access IN_RESET");
     check(core_starts == starts, "no access performed in reset");
     expect_write(24'h000002, 32'h0, "release core reset");
     expect_read(24'h000014, 32'd99, "SEED_THRESHOLD kept over core reset");
     check(seed_threshold == 8'd99, "seed_threshold output kept");
+    expect_read(24'h00001A, 32'd9, "CENTRAL_BAND kept over core reset");
+    expect_read(24'h00001B, 32'd250, "CENTRAL_THRESHOLD kept over core reset");
+    check(central_band == 5'd9 && central_threshold == 12'd250, "central outputs kept");
 
     // board reset restores defaults
     full_board_reset();
     expect_read(24'h000014, 32'd4, "SEED_THRESHOLD after board reset");
+    expect_read(24'h00001A, 32'd22, "CENTRAL_BAND after board reset");
+    expect_read(24'h00001B, 32'd30, "CENTRAL_THRESHOLD after board reset");
     expect_read(24'h000002, 32'd0, "RESET_CONTROL after board reset");
   endtask
 
@@ -974,6 +1000,114 @@ module tb_control_access;
     check(write_count[200] == 1, "write after the sweep performed");
   endtask
 
+  // cycles since the register block's core reset ended, and the nearest start to it
+  int since_release = 0;
+  int nearest_start = 1000000;
+
+  always @(posedge clk_core) begin
+    if (rst_core)
+      since_release <= 0;
+    else
+      since_release <= since_release + 1;
+    if (registers.start && since_release < nearest_start)
+      nearest_start <= since_release;
+  end
+
+  // Write a central register with the core reset released close to the launch, swept over the
+  // clock as for the memories. Every write is performed once or refused with no effect.
+  task automatic sweep_central_write(input logic [23:0] address, input logic [11:0] mask);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] readback;
+    logic [7:0]  status;
+    int          outcomes [8];
+    for (int c = 0; c < 8; c++)
+      outcomes[c] = 0;
+    nearest_start = 1000000;
+    for (int offset = 0; offset < 80; offset++) begin
+      spi_read(address, previous, status);
+      expect_status(status, STATUS_OK, "read before the release sweep");
+      value = 32'(offset * 37 + 1) & 32'(mask);
+      if (value == previous)
+        value = value ^ 32'd1;
+      fork
+        spi_write(address, value, status);
+        begin
+          core_reset_request = 1'b1;
+          #(62 * 2 * spi_half + spi_setup - 400000 + offset * 2 * core_half);
+          core_reset_request = 1'b0;
+        end
+      join
+      wait_core(100);
+      outcomes[status[2:0]]++;
+      spi_read(address, readback, data[7:0]);
+      expect_status(data[7:0], STATUS_OK, "read after the release sweep");
+      if (status == STATUS_OK)
+        check_equal(readback, value, $sformatf("write OK at release offset %0d performed", offset));
+      else begin
+        check(status == STATUS_IN_RESET || status == STATUS_ABORTED,
+              $sformatf("write at release offset %0d refused", offset));
+        check_equal(readback, previous, $sformatf("refused write at release offset %0d has no effect", offset));
+      end
+      check(address == 24'h00001A ? central_band == 5'(readback) : central_threshold == 12'(readback),
+            "central output follows the register");
+    end
+    $display("release sweep of %06x: IN_RESET %0d, ABORTED %0d, OK %0d, nearest start %0d cycles after the release",
+             address, outcomes[2], outcomes[4], outcomes[1], nearest_start);
+    check(outcomes[1] != 0 && outcomes[2] != 0, "sweep reaches both sides of the release");
+  endtask
+
+  task automatic test_central_first_cycle();
+    $display("central registers in the first cycle after a core reset");
+    sweep_central_write(24'h00001A, 12'h01F);
+    sweep_central_write(24'h00001B, 12'hFFF);
+  endtask
+
+  // Assert the core reset in each cycle of a register write and just after it. The write must
+  // show OK and take effect, or show ABORTED and have none, also with a reset that starts in
+  // the cycle that finishes the access.
+  task automatic test_reset_in_write();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [7:0]  status;
+    int          prior;
+    int          outcomes [8];
+    $display("core reset in each cycle of a register write");
+    for (int c = 0; c < 8; c++)
+      outcomes[c] = 0;
+    for (int band = 0; band < 2; band++)
+      for (int cycle = 0; cycle < 6; cycle++)
+        for (int part = 1; part < 8; part += 3) begin
+          prior = retrains[2];
+          value = band ? 32'(central_band == 5'd4 ? 5 : 4) : 32'h4;
+          fork
+            spi_write(band ? 24'h00001A : 24'h000018, value, status);
+            begin
+              @(posedge registers.start);
+              wait_core(cycle);
+              #(part * core_half / 4);
+              core_reset_request = 1'b1;
+              wait_core(3);
+              core_reset_request = 1'b0;
+            end
+          join
+          wait_core(100);
+          outcomes[status[2:0]]++;
+          if (status == STATUS_OK)
+            check(band ? central_band == 5'(value) : retrains[2] == prior + 1,
+                  $sformatf("write OK with a reset %0d.%0d cycles after the start performed", cycle, part));
+          else begin
+            check(status == STATUS_ABORTED,
+                  $sformatf("write with a reset %0d.%0d cycles after the start aborted", cycle, part));
+            check(band ? central_band != 5'(value) : retrains[2] == prior,
+                  $sformatf("aborted write %0d.%0d cycles after the start not performed", cycle, part));
+          end
+        end
+    $display("reset in a register write: ABORTED %0d, OK %0d", outcomes[4], outcomes[1]);
+    check(outcomes[1] != 0 && outcomes[4] != 0, "reset sweep reaches both outcomes");
+  endtask
+
   task automatic test_dr7();
     logic [31:0] data;
     logic [7:0]  status;
@@ -1164,6 +1298,8 @@ module tb_control_access;
     test_aborted();
     test_dr6();
     test_first_cycle();
+    test_central_first_cycle();
+    test_reset_in_write();
     test_dr7();
     test_stress();
     count_outcomes();
