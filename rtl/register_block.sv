@@ -134,6 +134,134 @@ module register_block (
     .finish_payload      ({finish_bad_address, finish_data})
   );
 
+  // name a select for every register
+  typedef struct packed {
+    logic       control;
+    logic       run_status;
+    logic       orbit_length;
+    logic       align_delay;
+    logic       seed_threshold;
+    logic       ht_threshold;
+    logic       playback_events;
+    logic       spy_events;
+    logic       bcr_errors;
+    logic       central_band;
+    logic       central_threshold;
+    logic [3:0] link_status;
+    logic [3:0] link_parity_errors;
+    logic [3:0] link_crc_errors;
+    logic [3:0] link_arrival;
+    logic       record_count;
+    logic       tx_phase;
+    logic       recorder_pointer;
+    logic       recorder_wraps;
+    logic       sdram_address;
+    logic       sdram_capture;
+    logic       output_spy_pointer;
+  } read_select_t;
+
+  typedef struct packed {
+    logic       control;
+    logic       run_status;
+    logic       orbit_length;
+    logic       align_delay;
+    logic       seed_threshold;
+    logic       ht_threshold;
+    logic       playback_events;
+    logic       spy_events;
+    logic       link_retrain;
+    logic       central_band;
+    logic       central_threshold;
+    logic [3:0] link_arrival;
+    logic       sdram_address;
+    logic       sdram_capture;
+  } write_select_t;
+
+  // find the register of an index
+  function automatic read_select_t select_read(input logic [7:0] index);
+    read_select_t select = '0;
+    case (index)
+      8'h10: select.control = 1'b1;
+      8'h11: select.run_status = 1'b1;
+      8'h12: select.orbit_length = 1'b1;
+      8'h13: select.align_delay = 1'b1;
+      8'h14: select.seed_threshold = 1'b1;
+      8'h15: select.ht_threshold = 1'b1;
+      8'h16: select.playback_events = 1'b1;
+      8'h17: select.spy_events = 1'b1;
+      8'h19: select.bcr_errors = 1'b1;
+      8'h1A: select.central_band = 1'b1;
+      8'h1B: select.central_threshold = 1'b1;
+      8'h20, 8'h21, 8'h22, 8'h23: select.link_status = 4'(1 << index[1:0]);
+      8'h24, 8'h25, 8'h26, 8'h27: select.link_parity_errors = 4'(1 << index[1:0]);
+      8'h28, 8'h29, 8'h2A, 8'h2B: select.link_crc_errors = 4'(1 << index[1:0]);
+      8'h2C, 8'h2D, 8'h2E, 8'h2F: select.link_arrival = 4'(1 << index[1:0]);
+      8'h30: select.record_count = 1'b1;
+      8'h31: select.tx_phase = 1'b1;
+      8'h40: select.recorder_pointer = 1'b1;
+      8'h41: select.recorder_wraps = 1'b1;
+      8'h42: select.sdram_address = 1'b1;
+      8'h44: select.sdram_capture = 1'b1;
+      8'h50: select.output_spy_pointer = 1'b1;
+      default: ;
+    endcase
+    return select;
+  endfunction
+
+  function automatic write_select_t select_write(input logic [7:0] index);
+    write_select_t select = '0;
+    case (index)
+      8'h10: select.control = 1'b1;
+      8'h11: select.run_status = 1'b1;
+      8'h12: select.orbit_length = 1'b1;
+      8'h13: select.align_delay = 1'b1;
+      8'h14: select.seed_threshold = 1'b1;
+      8'h15: select.ht_threshold = 1'b1;
+      8'h16: select.playback_events = 1'b1;
+      8'h17: select.spy_events = 1'b1;
+      8'h18: select.link_retrain = 1'b1;
+      8'h1A: select.central_band = 1'b1;
+      8'h1B: select.central_threshold = 1'b1;
+      8'h2C, 8'h2D, 8'h2E, 8'h2F: select.link_arrival = 4'(1 << index[1:0]);
+      8'h42: select.sdram_address = 1'b1;
+      8'h44: select.sdram_capture = 1'b1;
+      default: ;
+    endcase
+    return select;
+  endfunction
+
+  // decode the request every cycle
+  // The payload holds still from the start of an access to its finish, so these flags are
+  // ready in the decode state and stay valid until the access finishes.
+  logic          request_register;
+  logic [7:0]    request_index;
+  logic          register_target;
+  logic          calibration_target;
+  logic          playback_target;
+  logic          input_spy_target;
+  logic          output_spy_target;
+  logic          sdram_data_target;
+  logic          register_known;
+  logic          register_writable;
+  read_select_t  read_select;
+  write_select_t write_select;
+
+  assign request_register = request_address[23:8] == 16'h0000 && request_address[7:0] != 8'h43;
+  assign request_index    = request_address[7:0];
+
+  always_ff @(posedge clk_core) begin
+    register_target    <= request_register;
+    calibration_target <= request_address[23:9] == 15'h0008;
+    playback_target    <= request_address[23:15] == 9'h002;
+    input_spy_target   <= request_address[23:15] == 9'h004;
+    output_spy_target  <= request_address[23:8] == 16'h0300;
+    sdram_data_target  <= request_address == 24'h000043;
+    register_known     <= select_read(request_index) != '0 || request_index == 8'h18;
+    register_writable  <= select_write(request_index) != '0;
+    read_select        <= request_register && !request_write ? select_read(request_index) : '0;
+    write_select       <= request_register && request_write ? select_write(request_index) : '0;
+  end
+
   // sequence one access
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -144,23 +272,17 @@ module register_block (
     STATE_FINISH
   } state_t;
 
-  typedef enum logic [2:0] {
-    TARGET_NONE,
-    TARGET_REGISTER,
-    TARGET_CALIBRATION,
-    TARGET_PLAYBACK,
-    TARGET_INPUT_SPY,
-    TARGET_OUTPUT_SPY,
-    TARGET_SDRAM_DATA
-  } target_t;
-
   state_t      state;
-  target_t     target;
-  logic [7:0]  register_index;
+  state_t      next_state;
+  logic        executing;
+  logic        finishing;
+  logic        settle_read;
   logic        bad_address;
   logic [31:0] read_value;
   logic [14:0] memory_address;
   logic [31:0] memory_write_data;
+  logic        memory_ready;
+  logic [31:0] memory_read_data;
   logic [7:0]  entry;
   logic        entry_word;
   logic [35:0] shadow_word;
@@ -171,31 +293,51 @@ module register_block (
   logic [31:0] calibration_word;
   logic        calibration_commit;
 
-  // decode the target
-  target_t     decoded_target;
-  logic [15:0] request_page;
-  logic [14:0] request_block;
-  logic [8:0]  request_bank;
+  // step through the states
+  always_comb begin
+    next_state = state;
+    case (state)
+      STATE_IDLE:
+        if (start)
+          next_state = STATE_DECODE;
+      STATE_DECODE:
+        next_state = STATE_EXECUTE;
+      STATE_EXECUTE:
+        if (bad_address || register_target)
+          next_state = STATE_FINISH;
+        else if (calibration_target)
+          next_state = STATE_FETCH;
+        else if (memory_ready)
+          next_state = STATE_IDLE;
+      STATE_FETCH:
+        next_state = STATE_SETTLE;
+      STATE_SETTLE:
+        next_state = STATE_FINISH;
+      default:
+        next_state = STATE_IDLE;
+    endcase
+    if (rst_core)
+      next_state = STATE_IDLE;
+  end
 
-  assign request_page  = request_address[23:8];
-  assign request_block = request_address[23:9];
-  assign request_bank  = request_address[23:15];
+  // register the state with its flags
+  always_ff @(posedge clk_core) begin
+    state       <= next_state;
+    executing   <= next_state == STATE_EXECUTE;
+    finishing   <= next_state == STATE_FINISH;
+    settle_read <= next_state == STATE_SETTLE && !request_write;
+  end
 
-  always_comb
-    if (request_address == 24'h000043)
-      decoded_target = TARGET_SDRAM_DATA;
-    else if (request_page == 16'h0000)
-      decoded_target = TARGET_REGISTER;
-    else if (request_block == 15'h0008)
-      decoded_target = TARGET_CALIBRATION;
-    else if (request_bank == 9'h002)
-      decoded_target = TARGET_PLAYBACK;
-    else if (request_bank == 9'h004)
-      decoded_target = TARGET_INPUT_SPY;
-    else if (request_page == 16'h0300)
-      decoded_target = TARGET_OUTPUT_SPY;
-    else
-      decoded_target = TARGET_NONE;
+  // latch the access
+  always_ff @(posedge clk_core)
+    if (state == STATE_DECODE && !rst_core) begin
+      memory_address    <= request_address[14:0];
+      memory_write_data <= request_data;
+      bad_address       <= !(register_target || calibration_target || playback_target ||
+                             input_spy_target || output_spy_target || sdram_data_target) ||
+                           (request_write && (input_spy_target || output_spy_target)) ||
+                           (register_target && (!register_known || (request_write && !register_writable)));
+    end
 
   // count off-schedule BCRs
   logic [15:0] bcr_errors;
@@ -251,210 +393,101 @@ module register_block (
     link_arrival_valid_q <= link_arrival_valid;
   end
 
-  // read registers
-  logic [31:0] register_value;
-  logic        register_known;
-  logic        register_writable;
-  logic [1:0]  link;
+  // select the settings a cycle early
+  // Only a write of this block or a board reset changes a setting, and neither can fall
+  // between the decode and the execute state of an access, so the early copy reads the same.
+  logic [31:0] setting_value;
+  logic [31:0] setting_read;
 
-  assign link = register_index[1:0];
+  assign setting_value =
+      {32{read_select.control}} &
+        {27'd0, output_enable, 1'b0, recorder_freeze, recorder_enable, playback_enable}
+    | {32{read_select.orbit_length}}      & {20'd0, orbit_length}
+    | {32{read_select.align_delay}}       & {26'd0, align_delay}
+    | {32{read_select.seed_threshold}}    & {24'd0, seed_threshold}
+    | {32{read_select.ht_threshold}}      & {20'd0, ht_threshold}
+    | {32{read_select.playback_events}}   & {26'd0, playback_events}
+    | {32{read_select.spy_events}}        & {26'd0, spy_events}
+    | {32{read_select.central_band}}      & {27'd0, central_band}
+    | {32{read_select.central_threshold}} & {20'd0, central_threshold}
+    | {32{read_select.sdram_capture}}     & {22'd0, sdram_capture_cycle, 3'd0, sdram_capture_phase};
 
-  always_comb begin
-    register_value    = '0;
-    register_known    = 1'b1;
-    register_writable = 1'b0;
-    case (register_index)
-      8'h10: begin
-        register_value    = {27'd0, output_enable, 1'b0, recorder_freeze, recorder_enable, playback_enable};
-        register_writable = 1'b1;
-      end
-      8'h11: begin
-        register_value    = {19'd0, record_tag_mismatch_q, spy_done_q, tx_phase_correct_q, link_locked_q, link_zeroed_q, bcr_error_q, running_q};
-        register_writable = 1'b1;
-      end
-      8'h12: begin
-        register_value    = {20'd0, orbit_length};
-        register_writable = 1'b1;
-      end
-      8'h13: begin
-        register_value    = {26'd0, align_delay};
-        register_writable = 1'b1;
-      end
-      8'h14: begin
-        register_value    = {24'd0, seed_threshold};
-        register_writable = 1'b1;
-      end
-      8'h15: begin
-        register_value    = {20'd0, ht_threshold};
-        register_writable = 1'b1;
-      end
-      8'h16: begin
-        register_value    = {26'd0, playback_events};
-        register_writable = 1'b1;
-      end
-      8'h17: begin
-        register_value    = {26'd0, spy_events};
-        register_writable = 1'b1;
-      end
-      8'h18:
-        register_writable = 1'b1;
-      8'h19:
-        register_value = {16'd0, bcr_errors};
-      8'h1A: begin
-        register_value    = {27'd0, central_band};
-        register_writable = 1'b1;
-      end
-      8'h1B: begin
-        register_value    = {20'd0, central_threshold};
-        register_writable = 1'b1;
-      end
-      8'h20, 8'h21, 8'h22, 8'h23:
-        register_value = {link_retrain_count_q[link], 3'd0, link_lines_idle_q[link], 4'd0,
-                          link_lines_converged_q[link], link_frame_found_q[link], link_zeroed_q[link],
-                          link_locked_q[link]};
-      8'h24, 8'h25, 8'h26, 8'h27:
-        register_value = {16'd0, link_parity_errors_q[link]};
-      8'h28, 8'h29, 8'h2A, 8'h2B:
-        register_value = {16'd0, link_crc_errors_q[link]};
-      8'h2C, 8'h2D, 8'h2E, 8'h2F: begin
-        register_value    = {link_arrival_valid_q[link], 15'd0, link_arrival_latest_q[link],
-                             link_arrival_earliest_q[link]};
-        register_writable = 1'b1;
-      end
-      8'h30:
-        register_value = record_count_q;
-      8'h31:
-        register_value = {16'd0, tx_phase_corrections_q, 6'd0, tx_phase_measured_q, tx_phase_correct_q};
-      8'h40:
-        register_value = {12'd0, recorder_pointer};
-      8'h41:
-        register_value = recorder_wraps;
-      8'h42: begin
-        register_value    = {8'd0, sdram_address};
-        register_writable = 1'b1;
-      end
-      8'h44: begin
-        register_value    = {sdram_capture_moving, 21'd0, sdram_capture_cycle, 3'd0, sdram_capture_phase};
-        register_writable = 1'b1;
-      end
-      8'h50:
-        register_value = {28'd0, output_spy_pointer};
-      default:
-        register_known = 1'b0;
-    endcase
+  always_ff @(posedge clk_core)
+    setting_read <= setting_value;
+
+  // select the status in the execute state
+  logic [3:0][31:0] link_value;
+  logic [31:0]      status_value;
+
+  for (genvar l = 0; l < 4; l++) begin : gen_link_value
+    assign link_value[l] =
+        {32{read_select.link_status[l]}} &
+          {link_retrain_count_q[l], 3'd0, link_lines_idle_q[l], 4'd0, link_lines_converged_q[l],
+           link_frame_found_q[l], link_zeroed_q[l], link_locked_q[l]}
+      | {32{read_select.link_parity_errors[l]}} & {16'd0, link_parity_errors_q[l]}
+      | {32{read_select.link_crc_errors[l]}}    & {16'd0, link_crc_errors_q[l]}
+      | {32{read_select.link_arrival[l]}} &
+          {link_arrival_valid_q[l], 15'd0, link_arrival_latest_q[l], link_arrival_earliest_q[l]};
   end
+
+  assign status_value =
+      {32{read_select.run_status}} &
+        {19'd0, record_tag_mismatch_q, spy_done_q, tx_phase_correct_q, link_locked_q, link_zeroed_q,
+         bcr_error_q, running_q}
+    | {32{read_select.bcr_errors}}         & {16'd0, bcr_errors}
+    | {32{read_select.record_count}}       & record_count_q
+    | {32{read_select.tx_phase}}           &
+        {16'd0, tx_phase_corrections_q, 6'd0, tx_phase_measured_q, tx_phase_correct_q}
+    | {32{read_select.recorder_pointer}}   & {12'd0, recorder_pointer}
+    | {32{read_select.recorder_wraps}}     & recorder_wraps
+    | {32{read_select.sdram_address}}      & {8'd0, sdram_address}
+    | {32{read_select.sdram_capture}}      & {sdram_capture_moving, 31'd0}
+    | {32{read_select.output_spy_pointer}} & {28'd0, output_spy_pointer}
+    | link_value[0] | link_value[1] | link_value[2] | link_value[3];
+
+  // Load the read value in every cycle. Only the value loaded in the execute or settle state
+  // reaches the finish, and every select is clear for a write or another target.
+  always_ff @(posedge clk_core)
+    read_value <= setting_read | status_value | ({32{settle_read}} & calibration_word);
 
   // hand accesses to memories
   logic memory_access;
-  logic memory_ready;
-  logic [31:0] memory_read_data;
 
-  assign memory_access = state == STATE_EXECUTE && !rst_core;
+  assign memory_access = executing && !rst_core;
 
   assign playback_address    = memory_address;
   assign playback_write_data = memory_write_data;
-  assign playback_write      = memory_access && target == TARGET_PLAYBACK && request_write;
-  assign playback_read       = memory_access && target == TARGET_PLAYBACK && !request_write;
+  assign playback_write      = memory_access && playback_target && request_write;
+  assign playback_read       = memory_access && playback_target && !request_write;
   assign input_spy_address   = memory_address;
-  assign input_spy_read      = memory_access && target == TARGET_INPUT_SPY;
+  assign input_spy_read      = memory_access && input_spy_target;
   assign output_spy_address  = memory_address[7:0];
-  assign output_spy_read     = memory_access && target == TARGET_OUTPUT_SPY;
-  assign sdram_data_read     = memory_access && target == TARGET_SDRAM_DATA && !request_write;
-  assign sdram_data_write    = memory_access && target == TARGET_SDRAM_DATA && request_write;
+  assign output_spy_read     = memory_access && output_spy_target;
+  assign sdram_data_read     = memory_access && sdram_data_target && !request_write;
+  assign sdram_data_write    = memory_access && sdram_data_target && request_write;
   assign sdram_data_write_value = memory_write_data[15:0];
 
-  always_comb
-    case (target)
-      TARGET_PLAYBACK: begin
-        memory_ready     = playback_ready;
-        memory_read_data = request_write ? 32'd0 : playback_read_data;
-      end
-      TARGET_INPUT_SPY: begin
-        memory_ready     = input_spy_ready;
-        memory_read_data = input_spy_read_data;
-      end
-      TARGET_OUTPUT_SPY: begin
-        memory_ready     = output_spy_ready;
-        memory_read_data = output_spy_read_data;
-      end
-      TARGET_SDRAM_DATA: begin
-        memory_ready     = request_write ? sdram_data_written : sdram_data_ready;
-        memory_read_data = request_write ? 32'd0 : {16'd0, sdram_data};
-      end
-      default: begin
-        memory_ready     = 1'b0;
-        memory_read_data = '0;
-      end
-    endcase
+  assign memory_ready = (playback_target && playback_ready) ||
+                        (input_spy_target && input_spy_ready) ||
+                        (output_spy_target && output_spy_ready) ||
+                        (sdram_data_target && (request_write ? sdram_data_written : sdram_data_ready));
 
-  logic memory_target;
-  assign memory_target = target == TARGET_PLAYBACK || target == TARGET_INPUT_SPY ||
-                         target == TARGET_OUTPUT_SPY || target == TARGET_SDRAM_DATA;
+  assign memory_read_data = {32{playback_target && !request_write}} & playback_read_data
+                          | {32{input_spy_target}} & input_spy_read_data
+                          | {32{output_spy_target}} & output_spy_read_data
+                          | {32{sdram_data_target && !request_write}} & {16'd0, sdram_data};
+
+  // finish the access
+  // The receiver drops a finish in reset, so the memory finish needs no reset term.
+  assign finish             = finishing || (executing && memory_ready);
+  assign finish_bad_address = finishing && bad_address;
+  assign finish_data        = finishing ? read_value : memory_read_data;
 
   // A write takes effect in the cycle that finishes the access, so a core reset can never leave
-  // a write done but reported as aborted.
+  // a write done but reported as aborted. Keep the reset as the last gate, because the reset
+  // copies assert without a clock edge and every unit drops a command pulse in reset.
   logic commit;
-  assign commit = state == STATE_FINISH && request_write && !bad_address && !rst_core;
-
-  always_comb begin
-    finish             = 1'b0;
-    finish_bad_address = bad_address;
-    finish_data        = read_value;
-    if (state == STATE_FINISH)
-      finish = 1'b1;
-    else if (memory_access && memory_target && memory_ready) begin
-      finish             = 1'b1;
-      finish_bad_address = 1'b0;
-      finish_data        = memory_read_data;
-    end
-  end
-
-  always_ff @(posedge clk_core)
-    if (rst_core) begin
-      state       <= STATE_IDLE;
-      target      <= TARGET_NONE;
-      bad_address <= 1'b0;
-    end else
-      case (state)
-        STATE_IDLE:
-          if (start)
-            state <= STATE_DECODE;
-
-        STATE_DECODE: begin
-          target         <= decoded_target;
-          register_index <= request_address[7:0];
-          memory_address <= request_address[14:0];
-          bad_address    <= decoded_target == TARGET_NONE ||
-                            (request_write && (decoded_target == TARGET_INPUT_SPY ||
-                                               decoded_target == TARGET_OUTPUT_SPY));
-          memory_write_data <= request_data;
-          read_value     <= '0;
-          state          <= STATE_EXECUTE;
-        end
-
-        STATE_EXECUTE:
-          if (bad_address)
-            state <= STATE_FINISH;
-          else if (target == TARGET_REGISTER) begin
-            read_value  <= request_write ? 32'd0 : register_value;
-            bad_address <= !register_known || (request_write && !register_writable);
-            state       <= STATE_FINISH;
-          end else if (target == TARGET_CALIBRATION)
-            state <= STATE_FETCH;
-          else if (memory_ready)
-            state <= STATE_IDLE;
-
-        STATE_FETCH:
-          state <= STATE_SETTLE;
-
-        STATE_SETTLE: begin
-          read_value <= request_write ? 32'd0 : calibration_word;
-          state      <= STATE_FINISH;
-        end
-
-        default:
-          state <= STATE_IDLE;
-      endcase
+  assign commit = finishing && !rst_core;
 
   // keep settings over a core reset
   always_ff @(posedge clk_core)
@@ -473,32 +506,37 @@ module register_block (
       spy_events      <= 6'd32;
       sdram_capture_phase <= 5'd8;
       sdram_capture_cycle <= 2'd1;
-    end else if (commit && target == TARGET_REGISTER)
-      case (register_index)
-        8'h10: {output_enable, recorder_freeze, recorder_enable, playback_enable} <=
-                 {request_data[4], request_data[2:0]};
-        8'h12: orbit_length    <= request_data[11:0];
-        8'h13: align_delay     <= request_data[5:0];
-        8'h14: seed_threshold  <= request_data[7:0];
-        8'h15: ht_threshold    <= request_data[11:0];
-        8'h1A: central_band    <= request_data[4:0];
-        8'h1B: central_threshold <= request_data[11:0];
-        8'h16: playback_events <= request_data[5:0];
-        8'h17: spy_events      <= request_data[5:0];
-        8'h44: {sdram_capture_cycle, sdram_capture_phase} <= {request_data[9:8], request_data[4:0]};
-        default: ;
-      endcase
+    end else if (commit) begin
+      if (write_select.control)
+        {output_enable, recorder_freeze, recorder_enable, playback_enable} <=
+          {request_data[4], request_data[2:0]};
+      if (write_select.orbit_length)
+        orbit_length <= request_data[11:0];
+      if (write_select.align_delay)
+        align_delay <= request_data[5:0];
+      if (write_select.seed_threshold)
+        seed_threshold <= request_data[7:0];
+      if (write_select.ht_threshold)
+        ht_threshold <= request_data[11:0];
+      if (write_select.central_band)
+        central_band <= request_data[4:0];
+      if (write_select.central_threshold)
+        central_threshold <= request_data[11:0];
+      if (write_select.playback_events)
+        playback_events <= request_data[5:0];
+      if (write_select.spy_events)
+        spy_events <= request_data[5:0];
+      if (write_select.sdram_capture)
+        {sdram_capture_cycle, sdram_capture_phase} <= {request_data[9:8], request_data[4:0]};
+    end
 
   // pulse commands
-  logic register_commit;
-  assign register_commit = commit && target == TARGET_REGISTER;
-
-  assign spy_arm             = register_commit && register_index == 8'h10 && request_data[3];
-  assign bcr_error_clear     = register_commit && register_index == 8'h11;
-  assign retrain_request     = register_commit && register_index == 8'h18 ? request_data[3:0] : 4'd0;
-  assign link_arrival_clear  = register_commit && register_index[7:2] == 6'h0B ? 4'(1 << link) : 4'd0;
-  assign sdram_address_write = register_commit && register_index == 8'h42;
-  assign sdram_capture_write = register_commit && register_index == 8'h44;
+  assign spy_arm             = commit && write_select.control && request_data[3];
+  assign bcr_error_clear     = commit && write_select.run_status;
+  assign retrain_request     = commit && write_select.link_retrain ? request_data[3:0] : 4'd0;
+  assign link_arrival_clear  = commit ? write_select.link_arrival : 4'd0;
+  assign sdram_address_write = commit && write_select.sdram_address;
+  assign sdram_capture_write = commit && write_select.sdram_capture;
   assign sdram_address_value = request_data[23:0];
 
   // shadow the calibration table
@@ -549,7 +587,7 @@ module register_block (
                         held_valid && held_entry == entry ? held_linear : shadow_held[23:0]};
     end
 
-  assign calibration_commit = commit && target == TARGET_CALIBRATION;
+  assign calibration_commit = commit && calibration_target && request_write;
   assign table_write        = calibration_commit && entry_word;
 
   always_ff @(posedge clk_core)

@@ -60,6 +60,10 @@ plant frame_reset_by_lock spi_slave.sv run.sh tb_control_access \
   "assign frame_reset = spi_cs_n || board_reset;" \
   "assign frame_reset = spi_cs_n || board_reset || !pll_locked;"
 
+# a write committed in the first cycle of a core reset
+plant commit_in_reset register_block.sv run.sh tb_control_access \
+  "  assign commit = finishing && !rst_core;" "  assign commit = finishing;"
+
 # read data taken one cycle early
 plant read_latency sdram_recorder.sv run.sh tb_sdram_recorder \
   "parameter int READ_LATENCY     = 5," "parameter int READ_LATENCY     = 4,"
