@@ -110,11 +110,14 @@ module link_frame (
 
   link_state_t state = TRAIN;
 
+  // The frame search is mirrored in a flag of its own, so that the strobe and the frame count
+  // take it from one register instead of decoding the state.
+  logic searching = 1'b0;
+
   // last four words, newest first
   logic [24:0] window [4];
   logic [2:0]  window_parity = '0;
   logic [95:0] wire_column;
-  logic        match;
 
   always_ff @(posedge clk_capture) begin
     window[0]     <= line_bit;
@@ -125,19 +128,29 @@ module link_frame (
   end
 
   assign wire_column = {window[0][23:0], window[1][23:0], window[2][23:0], window[3][23:0]};
-  assign match = window[3][24] && window[2][24] && !window[1][24];
 
-  // BC boundary, one cycle ahead
+  // BC boundary and frame pattern, one cycle ahead
+  // The pattern is taken from the window a word early and registered, so it has the timing
+  // of a match on the three oldest words, and the strobe without it is a register of its own.
   logic [1:0] phase = '0;
   logic [1:0] frame_position = '0;
   logic [6:0] frame_count = '0;
   logic       frame_idle = 1'b1;
   logic       strobe = 1'b0;
+  logic       match = 1'b0;
+  logic       strobe_miss = 1'b0;
+  logic       strobe_next;
+  logic       match_next;
   logic       frame_move;
 
+  assign strobe_next = !frame_move && phase + 2'd1 == frame_position;
+  assign match_next  = window[2][24] && window[1][24] && !window[0][24];
+
   always_ff @(posedge clk_capture) begin
-    phase  <= phase + 2'd1;
-    strobe <= !frame_move && phase + 2'd1 == frame_position;
+    phase       <= phase + 2'd1;
+    strobe      <= strobe_next;
+    match       <= match_next;
+    strobe_miss <= strobe_next && !match_next;
   end
 
   // take the column at the BC boundary
@@ -306,39 +319,31 @@ module link_frame (
 
       ALIGN:
         if (recentered) begin
-          state       <= FRAME;
-          frame_count <= '0;
-          frame_idle  <= 1'b1;
+          state     <= FRAME;
+          searching <= 1'b1;
         end
 
       // The count runs to 64 over as many BCs, each of them showing the pattern at the
       // same position.
       FRAME:
-        if (search_count[10])
-          state <= ALIGN;
-        else if (frame_count[6]) begin
+        if (search_count[10]) begin
+          state     <= ALIGN;
+          searching <= 1'b0;
+        end else if (frame_count[6]) begin
           state          <= BLOCK;
+          searching      <= 1'b0;
           synced         <= 1'b0;
           in_event       <= 1'b0;
           previous_valid <= 1'b0;
-        end else if (frame_idle) begin
-          if (match) begin
-            frame_position <= phase;
-            frame_count    <= 7'd1;
-            frame_idle     <= 1'b0;
-          end
-        end else if (strobe) begin
-          frame_count <= match ? frame_count + 7'd1 : '0;
-          frame_idle  <= !match;
-        end
+        end else if (frame_idle && match)
+          frame_position <= phase;
 
       BLOCK:
         if (search_count[10])
           state <= ALIGN;
-        else if (strobe && !match) begin
-          state       <= FRAME;
-          frame_count <= '0;
-          frame_idle  <= 1'b1;
+        else if (strobe_miss) begin
+          state     <= FRAME;
+          searching <= 1'b1;
         end else if (result) begin
           if (!result_crc) begin
             synced   <= 1'b0;
@@ -358,23 +363,41 @@ module link_frame (
 
       LOCKED:
         if (result && !result_good) begin
-          state       <= FRAME;
-          frame_count <= '0;
-          frame_idle  <= 1'b1;
+          state     <= FRAME;
+          searching <= 1'b1;
         end
 
-      default:
-        state <= TRAIN;
+      default: begin
+        state     <= TRAIN;
+        searching <= 1'b0;
+      end
     endcase
 
     if (rst_capture || host_retrain) begin
-      state    <= TRAIN;
-      synced   <= 1'b0;
-      in_event <= 1'b0;
+      state     <= TRAIN;
+      searching <= 1'b0;
+      synced    <= 1'b0;
+      in_event  <= 1'b0;
     end
   end
 
-  assign frame_move  = state == FRAME && frame_idle && match;
+  // count the BCs that show the pattern
+  // The count starts from zero in every search, so it is cleared in every other state, and
+  // its clear comes from two registers instead of the pattern's gates.
+  logic frame_clear;
+
+  assign frame_clear = !searching || strobe_miss;
+
+  always_ff @(posedge clk_capture)
+    if (frame_clear) begin
+      frame_count <= '0;
+      frame_idle  <= 1'b1;
+    end else if (match && (frame_idle || strobe)) begin
+      frame_count <= frame_count + 7'd1;
+      frame_idle  <= 1'b0;
+    end
+
+  assign frame_move  = searching && frame_idle && match;
   assign recenter    = state == ALIGN;
   assign locked      = state == LOCKED;
   assign frame_found = state == BLOCK || state == LOCKED;

@@ -14,12 +14,16 @@ rtl=(rtl/mht_pkg.sv rtl/cdc_bit_sync.sv rtl/cdc_handshake_sender.sv rtl/cdc_hand
 primitives=(sim/primitives/DELAYF.sv sim/primitives/IDDRX1F.sv)
 simulators=(verilator icarus)
 rtl_override=""
+reference=""
+defines=()
 
-# Options: --only verilator|icarus, --rtl-dir DIR (a modified copy of the link files)
+# Options: --only verilator|icarus, --rtl-dir DIR (a modified copy of the link files),
+# --lockstep COMMIT (compare every cycle with the link files of COMMIT)
 while [ $# -gt 0 ]; do
     case $1 in
         --only) simulators=("$2"); shift 2 ;;
         --rtl-dir) rtl_override=$2; shift 2 ;;
+        --lockstep) reference=$2; shift 2 ;;
         *) echo "run.sh: unknown option $1"; exit 2 ;;
     esac
 done
@@ -32,6 +36,23 @@ fi
 
 passed=0
 failed=0
+
+# take the reference receiver under its own module names
+if [ -n "$reference" ]; then
+    out="$out/lockstep"
+    mkdir -p "$out"
+    echo "link_rx: reference receiver from $reference"
+    for name in link_phase link_frame link_buffer link_arrival link_rx; do
+        if ! git show "$reference:rtl/$name.sv" > "$out/${name}_reference.sv"; then
+            echo "FAIL no rtl/$name.sv at $reference"
+            echo "0 passed, 1 failed"
+            exit 1
+        fi
+        sed -i -E 's/\b(link_(phase|frame|buffer|arrival|rx))\b/\1_reference/g' "$out/${name}_reference.sv"
+        rtl+=("$out/${name}_reference.sv")
+    done
+    defines=(+define+LOCKSTEP)
+fi
 
 # every input must exist
 for file in "${rtl[@]}" "${primitives[@]}" "$here/tb_link_rx.sv" "$here/make_case.py"; do
@@ -74,12 +95,12 @@ for simulator in "${simulators[@]}"; do
     case $simulator in
         verilator)
             timeout 1200 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-                --top-module tb_link_rx -Mdir "$out/verilator" -o tb_link_rx \
+                --top-module tb_link_rx -Mdir "$out/verilator" -o tb_link_rx "${defines[@]}" \
                 "${rtl[@]}" "${primitives[@]}" "$here/tb_link_rx.sv" > "$out/verilator_build.log" 2>&1 || status=$?
             scenarios=(1 2)
             ;;
         icarus)
-            timeout 600 iverilog -g2012 -o "$out/tb_link_rx.vvp" -s tb_link_rx \
+            timeout 600 iverilog -g2012 -o "$out/tb_link_rx.vvp" -s tb_link_rx "${defines[@]/+define+/-D}" \
                 "${rtl[@]}" "${primitives[@]}" "$here/tb_link_rx.sv" > "$out/icarus_build.log" 2>&1 || status=$?
             scenarios=(1)
             ;;
@@ -107,6 +128,35 @@ for simulator in "${simulators[@]}"; do
         judge "$simulator scenario $scenario" "$status" "$log"
     done
 done
+
+# Run the phase loop and the framing beside their reference copies on random lines and on
+# the case's words with bit errors and slips.
+if [ -n "$reference" ]; then
+    phase_file=""
+    frame_file=""
+    for file in "${rtl[@]}"; do
+        case $(basename "$file") in
+            link_phase.sv) phase_file=$file ;;
+            link_frame.sv) frame_file=$file ;;
+        esac
+    done
+    log="$out/unit_lockstep.log"
+    echo "link_rx: building the phase loop and framing beside the reference"
+    status=0
+    timeout 1200 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+        --top-module tb_link_lockstep -Mdir "$out/unit_lockstep" -o tb_link_lockstep \
+        "$phase_file" "$frame_file" "$out/link_phase_reference.sv" "$out/link_frame_reference.sv" \
+        "${primitives[@]}" "$here/tb_link_lockstep.sv" > "$out/unit_lockstep_build.log" 2>&1 || status=$?
+    if [ "$status" -ne 0 ]; then
+        echo "FAIL  lockstep build (exit $status), see $out/unit_lockstep_build.log"
+        failed=$((failed + 1))
+    else
+        echo "link_rx: running the phase loop and framing beside the reference"
+        timeout 1800 "$out/unit_lockstep/tb_link_lockstep" +case="$out/case" > "$log" 2>&1 || status=$?
+        grep -E "cycles:" "$log"
+        judge "phase loop and framing lockstep" "$status" "$log"
+    fi
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,6 +32,9 @@ module tb_link_rx;
 
   // End with the count, and with a non-zero exit code when a check failed.
   task automatic finish();
+`ifdef LOCKSTEP
+    report_lockstep();
+`endif
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "link_rx: %0d checks failed", failed);
@@ -196,6 +199,102 @@ module tb_link_rx;
     .arrival_latest,
     .arrival_valid
   );
+
+`ifdef LOCKSTEP
+  // reference receiver on the same pins
+  logic [35:0] reference_read_data;
+  logic        reference_locked;
+  logic        reference_frame_found;
+  logic        reference_lines_converged;
+  logic [4:0]  reference_lines_idle;
+  logic [15:0] reference_parity_errors;
+  logic [15:0] reference_crc_errors;
+  logic [15:0] reference_retrain_count;
+  logic [7:0]  reference_arrival_earliest;
+  logic [7:0]  reference_arrival_latest;
+  logic        reference_arrival_valid;
+
+  link_rx_reference #(
+    .LINK (0)
+  ) reference (
+    .clk_capture,
+    .rst_capture,
+    .line_pin,
+    .clk_core,
+    .rst_core,
+    .orbit_length,
+    .retrain_request,
+    .running,
+    .bcn,
+    .read_address,
+    .read_enable,
+    .read_word,
+    .read_data (reference_read_data),
+    .locked (reference_locked),
+    .frame_found (reference_frame_found),
+    .lines_converged (reference_lines_converged),
+    .lines_idle (reference_lines_idle),
+    .parity_errors (reference_parity_errors),
+    .crc_errors (reference_crc_errors),
+    .retrain_count (reference_retrain_count),
+    .arrival_clear,
+    .arrival_earliest (reference_arrival_earliest),
+    .arrival_latest (reference_arrival_latest),
+    .arrival_valid (reference_arrival_valid)
+  );
+
+  // compare the ports of the receiver, the phase loop and the framing in every cycle
+  int lockstep_differences = 0;
+  int lockstep_cycles = 0;
+
+  function automatic logic [255:0] phase_ports(input bit use_reference);
+    if (use_reference)
+      return {reference.phase.recentered, reference.phase.trained, reference.phase.lines_converged,
+              reference.phase.lines_idle, reference.phase.line_bit, reference.phase.load_n,
+              reference.phase.move_bus_q, reference.phase.direction_bus, reference.phase.select_bus};
+    return {dut.phase.recentered, dut.phase.trained, dut.phase.lines_converged, dut.phase.lines_idle,
+            dut.phase.line_bit, dut.phase.load_n, dut.phase.move_bus_q, dut.phase.direction_bus,
+            dut.phase.select_bus};
+  endfunction
+
+  function automatic logic [255:0] frame_ports(input bit use_reference);
+    if (use_reference)
+      return {reference.frame.recenter, reference.frame.write_enable, reference.frame.write_address,
+              reference.frame.write_data, reference.frame.column_written, reference.frame.column_send,
+              reference.frame.locked, reference.frame.frame_found, reference.frame.parity_errors,
+              reference.frame.crc_errors, reference.frame.retrain_count};
+    return {dut.frame.recenter, dut.frame.write_enable, dut.frame.write_address, dut.frame.write_data,
+            dut.frame.column_written, dut.frame.column_send, dut.frame.locked, dut.frame.frame_found,
+            dut.frame.parity_errors, dut.frame.crc_errors, dut.frame.retrain_count};
+  endfunction
+
+  always @(negedge clk_capture) begin
+    lockstep_cycles++;
+    if (phase_ports(1'b0) !== phase_ports(1'b1) || frame_ports(1'b0) !== frame_ports(1'b1)) begin
+      lockstep_differences++;
+      if (lockstep_differences <= 5)
+        $display("FAIL %0t ns: phase loop or framing differs from the reference (phase %0d, frame %0d)",
+                 $time / 1000, phase_ports(1'b0) !== phase_ports(1'b1),
+                 frame_ports(1'b0) !== frame_ports(1'b1));
+    end
+  end
+
+  always @(negedge clk_core)
+    if ({read_data, locked, frame_found, lines_converged, lines_idle, parity_errors, crc_errors, retrain_count,
+         arrival_earliest, arrival_latest, arrival_valid} !==
+        {reference_read_data, reference_locked, reference_frame_found, reference_lines_converged,
+         reference_lines_idle, reference_parity_errors, reference_crc_errors, reference_retrain_count,
+         reference_arrival_earliest, reference_arrival_latest, reference_arrival_valid}) begin
+      lockstep_differences++;
+      if (lockstep_differences <= 5)
+        $display("FAIL %0t ns: receiver ports differ from the reference", $time / 1000);
+    end
+
+  task automatic report_lockstep();
+    $display("lockstep: %0d capture cycles, %0d differences", lockstep_cycles, lockstep_differences);
+    check(lockstep_differences == 0, "ports differ from the reference receiver");
+  endtask
+`endif
 
   // line skews in ps against the frame line
   longint skew [LINES];
