@@ -203,6 +203,12 @@ module link_phase #(
   logic       at_end;
   logic       step_down;
   logic [2:0] offset;
+  logic       frame_later = 1'b1;
+  logic       is_frame = 1'b0;
+
+  // mark the frame line's apply cycle a cycle ahead
+  always_ff @(posedge clk_capture)
+    is_frame <= index_p == 5'(FRAME);
 
   assign want_up   = transition && late && vote_high;
   assign want_down = transition && !late && vote_low;
@@ -214,7 +220,7 @@ module link_phase #(
   always_comb
     if (state_p.select[0] == frame_select[0])
       offset = 3'd0;
-    else if (frame_delay > state_p.delay)
+    else if (frame_later)
       offset = 3'd1;
     else
       offset = 3'b111;
@@ -225,6 +231,7 @@ module link_phase #(
   logic       down_r = 1'b0;
   logic       up_r = 1'b0;
   logic       middle_r = 1'b0;
+  logic [2:0] middle_select_r = '0;
   logic [6:0] delay_step_r = '0;
   logic [4:0] vote_sum_r = '0;
   logic [6:0] votes_plus_r = '0;
@@ -240,7 +247,8 @@ module link_phase #(
     swap_r       <= !state_p.jumping && (want_up || want_down) && at_end;
     down_r       <= want_down;
     up_r         <= want_up;
-    middle_r     <= state_p.jump_down ? state_p.delay == 7'd65 : state_p.delay == 7'd62;
+    middle_r     <= state_p.jumping && (state_p.jump_down ? state_p.delay == 7'd65 : state_p.delay == 7'd62);
+    middle_select_r <= state_p.jump_down ? state_p.select + 3'd1 : state_p.select - 3'd1;
     delay_step_r <= state_p.delay + (step_down ? 7'h7F : 7'h01);
     vote_sum_r   <= state_p.vote + (late ? 5'h01 : 5'h1F);
     votes_plus_r <= {state_p.many, state_p.votes} + 7'd1;
@@ -253,12 +261,37 @@ module link_phase #(
                                     : transition && (want_up || want_down) && at_end;
   end
 
+  // Compare the delays of the line in stage q with the frame line's a stage early. While the
+  // frame line is applied, its new delay is one of the apply stage's candidates, so the line
+  // behind it compares against each of them from registers. Keep the choice an AND-OR,
+  // because synthesis shares the compares of a select into one behind a multiplexer.
+  logic below_top = 1'b1;
+  logic at_bottom = 1'b1;
+  logic later_than_frame;
+  logic later_than_step;
+  logic later_than_swap;
+  logic later_than_held;
+
+  // compare with the swap targets a stage earlier still
+  always_ff @(posedge clk_capture) begin
+    below_top <= state_a.delay < 7'd126;
+    at_bottom <= state_a.delay == 7'd0;
+  end
+
+  assign later_than_frame = frame_delay > state_q.delay;
+  assign later_than_step  = delay_step_r > state_q.delay;
+  assign later_than_swap  = up_r ? below_top : at_bottom;
+  assign later_than_held  = state_r.delay > state_q.delay;
+
+  always_ff @(posedge clk_capture)
+    frame_later <= (!is_frame && later_than_frame) ||
+                   (is_frame && step_r && later_than_step) ||
+                   (is_frame && !step_r && swap_r && later_than_swap) ||
+                   (is_frame && !step_r && !swap_r && later_than_held);
+
   // apply
-  logic is_frame;
   logic move_now;
   logic move_down;
-
-  assign is_frame = index_r == 5'(FRAME);
 
   always_comb begin
     next      = state_r;
@@ -270,7 +303,7 @@ module link_phase #(
       // tap, where both samples are equally far from the eye centre.
       next.delay = delay_step_r;
       if (middle_r)
-        next.select = state_r.jump_down ? state_r.select + 3'd1 : state_r.select - 3'd1;
+        next.select = middle_select_r;
     end else if (transition_r) begin
       if (!state_r.many)
         {next.many, next.votes} = votes_plus_r;
