@@ -10,7 +10,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
-from mhtmodel import algorithm, tables  # noqa: E402
+from mhtmodel import algorithm, constants, tables  # noqa: E402
 
 ROWS = 44
 COLUMNS = 64
@@ -19,8 +19,10 @@ ENGINES = 4
 LINK_ROWS = 11
 LANE_LATENCY = 6
 SUMS_LATENCY = 10
+SEAM = (60, 61, 62, 63, 0, 1, 2, 3)
 SORTER_BCS = 4
 FIELDS = 13
+BANDS = 32
 
 
 # Independent reference written from the specification text
@@ -76,6 +78,10 @@ def reference_quad(v):
     return 255
 
 
+def reference_central(row, band):
+    return 22 - band <= row <= 21 + band
+
+
 def agree(what, model, reference):
     if model != reference:
         raise SystemExit(f"model and reference disagree on {what}: {model} != {reference}")
@@ -97,6 +103,10 @@ def cordic(mhx, mhy):
 
 def quad(v):
     return agree(f"quad_linear({v})", algorithm.quad_linear(v), reference_quad(v))
+
+
+def central(row, band):
+    return agree(f"is_central({row}, {band})", bool(algorithm.is_central(row, band)), reference_central(row, band))
 
 
 def word(c0, c1, c2):
@@ -262,7 +272,99 @@ def event_stream(rng):
     return events
 
 
-def timeline(rng, events):
+# Central band and threshold of each event of the shared stream. A separate
+# generator draws them, so that the sorter vectors stay as they were.
+def random_band(rng):
+    return rng.choice((0, 1, 22, 31, rng.randrange(2, 22), rng.randrange(2, 22), rng.randrange(23, 31)))
+
+
+def random_central_threshold(rng, threshold):
+    return rng.choice((threshold, min(threshold + 1, 4095), max(threshold - 1, 0), 0, 30, rng.randrange(4096)))
+
+
+def add_central_settings(rng, events):
+    for event in events:
+        event.setdefault("band", random_band(rng))
+        event.setdefault("central_threshold", random_central_threshold(rng, event["threshold"]))
+
+
+# Events for the central sums only, after the shared stream
+def central_stream(rng):
+    events = []
+
+    def add(jets, threshold=30, band=22, central_threshold=30, spread=8, close_pass=None, gap_bcs=None, info=None):
+        events.append(dict(jets=jets, threshold=threshold, band=band, central_threshold=central_threshold,
+                           spread=spread, close_pass=close_pass, gap_bcs=gap_bcs, info=info, sorter=False))
+
+    def jet_at(row, energy, flag=0, col=None):
+        col = rng.randrange(COLUMNS) if col is None else col
+        ex, ey = project(energy, col)
+        return dict(energy=energy, eta=row, phi=col, flag=flag, ex=ex, ey=ey)
+
+    # Jets on both edges of the band and just outside, each with its own
+    # energy so that every wrong choice changes the codes
+    for band in (1, 2, 3, 7, 11, 16, 21, 22):
+        rows = (22 - band, 21 + band, 21 - band, 22 + band, 21, 22)
+        energies = (101, 203, 407, 809, 1613, 57)
+        cells = [(row, energy) for row, energy in zip(rows, energies) if 0 <= row < ROWS]
+        add([jet_at(row, energy) for row, energy in cells], band=band)
+        add([jet_at(row, energy) for row, energy in cells], band=band, threshold=1000, central_threshold=100)
+        add([jet_at(row, energy) for row, energy in cells], band=band, threshold=0, central_threshold=450)
+
+    # Bands 0, 1, 22 and above 22 on one set of jets
+    rows = (0, 3, 7, 11, 15, 19, 21, 22, 24, 28, 32, 36, 40, 43)
+    energies = [rng.randrange(40, 1500) for _ in rows]
+    for band in (0, 1, 22, 23, 30, 31):
+        add([jet_at(row, energy) for row, energy in zip(rows, energies)], band=band)
+    add([jet_at(row, energy) for row, energy in zip(rows, energies)], band=0, central_threshold=0)
+
+    # Central threshold above, equal to and below the HT threshold, with jets
+    # at and beside both
+    for threshold, central_threshold in ((30, 100), (100, 30), (50, 50), (0, 4095), (4095, 0), (200, 199),
+                                         (199, 200), (0, 0), (4094, 4094)):
+        values = sorted({min(max(t + d, 0), 4095) for t in (threshold, central_threshold) for d in (-1, 0, 1)})
+        for band in (22, 8):
+            add([jet_at(rng.randrange(ROWS), energy) for energy in values], threshold=threshold, band=band,
+                central_threshold=central_threshold)
+
+    # One flagged jet inside or outside the band, below both thresholds,
+    # between them or above both
+    for threshold, central_threshold in ((100, 50), (50, 100)):
+        for row in (20, 26, 17, 3, 16, 27):
+            for energy in (30, 75, 150):
+                others = [jet_at(rng.choice((4, 19, 24, 40)), rng.randrange(200, 800)) for _ in range(4)]
+                add([jet_at(row, energy, flag=1)] + others, threshold=threshold, band=5,
+                    central_threshold=central_threshold)
+
+    # Band and thresholds changed at full rate, with every jet of an event
+    # after the next event's column 0. Rows 5 and 38 lie outside band 1 and
+    # inside band 22, and the jets sit on the phi seam.
+    settings = ((22, 30, 10), (1, 200, 4000), (22, 0, 0), (1, 4095, 30), (11, 30, 500), (3, 20, 20),
+                (0, 30, 0), (31, 30, 30), (1, 30, 30), (22, 30, 30))
+    for repeat in range(3):
+        for band, threshold, central_threshold in settings:
+            jets = [jet_at(row, rng.randrange(20, 1200), flag=int(rng.random() < 0.1), col=rng.choice(SEAM))
+                    for row in (5, 38, 21, 22, 12, 31, 0, 43)]
+            add(jets, threshold=threshold, band=band, central_threshold=central_threshold, spread=rng.choice((1, 4)),
+                close_pass=rng.choice((0, 1, 2)), gap_bcs=0, info="early" if repeat < 2 else None)
+
+    # The next event's jets in the cycle after the close
+    for n in range(12):
+        for band, central_threshold in ((22, 30), (rng.randrange(1, 22), rng.randrange(0, 300))):
+            add(make_jets(rng, 9, flags=0.1), band=band, central_threshold=central_threshold, spread=1,
+                close_pass=n % 2, gap_bcs=0)
+
+    # Random events with random bands and thresholds
+    for n in range(80):
+        threshold = rng.choice((0, 30, 200, 1000))
+        add(make_jets(rng, rng.choice((0, 1, 3, 11, 12, 13, 40, 80, 108)), flags=rng.choice((0.0, 0.05, 0.3))),
+            threshold=threshold, band=random_band(rng), central_threshold=random_central_threshold(rng, threshold),
+            spread=rng.choice((1, 8, 56)), close_pass=rng.choice((None, 0, 1, 2)), gap_bcs=rng.choice((None, 0, 1)),
+            info=rng.choice((None, "early")))
+    return events
+
+
+def timeline(rng, events, info_rng):
     # An event starts after the previous close, in the close's BC only when
     # the previous jets ended in an earlier BC, and never shares a BC with them
     timed = []
@@ -290,8 +392,13 @@ def timeline(rng, events):
             close_cycle = 3 * (last // 3) + event["close_pass"]
             if close_cycle <= last:
                 close_cycle += 3
-        timed.append(dict(event, tag=n % 4, info_cycle=closes[-2] + 1, jet_lines=jet_lines,
-                          close_cycle=close_cycle))
+        # Send column 0 after the close two events back, at the latest with
+        # the previous close, so that it often comes before the previous jets
+        if event.get("info") == "early":
+            info_cycle = closes[-2] + 1
+        else:
+            info_cycle = info_rng.randint(closes[-2] + 1, closes[-1])
+        timed.append(dict(event, tag=n % 4, info_cycle=info_cycle, jet_lines=jet_lines, close_cycle=close_cycle))
         closes.append(close_cycle)
         last_bc = max([c // 3 for c, _, _ in jet_lines] + [-1])
         if event["gap_bcs"] == 0 and close_cycle // 3 > last_bc:
@@ -301,26 +408,88 @@ def timeline(rng, events):
     return timed
 
 
-# Sums: HT, MHT and phi codes of each event
+# Sums: full-grid and central HT, MHT and phi codes of each event
+def codes(jets):
+    ht = mhx = mhy = 0
+    saturated = False
+    for jet in jets:
+        ht, mhx, mhy = ht + jet["energy"], mhx - jet["ex"], mhy - jet["ey"]
+        saturated = saturated or bool(jet["flag"])
+    mht, phi = cordic(mhx, mhy)
+    return (255 if saturated else quad(ht), 255 if saturated else quad(mht), phi), saturated
+
+
 def sums_vectors(timed):
     lines = []
     for event in timed:
         if not event.get("sums", True):
             continue
-        lines.append(line(1, event["info_cycle"], event["tag"], event["threshold"]))
-        ht = mhx = mhy = 0
-        saturated = False
+        lines.append(line(1, event["info_cycle"], event["tag"], event["threshold"], event["band"],
+                          event["central_threshold"]))
         for cycle, lane, jet in event["jet_lines"]:
-            lines.append(line(2, cycle, lane, jet["energy"], jet["ex"], jet["ey"], jet["flag"], event["tag"]))
-            if jet["energy"] > event["threshold"]:
-                ht, mhx, mhy = ht + jet["energy"], mhx - jet["ex"], mhy - jet["ey"]
-                saturated = saturated or jet["flag"]
-        mht, phi = cordic(mhx, mhy)
-        ht_code = 255 if saturated else quad(ht)
-        mht_code = 255 if saturated else quad(mht)
+            lines.append(line(2, cycle, lane, jet["energy"], jet["ex"], jet["ey"], jet["flag"], event["tag"],
+                              jet["eta"], jet["phi"]))
+        event["codes"], event["saturated"] = codes([jet for jet in event["jets"]
+                                                   if jet["energy"] > event["threshold"]])
+        event["central_codes"], event["central_saturated"] = codes(
+            [jet for jet in event["jets"]
+             if central(jet["eta"], event["band"]) and jet["energy"] > event["central_threshold"]])
         lines.append(line(3, event["close_cycle"], event["tag"], event["threshold"]))
-        lines.append(line(4, event["close_cycle"], ht_code, mht_code, phi, event["tag"]))
+        lines.append(line(4, event["close_cycle"], *event["codes"], event["tag"], *event["central_codes"]))
     return lines
+
+
+# Count what the central vectors cover and stop when a listed case is missing
+def central_coverage(timed):
+    summed = [event for event in timed if event.get("sums", True)]
+    count = dict(edges=set(), flagged=set(), relation=set(), seam=0, after_close=0, differ=0, saturated=0)
+    bands = {event["band"] for event in summed}
+    for n, event in enumerate(summed):
+        band, limit, threshold = event["band"], event["central_threshold"], event["threshold"]
+        for jet in event["jets"]:
+            inside = central(jet["eta"], band)
+            if 1 <= band <= 21 and jet["energy"] > limit and jet["eta"] in (21 - band, 22 - band, 21 + band, 22 + band):
+                count["edges"].add((band, jet["eta"]))
+            if jet["flag"]:
+                count["flagged"].add((inside, jet["energy"] > limit, jet["energy"] > threshold))
+        count["relation"].add((limit > threshold) - (limit < threshold))
+        count["differ"] += event["codes"] != event["central_codes"]
+        count["saturated"] += event["central_saturated"]
+
+        # Jets of this event judged after the next column 0, which would
+        # be judged otherwise against the next event's values
+        following = summed[n + 1] if n + 1 < len(summed) else None
+        if following:
+            for cycle, _, jet in event["jet_lines"]:
+                if cycle >= following["info_cycle"] and (
+                        central(jet["eta"], band) != central(jet["eta"], following["band"])
+                        or (jet["energy"] > limit) != (jet["energy"] > following["central_threshold"])):
+                    count["seam"] += 1
+        previous = summed[n - 1] if n > 0 else None
+        if previous and event["jet_lines"] and min(c for c, _, _ in event["jet_lines"]) == previous["close_cycle"] + 1:
+            count["after_close"] += 1
+
+    both_edges = {band for band, _ in count["edges"]
+                  if all((band, row) in count["edges"] for row in (21 - band, 22 - band, 21 + band, 22 + band))}
+    missing = []
+    missing += [f"band {band}" for band in (0, 1, 22, 31) if band not in bands]
+    missing += ["both band edges in three bands"] if len(both_edges) < 3 else []
+    missing += [f"central threshold {word} the HT threshold" for word, key in (("above", 1), ("equal to", 0),
+                                                                              ("below", -1))
+                if key not in count["relation"]]
+    missing += [f"flagged jet {'inside' if inside else 'outside'} the band, "
+                f"{'above' if over_central else 'not above'} the central threshold, "
+                f"{'above' if over_ht else 'not above'} the HT threshold"
+                for inside in (True, False) for over_central in (True, False) for over_ht in (True, False)
+                if (inside, over_central, over_ht) not in count["flagged"]]
+    missing += ["seam jets judged after the next column 0"] if count["seam"] == 0 else []
+    missing += ["jets in the cycle after the previous close"] if count["after_close"] == 0 else []
+    if missing:
+        raise SystemExit("central vectors miss: " + "; ".join(missing))
+    return (f"{len(summed)} events, bands {sorted(bands)}, both edges of bands {sorted(both_edges)}, "
+            f"{len(count['flagged'])} of 8 flagged-jet classes, {count['seam']} seam jets judged after the next "
+            f"column 0, {count['after_close']} events starting in the cycle after the close, {count['differ']} "
+            f"with central codes unlike the full-grid codes, {count['saturated']} centrally saturated")
 
 
 # Sums on chosen vectors: axes, zero, code boundaries and clamps
@@ -347,23 +516,50 @@ def directed_sums(rng, start_bc):
     for ht in (63, 64, 255, 256, 1023, 1024, 4031, 4032, 4095, 4096, 4097):
         totals[len(cases)] = ht
         cases.append((rng.randrange(-50, 51), rng.randrange(-50, 51), False))
+
+    # Put each vector on one of the two sums and a second vector beside it.
+    # The vector's jets lie in band 11 (rows 11 to 32). In odd events a jet
+    # outside the band adds R to the full-grid sums only, and in even events
+    # a pair of jets adds R inside and -R outside, which moves only the
+    # central sums. HT boundary events have every jet central.
     timed = []
     bc = start_bc
     for n, (mhx, mhy, saturate) in enumerate(cases):
         jets = split_vector(rng, mhx, mhy)
+        for k, jet in enumerate(jets):
+            jet["eta"] = 11 + k % 22
         if saturate:
             jets[0]["flag"] = 1
+        band = 11
         if n in totals:
+            band = 22
             jets.append(dict(energy=0, eta=ROWS - 1, phi=COLUMNS - 1, flag=0, ex=0, ey=0))
             jets[0]["energy"] = min(totals[n] - 1, 4095)
             jets[-1]["energy"] = totals[n] - jets[0]["energy"]
+        else:
+            rx, ry = beside(rng, mhx, mhy)
+            outside = rng.choice((rng.randrange(11), rng.randrange(33, ROWS)))
+            jets.append(dict(energy=1 + rng.randrange(4095), eta=outside, phi=0, flag=0, ex=-rx, ey=-ry))
+            if n % 2 == 0:
+                jets[-1].update(ex=rx, ey=ry)
+                jets.append(dict(energy=1 + rng.randrange(4095), eta=rng.randrange(11, 33), phi=0, flag=0, ex=-rx,
+                                 ey=-ry))
         tag = n % 4
         jet_lines = [(3 * (bc + 1 + k // 9) + 1, k % 9, jet) for k, jet in enumerate(jets)]
         close_cycle = max(c for c, _, _ in jet_lines) + 1
-        timed.append(dict(jets=jets, threshold=0, tag=tag, info_cycle=3 * bc, jet_lines=jet_lines,
-                          close_cycle=close_cycle))
+        timed.append(dict(jets=jets, threshold=0, band=band, central_threshold=0, tag=tag, info_cycle=3 * bc,
+                          jet_lines=jet_lines, close_cycle=close_cycle))
         bc = close_cycle // 3 + 2
     return timed
+
+
+def beside(rng, mhx, mhy):
+    # Draw R with both sums inside the largest vector of the directed set
+    while True:
+        size = 1 << rng.randrange(12)
+        rx, ry = rng.randrange(-size, size), rng.randrange(-size, size)
+        if max(abs(mhx + rx), abs(mhy + ry)) <= 441000:
+            return rx, ry
 
 
 def split_vector(rng, mhx, mhy):
@@ -382,6 +578,8 @@ def sorter_vectors(timed):
     stimulus = []
     lines = []
     for event in timed:
+        if not event.get("sorter", True):
+            continue
         for cycle, lane, jet in event["jet_lines"]:
             stimulus.append(line(2, cycle, lane, jet["energy"], jet["eta"], jet["phi"], jet["flag"], event["tag"]))
         stimulus.append(line(3, event["close_cycle"], event["tag"]))
@@ -420,20 +618,36 @@ def main():
     print(f"lane: {counts['jets']} jets, {counts['writes']} table writes, {counts['closes']} closes, "
           f"{counts['either']} jets that may see either word")
 
-    timed = timeline(rng, event_stream(rng))
+    # Check the central selection of every row and band against the reference
+    for row in range(ROWS):
+        for band in range(BANDS):
+            central(row, band)
+    agree("the default band", constants.DEFAULT_CENTRAL_BAND, 22)
+    agree("the default central threshold", constants.DEFAULT_CENTRAL_THRESHOLD, 30)
+
+    # Draw the central settings and events from generators of their own, so
+    # that the lane and sorter vectors stay as they were
+    settings_rng = random.Random(args.seed + 7919)
+    central_rng = random.Random(args.seed + 104729)
+    shared = event_stream(rng)
+    add_central_settings(settings_rng, shared)
+    timed = timeline(rng, shared + central_stream(central_rng), settings_rng)
+    sorted_events = [e for e in timed if e.get("sorter", True)]
     sorter = sorter_vectors(timed)
     (args.out / "sorter.txt").write_text("\n".join(sorter) + "\n")
-    print(f"sorter: {len(timed)} events, {sum(len(e['jets']) for e in timed)} jets, "
-          f"{sum(1 for e in timed if len(e['jets']) > 12)} with more than twelve, "
-          f"{sum(1 for e in timed if len(set(j['energy'] for j in e['jets'])) < len(e['jets']))} with equal energies")
+    print(f"sorter: {len(sorted_events)} events, {sum(len(e['jets']) for e in sorted_events)} jets, "
+          f"{sum(1 for e in sorted_events if len(e['jets']) > 12)} with more than twelve, "
+          f"{sum(1 for e in sorted_events if len(set(j['energy'] for j in e['jets'])) < len(e['jets']))} "
+          f"with equal energies")
 
     directed = directed_sums(rng, timed[-1]["close_cycle"] // 3 + 3)
     sums = sums_vectors(timed + directed)
     sums.sort(key=lambda text: int(text.split()[1]))
     (args.out / "sums.txt").write_text("\n".join(sums) + "\n")
     summed = [e for e in timed if e.get("sums", True)] + directed
-    print(f"sums: {len(summed)} events ({len(directed)} directed, "
-          f"{sum(1 for e in summed if any(j['flag'] and j['energy'] > e['threshold'] for j in e['jets']))} saturated)")
+    print(f"sums: {len(summed)} events ({len(directed)} directed vectors, "
+          f"{sum(1 for e in summed if e['saturated'])} saturated)")
+    print(f"central: {central_coverage(timed + directed)}")
     return 0
 
 

@@ -8,6 +8,7 @@ module tb_ht_mht;
   localparam int MAX_LINES = 131072;
   localparam int MAX_CYCLES = 262144;
   localparam int LATENCY = 11;
+  localparam int CENTRAL_LATENCY = LATENCY + 1;
   localparam int FIELDS = 13;
 
   logic                        clk_core = 1'b0;
@@ -20,6 +21,11 @@ module tb_ht_mht;
   logic [7:0]                  phi_code;
   logic [1:0]                  tag;
   logic                        done;
+  logic [7:0]                  central_ht_code;
+  logic [7:0]                  central_mht_code;
+  logic [7:0]                  central_phi_code;
+  logic [1:0]                  central_tag;
+  logic                        central_done;
 
   ht_mht dut (
     .clk_core,
@@ -31,7 +37,12 @@ module tb_ht_mht;
     .mht_code,
     .phi_code,
     .tag,
-    .done
+    .done,
+    .central_ht_code,
+    .central_mht_code,
+    .central_phi_code,
+    .central_tag,
+    .central_done
   );
 
   always #2.5 clk_core = !clk_core;
@@ -39,6 +50,7 @@ module tb_ht_mht;
   longint fields [MAX_LINES][FIELDS];
   int     line_count;
   logic   result_due [MAX_CYCLES];
+  logic   central_due [MAX_CYCLES];
   int     result_line [MAX_CYCLES];
   int     cycle = 0;
   int     passed = 0;
@@ -73,30 +85,42 @@ module tb_ht_mht;
     $fclose(file);
     if (line_count == 0)
       $fatal(1, "%s holds no vectors", path);
-    for (int c = 0; c < MAX_CYCLES; c++)
+    for (int c = 0; c < MAX_CYCLES; c++) begin
       result_due[c] = 1'b0;
+      central_due[c] = 1'b0;
+    end
     for (int i = 0; i < line_count; i++) begin
       if (i > 0 && fields[i][1] < fields[i-1][1])
         $fatal(1, "vector line %0d is out of cycle order", i + 1);
       if (fields[i][0] == 4) begin
-        if (fields[i][1] + LATENCY >= MAX_CYCLES)
+        if (fields[i][1] + CENTRAL_LATENCY >= MAX_CYCLES)
           $fatal(1, "vector line %0d is beyond the last cycle", i + 1);
         result_due[fields[i][1] + LATENCY] = 1'b1;
+        central_due[fields[i][1] + CENTRAL_LATENCY] = 1'b1;
         result_line[fields[i][1] + LATENCY] = i;
-        last_cycle = int'(fields[i][1]) + LATENCY;
+        last_cycle = int'(fields[i][1]) + CENTRAL_LATENCY;
         events++;
       end
     end
     $display("loaded %0d vector lines, %0d events up to cycle %0d", line_count, events, last_cycle);
   endtask
 
+  // Outputs as last seen, which must hold between results
+  logic [25:0] held_result;
+  logic [25:0] held_central;
+  logic        result_seen = 1'b0;
+  logic        central_seen = 1'b0;
+
   // Check the outputs of this cycle, then drive the next inputs
   initial begin
     string path;
     int    next;
     int    checked;
+    int    central_checked;
+    calibrated_jet_t lane_jet;
     next = 0;
     checked = 0;
+    central_checked = 0;
     if (!$value$plusargs("vectors=%s", path))
       path = "sums.txt";
     load(path);
@@ -106,6 +130,8 @@ module tb_ht_mht;
 
     for (cycle = 0; cycle <= last_cycle + 2; cycle++) begin
       @(negedge clk_core);
+
+      // Check the full-grid result
       if ($isunknown(done))
         fail("done is unknown");
       else if (result_due[cycle]) begin
@@ -125,23 +151,85 @@ module tb_ht_mht;
           $display("event %0d of %0d: %0d passed, %0d failed", checked, events, passed, failed);
       end else if (done)
         fail("unexpected result");
+      if (done === 1'b0 && result_seen && {ht_code, mht_code, phi_code, tag} !== held_result)
+        fail("full-grid outputs changed without done");
 
+      // Check the central result, one cycle after the full-grid one
+      if ($isunknown(central_done))
+        fail("central_done is unknown");
+      else if (central_due[cycle]) begin
+        int i;
+        i = result_line[cycle - 1];
+        central_checked++;
+        if (!central_done)
+          fail($sformatf("no central result for the close in cycle %0d", fields[i][1]));
+        else if (central_ht_code != 8'(fields[i][6]) || central_mht_code != 8'(fields[i][7])
+                 || central_phi_code != 8'(fields[i][8]) || central_tag != 2'(fields[i][5]))
+          fail($sformatf("close in cycle %0d gives central HT %0d MHT %0d phi %0d tag %0d, expected %0d %0d %0d %0d",
+                         fields[i][1], central_ht_code, central_mht_code, central_phi_code, central_tag,
+                         fields[i][6], fields[i][7], fields[i][8], fields[i][5]));
+        else
+          passed++;
+        if (central_checked % 1000 == 0 || central_checked == events)
+          $display("central result %0d of %0d: %0d passed, %0d failed", central_checked, events, passed, failed);
+      end else if (central_done)
+        fail("unexpected central result");
+      if (central_done === 1'b0 && central_seen
+          && {central_ht_code, central_mht_code, central_phi_code, central_tag} !== held_central)
+        fail("central outputs changed without central_done");
+
+      // Keep the outputs that must hold
+      if (done === 1'b1) begin
+        held_result = {ht_code, mht_code, phi_code, tag};
+        result_seen = 1'b1;
+      end
+      if (central_done === 1'b1) begin
+        held_central = {central_ht_code, central_mht_code, central_phi_code, central_tag};
+        central_seen = 1'b1;
+      end
+
+      // Drive column 0, the jets and the close of this cycle
       column_info = '0;
       jet = '0;
       event_close = '0;
       while (next < line_count && fields[next][1] == longint'(cycle)) begin
         case (fields[next][0])
-          1: column_info = {1'b1, 6'd0, 2'(fields[next][2]), 12'd0, 8'd4, 12'(fields[next][3])};
-          2: jet[fields[next][2]] = {1'b1, 2'(fields[next][7]), 12'(fields[next][3]), 13'(fields[next][4]),
-                                     13'(fields[next][5]), 6'd0, 6'd0, fields[next][6] != 0};
+          1: begin
+            column_info.valid = 1'b1;
+            column_info.column = 6'd0;
+            column_info.tag = 2'(fields[next][2]);
+            column_info.seed_threshold = 8'd4;
+            column_info.ht_threshold = 12'(fields[next][3]);
+            column_info.central_band = 5'(fields[next][4]);
+            column_info.central_threshold = 12'(fields[next][5]);
+          end
+          2: begin
+            lane_jet.valid = 1'b1;
+            lane_jet.tag = 2'(fields[next][7]);
+            lane_jet.energy = 12'(fields[next][3]);
+            lane_jet.ex = 13'(fields[next][4]);
+            lane_jet.ey = 13'(fields[next][5]);
+            lane_jet.eta = 6'(fields[next][8]);
+            lane_jet.phi = 6'(fields[next][9]);
+            lane_jet.flag = fields[next][6] != 0;
+            jet[fields[next][2]] = lane_jet;
+          end
           3: event_close = {1'b1, 2'(fields[next][2]), 12'(fields[next][3])};
           4: ;
           default: $fatal(1, "unknown operation %0d", fields[next][0]);
         endcase
         next++;
       end
-      if (column_info.valid == 1'b0)
-        column_info = {1'b1, 6'd17, 2'd0, 12'd0, 8'd4, 12'd4095};
+
+      // Fill the other cycles with columns whose settings must not be taken
+      if (column_info.valid == 1'b0) begin
+        column_info.valid = 1'b1;
+        column_info.column = 6'd17;
+        column_info.seed_threshold = 8'd4;
+        column_info.ht_threshold = 12'd4095;
+        column_info.central_band = cycle % 2 ? 5'd0 : 5'd31;
+        column_info.central_threshold = cycle % 2 ? 12'd4095 : 12'd0;
+      end
     end
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -3,11 +3,12 @@
 These testbenches check `calib_lane`, `jet_sorter` and `ht_mht` against the
 reference model, bit for bit and cycle for cycle. `gen_vectors.py` takes every
 expected value from `mhtmodel.algorithm` and repeats the calibration, the
-projections, the CORDIC, the quad-linear code and the sort order in a short
-reference of its own, written from the specification. It stops when the two
-disagree, so a slip in either shows up before any simulation runs. It also
-checks `rtl/mem/calibration_default.hex` and `rtl/mem/cos_sin.hex` against the
-model.
+projections, the CORDIC, the quad-linear code, the central band and the sort
+order in a short reference of its own, written from the specification. It
+stops when the two disagree, so a slip in either shows up before any
+simulation runs. The central band is compared for every row and every value
+of the 5-bit register. It also checks `rtl/mem/calibration_default.hex` and
+`rtl/mem/cos_sin.hex` against the model.
 
 ## Running
 
@@ -36,11 +37,24 @@ exits non-zero when a run fails, does not build or prints no summary.
 | Unit | Vectors |
 |---|---|
 | `calib_lane` | Every range boundary, every column, clamps at 0 and 4,095 through host-written entries, negative projections, jets in back-to-back cycles, 300 random table writes, host writes in the same cycle as a read of the same entry (either word is accepted), closes. Output exactly 8 cycles after the input. |
-| `ht_mht` | Random events of up to 108 jets with up to nine jets in a cycle, jets at and around the threshold, a different threshold per event, saturated jets above and below the threshold, the next event's jets in the cycle after the close, CORDIC axes and diagonals, zero, `MHx = 1`, vectors at each quad-linear boundary of MHT and the `x` clamp, every vector with `\|MHx\|` and `\|MHy\|` up to 64, 2,000 random vectors of every bit length up to 19, HT at each quad-linear boundary. Result exactly 11 cycles after the close. |
+| `ht_mht` | Random events of up to 108 jets with up to nine jets in a cycle, jets at and around the threshold, a different threshold per event, saturated jets above and below the threshold, the next event's jets in the cycle after the close, CORDIC axes and diagonals, zero, `MHx = 1`, vectors at each quad-linear boundary of MHT and the `x` clamp, every vector with `\|MHx\|` and `\|MHy\|` up to 64, 2,000 random vectors of every bit length up to 19, HT at each quad-linear boundary. Full-grid result exactly 11 cycles after the close. |
+| `ht_mht` central sums | Jets on both edges of the band and one row outside for bands 1, 2, 3, 7, 11, 16, 21 and 22, bands 0, 1, 22, 23, 30 and 31 on one set of jets, the central threshold above, equal to and below the HT threshold with jets at and beside both, a flagged jet inside and outside band 5 below both thresholds, between them and above both, ten band and threshold settings changed from event to event with seam jets (columns 60 to 63 and 0 to 3) that arrive after the next event's column 0, twelve pairs of events with the next event's jets in the cycle after the close, and 80 random events with random bands and thresholds. Every event of the shared stream also gets a random band and central threshold, and its column 0 arrives at a random cycle between the close two events back and the previous close. Each directed vector lies on the central sums in half of the events and on the full-grid sums in the other half, with a second vector on the other sums, so both paths see every vector. Central result exactly 12 cycles after the close, one cycle after the full-grid result, with the same tag. |
 | `jet_sorter` | Events of 0 to 140 jets, 108 jets in twelve BCs and as fast as the lanes allow (nine per BC), equal energies, the close in the BC of the last jets, seven to nine jets before the close in its BC with nine jets of the next event in the BC after, the next event's jets in the close's BC, passes 0 to 2 for jets and closes, a jet count above 127. Then 18 directed events built in the testbench, each checked against a sort of its own jets: back-to-back events with nine jets per BC in the last columns of one and the first columns of the next (close in pass 1 after pass 0 jets, close in pass 2 after pass 1 jets, and the next event starting in the close's BC), equal energies across lanes and BCs with the tie across the twelfth place and same-row jets arriving in reverse column order, jets of E' 0 at row 0 and column 0 ahead of the empty entries, 27 jets in three full BCs with the strongest in the last, 13 jets with the weakest last or a tie at the twelfth place, and empty events after a full one, in a row and before an event that starts in the close's BC. Result by pass 0 of the fourth BC after the close's BC. |
 
 A vector line holds thirteen decimal fields, the operation first and the cycle
-second. Jets follow the lane contract: at most one jet per lane and three per
+second. For the sums, column 0 carries the tag, the HT threshold, the band and
+the central threshold, each jet carries its row and column, and each result
+carries the full-grid codes, the tag and the central codes.
+
+The `ht_mht` testbench also fails when `done` or `central_done` pulses in any
+other cycle, when an output changes between two of its results, or when it
+takes the band or a threshold from a column other than column 0. The columns
+between two column 0s carry the HT threshold 4,095 and, in alternate cycles,
+band 0 with a central threshold of 4,095 or band 31 with a central threshold
+of 0.
+`gen_vectors.py` stops when the central vectors miss one of the cases listed
+above, and prints what they cover, for example the seam jets that the next
+event's band or threshold would judge differently. Jets follow the lane contract: at most one jet per lane and three per
 engine in a BC, nine per BC in all, and the jets of two events never share a BC.
 Closes are at least two BCs apart. The directed sorter events keep to the same
 rules and stop the testbench when a line breaks them, so more than nine jets in
