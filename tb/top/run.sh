@@ -15,6 +15,7 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --warm-up N        run a copy of the case with N warm-up events (0 keeps the case's)
   --repeat N         run a copy of the case with its events repeated N times
   --flip-expected    flip record bit 23 of the first case record in a copy of expected.hex
+  --flip-bit N       the same with record bit N
   --icarus           short four-state run in Icarus (smoke, the first 150 us)
   --coverage         Verilator line coverage, written to build/tb_top/coverage.dat
   --netlist FILE     simulate FILE (yosys write_verilog of synth_ecp5) instead of rtl/
@@ -37,6 +38,7 @@ first_bunch=""
 warm_up=""
 repeat=""
 flip=0
+flip_bit=23
 jobs=1
 plusargs=()
 while [ $# -gt 0 ]; do
@@ -49,6 +51,7 @@ while [ $# -gt 0 ]; do
     --warm-up) warm_up=$2; shift 2 ;;
     --repeat) repeat=$2; shift 2 ;;
     --flip-expected) flip=1; shift ;;
+    --flip-bit) flip=1; flip_bit=$2; shift 2 ;;
     --icarus) simulator=icarus; shift ;;
     --coverage) coverage=1; shift ;;
     --netlist) netlist=$2; shift 2 ;;
@@ -304,16 +307,18 @@ EOF
   if [ "$flip" = 1 ]; then
     mkdir -p "$dir-flipped"
     cp "$dir"/* "$dir-flipped/"
-    python3 - "$dir-flipped/expected.hex" <<'EOF'
+    python3 - "$dir-flipped/expected.hex" "$flip_bit" <<'EOF'
 import sys
-path = sys.argv[1]
+path, bit = sys.argv[1], int(sys.argv[2])
+if not 0 <= bit < 432:
+    sys.exit(f"run.sh: record bit {bit} is outside the 432 bits")
 lines = open(path).read().splitlines()
 for n, line in enumerate(lines):
     bunch, index, record = line.split()
     if index != "-1":
-        value = int(record, 16) ^ (1 << 23)
+        value = int(record, 16) ^ (1 << bit)
         lines[n] = f"{bunch} {index} {value:0108x}"
-        print(f"flipped record bit 23 of event {index} (bunch {bunch})", file=sys.stderr)
+        print(f"flipped record bit {bit} of event {index} (bunch {bunch})", file=sys.stderr)
         break
 open(path, "w").write("\n".join(lines) + "\n")
 EOF

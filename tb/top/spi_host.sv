@@ -24,6 +24,11 @@ module spi_host #(
     return HALF_PERIOD_PS + 2.0 * HALF_PERIOD_PS * (LAUNCH_BIT - 1);
   endfunction
 
+  // Time from the start of a frame to the start of the next, chip select gap included
+  function automatic real frame_ps();
+    return HALF_PERIOD_PS * real'(2 * FRAME_BITS + 3);
+  endfunction
+
   // Run one 80-clock frame, mode 0, most significant bit first
   task automatic transfer(input logic [7:0] command, input logic [23:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic [7:0] status);

@@ -27,6 +27,8 @@ module tb_top;
   localparam logic [23:0] PLAYBACK_EVENTS    = 24'h000016;
   localparam logic [23:0] SPY_EVENTS         = 24'h000017;
   localparam logic [23:0] BCR_ERRORS         = 24'h000019;
+  localparam logic [23:0] CENTRAL_BAND       = 24'h00001A;
+  localparam logic [23:0] CENTRAL_THRESHOLD  = 24'h00001B;
   localparam logic [23:0] LINK_STATUS        = 24'h000020;
   localparam logic [23:0] LINK_PARITY_ERRORS = 24'h000024;
   localparam logic [23:0] LINK_CRC_ERRORS    = 24'h000028;
@@ -56,6 +58,7 @@ module tb_top;
   localparam real BC_PS = 25000.0;
   localparam real ORIGIN_PS = 10000.0;
   localparam int  MAX_EVENTS = 2048;
+  localparam int  MAX_WRITES = 64;
 
   // Record classes
   localparam int DONT_CARE = 0;
@@ -115,6 +118,8 @@ module tb_top;
   int    orbit = 3564;
   int    seed_threshold = 4;
   int    ht_threshold = 30;
+  int    central_band = -1;
+  int    central_threshold = -1;
   int    warm_up = 12;
   int    tail = 2;
   int    case_events = 0;
@@ -501,8 +506,10 @@ module tb_top;
 
   function automatic string describe(input logic [431:0] r);
     string text;
-    text = $sformatf("bunch %0d event %0d links %04b HT %0d MHT %0d phi %0d jets %0d playback %0d crc %04x",
-                     r[11:0], r[18:12], r[22:19], r[30:23], r[38:31], r[46:39], r[77:71], r[378], r[431:416]);
+    text = {$sformatf("bunch %0d event %0d links %04b HT %0d MHT %0d phi %0d", r[11:0], r[18:12], r[22:19],
+                      r[30:23], r[38:31], r[46:39]),
+            $sformatf(" central HT %0d MHT %0d phi %0d jets %0d playback %0d crc %04x", r[54:47], r[62:55],
+                      r[70:63], r[77:71], r[378], r[431:416])};
     for (int n = 0; n < 12; n++)
       if (r[78 + 25 * n +: 25] != 0)
         text = {text, $sformatf("\n      jet %0d: E %0d row %0d col %0d flag %0d", n, r[78 + 25 * n +: 12],
@@ -512,6 +519,7 @@ module tb_top;
 
   task automatic report_difference(input logic [431:0] got, input logic [431:0] expected);
     int shown;
+    string text;
     logic [431:0] difference;
     difference = got ^ expected;
     $display("      got      %s", describe(got));
@@ -522,6 +530,13 @@ module tb_top;
         $display("      bit %0d: got %0d expected %0d", i, got[i], expected[i]);
         shown++;
       end
+
+    // List every differing bit on one line
+    text = "";
+    for (int i = 0; i < 432; i++)
+      if (difference[i])
+        text = {text, $sformatf(" %0d", i)};
+    $display("      differing bits:%s", text);
   endtask
 
   function automatic string class_name(input int value);
@@ -804,17 +819,103 @@ module tb_top;
     finish_run();
   end
 
+  // Register writes during the case, from the settings
+  int          write_count = 0;
+  int          write_event [0:MAX_WRITES-1];
+  logic [23:0] write_address [0:MAX_WRITES-1];
+  int          write_value [0:MAX_WRITES-1];
+
+  function automatic string register_name(input logic [23:0] address);
+    case (address)
+      HT_THRESHOLD:      return "HT_THRESHOLD";
+      CENTRAL_BAND:      return "CENTRAL_BAND";
+      CENTRAL_THRESHOLD: return "CENTRAL_THRESHOLD";
+      default:           return "";
+    endcase
+  endfunction
+
+  // Count the words of a line. Verilator's $sscanf gives -1 when the line ends
+  // before the format, so it cannot tell a short line from a full one. The
+  // separators are given as codes, because Icarus reads "\r" as "r".
+  function automatic int word_count(input string line);
+    int count;
+    logic in_word;
+    count = 0;
+    in_word = 1'b0;
+    for (int i = 0; i < line.len(); i++)
+      if (line[i] == 8'd32 || line[i] == 8'd9 || line[i] == 8'd10 || line[i] == 8'd13)
+        in_word = 1'b0;
+      else if (!in_word) begin
+        in_word = 1'b1;
+        count++;
+      end
+    return count;
+  endfunction
+
+  // Check that a word holds only decimal or only hex digits
+  function automatic logic digits_only(input string word, input logic hex);
+    if (word.len() == 0)
+      return 1'b0;
+    for (int i = 0; i < word.len(); i++)
+      if (!(word[i] >= "0" && word[i] <= "9") && !(hex && ((word[i] >= "a" && word[i] <= "f")
+                                                          || (word[i] >= "A" && word[i] <= "F"))))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Read one write line: the case event, six hex digits of address and a decimal value
+  task automatic parse_write(input string line, input int number);
+    string key, event_text, address_text, value_text;
+    int event_index, address_value, value;
+    logic [23:0] address;
+    if (word_count(line) != 4 || $sscanf(line, "%s %s %s %s", key, event_text, address_text, value_text) != 4)
+      $fatal(1, "settings.txt line %0d is not 'write K ADDRESS VALUE': %s", number, line);
+    if (address_text.len() == 8 && (address_text.substr(0, 1) == "0x" || address_text.substr(0, 1) == "0X"))
+      address_text = address_text.substr(2, 7);
+    if (!digits_only(event_text, 1'b0) || !digits_only(address_text, 1'b1) || address_text.len() != 6
+        || !digits_only(value_text, 1'b0))
+      $fatal(1, "settings.txt line %0d is not 'write K ADDRESS VALUE' with six hex digits of address: %s", number,
+             line);
+    event_index = event_text.atoi();
+    address_value = address_text.atohex();
+    address = address_value[23:0];
+    value = value_text.atoi();
+    if (register_name(address) == "")
+      $fatal(1, "settings.txt line %0d: 0x%06x is not HT_THRESHOLD, CENTRAL_BAND or CENTRAL_THRESHOLD", number,
+             address);
+    if (write_count >= MAX_WRITES)
+      $fatal(1, "settings.txt holds more than %0d writes", MAX_WRITES);
+    if (write_count > 0 && event_index < write_event[write_count - 1])
+      $fatal(1, "settings.txt line %0d: write for event %0d follows one for event %0d", number, event_index,
+             write_event[write_count - 1]);
+    write_event[write_count] = event_index;
+    write_address[write_count] = address;
+    write_value[write_count] = value;
+    write_count++;
+  endtask
+
   // Case files
   task automatic load_settings();
-    int file, status;
-    string key, value;
+    int file, status, number;
+    string line, key, value;
     file = $fopen({case_dir, "/settings.txt"}, "r");
     if (file == 0)
       $fatal(1, "cannot open %s/settings.txt", case_dir);
+    number = 0;
     while (!$feof(file)) begin
-      status = $fscanf(file, "%s %s\n", key, value);
-      if (status != 2)
+      line = "";
+      if ($fgets(line, file) == 0)
+        break;
+      number++;
+      if (word_count(line) == 0)
         continue;
+      status = $sscanf(line, "%s", key);
+      if (key == "write") begin
+        parse_write(line, number);
+        continue;
+      end
+      if (word_count(line) != 2 || $sscanf(line, "%s %s", key, value) != 2)
+        $fatal(1, "settings.txt line %0d is not a key and a value: %s", number, line);
       // Compare with if, because Icarus cannot case on strings
       if (key == "name")
         case_name = value;
@@ -834,14 +935,26 @@ module tb_top;
         seed_threshold = value.atoi();
       else if (key == "ht_threshold")
         ht_threshold = value.atoi();
+      else if (key == "central_band")
+        central_band = value.atoi();
+      else if (key == "central_threshold")
+        central_threshold = value.atoi();
       else if (key == "playback")
         playback_case = value.atoi();
       else if (key == "calibration")
         calibration_file = value;
       else
-        $display("note: settings.txt key %s not used", key);
+        $fatal(1, "settings.txt line %0d has the unknown key %s", number, key);
     end
     $fclose(file);
+
+    // Check the central settings and the events of the writes
+    if (central_band < 0 || central_threshold < 0)
+      $fatal(1, "settings.txt gives no central_band or no central_threshold");
+    for (int w = 0; w < write_count; w++)
+      if (write_event[w] < 1 || write_event[w] >= case_events)
+        $fatal(1, "settings.txt writes %s for case event %0d, outside events 1 to %0d",
+               register_name(write_address[w]), write_event[w], case_events - 1);
   endtask
 
   task automatic load_expected();
@@ -1071,10 +1184,24 @@ module tb_top;
     write_ok(ALIGN_DELAY, align_delay, "ALIGN_DELAY");
     write_ok(SEED_THRESHOLD, seed_threshold, "SEED_THRESHOLD");
     write_ok(HT_THRESHOLD, ht_threshold, "HT_THRESHOLD");
+
+    // Read the central settings at their reset values, then set them
+    read_ok(CENTRAL_BAND, value, "CENTRAL_BAND at reset");
+    check(value === 32'd22, $sformatf("CENTRAL_BAND reads %0d at reset, expected 22", value));
+    read_ok(CENTRAL_THRESHOLD, value, "CENTRAL_THRESHOLD at reset");
+    check(value === 32'd30, $sformatf("CENTRAL_THRESHOLD reads %0d at reset, expected 30", value));
+    write_ok(CENTRAL_BAND, central_band, "CENTRAL_BAND");
+    write_ok(CENTRAL_THRESHOLD, central_threshold, "CENTRAL_THRESHOLD");
+
     read_ok(ORBIT_LENGTH, value, "ORBIT_LENGTH read back");
     check(value === orbit, $sformatf("ORBIT_LENGTH reads %0d, expected %0d", value, orbit));
     read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
     check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
+    read_ok(CENTRAL_BAND, value, "CENTRAL_BAND read back");
+    check(value === central_band, $sformatf("CENTRAL_BAND reads %0d, expected %0d", value, central_band));
+    read_ok(CENTRAL_THRESHOLD, value, "CENTRAL_THRESHOLD read back");
+    check(value === central_threshold, $sformatf("CENTRAL_THRESHOLD reads %0d, expected %0d", value,
+                                                 central_threshold));
     read_expect(24'h00FFFF, BAD_ADDRESS, value, "unused address");
     spi.transfer(8'h42, ID_REGISTER, 32'h0, value, status);
     check(status === BAD_COMMAND, $sformatf("command 0x42 returned %s, expected BAD_COMMAND", status_name(status)));
@@ -1087,9 +1214,9 @@ module tb_top;
     end else begin
       write_ok(CONTROL, RECORDER_BIT | OUTPUT_BIT, "CONTROL");
     end
-    $display("%0t ns: configured %s: orbit %0d, ALIGN_DELAY %0d, thresholds %0d and %0d, calibration %s",
-             longint'($realtime / 1000.0), case_name, orbit, align_delay, seed_threshold, ht_threshold,
-             calibration_file);
+    $display("%0t ns: configured %s: orbit %0d, ALIGN_DELAY %0d, thresholds %0d and %0d, band %0d, central threshold %0d, calibration %s, %0d writes during the case",
+             longint'($realtime / 1000.0), case_name, orbit, align_delay, seed_threshold, ht_threshold, central_band,
+             central_threshold, calibration_file, write_count);
   endtask
 
   // The first BCR after a core reset fixes the BC phase, so the output words may move once
@@ -1131,10 +1258,10 @@ module tb_top;
     check(value[1] === 1'b0, $sformatf("RUN_STATUS 0x%08x: BCR error after the first BCR", value));
   endtask
 
-  // Check the board state while the case runs
-  task automatic check_running_state(input logic links_clean);
+  // Check the board state while the case runs, at case event 0 unless a BC is given
+  task automatic check_running_state(input logic links_clean, input longint at_bc = -1);
     logic [31:0] value;
-    wait_bc(start_of(0));
+    wait_bc(at_bc < 0 ? start_of(0) : at_bc);
     read_ok(RUN_STATUS, value, "RUN_STATUS during the case");
     $display("%0t ns: RUN_STATUS 0x%08x", longint'($realtime / 1000.0), value);
     check(value[0] === 1'b1, $sformatf("RUN_STATUS 0x%08x: not running", value));
@@ -1317,17 +1444,69 @@ module tb_top;
     for (int i = 0; i < event_count; i++)
       if (exp_index[i] >= 0 && exp_record[i][22:19] != 0)
         links_clean = 1'b0;
-    if (playback_case)
+    if (playback_case) begin
       start_playback();
-    else
-      check_running_state(links_clean);
+      apply_case_writes();
+    end else
+      check_running_then_write(links_clean);
     close_scoreboard();
+    check_written_registers();
     if (!quick)
       check_memories(entry_of(0), entry_of(case_events - 1), playback_case ? case_events : 1);
     if (!links_clean)
       check_link_counters();
     if (playback_case)
       check_input_spy();
+  endtask
+
+  // BCs that one SPI frame and the gap after it take
+  function automatic longint frame_bcs();
+    return longint'($ceil(spi.frame_ps() / BC_PS));
+  endfunction
+
+  // Check the running state, then make the case's writes. The state is read
+  // early enough that its frame ends before the first write's frame starts.
+  task automatic check_running_then_write(input logic links_clean);
+    longint latest;
+    if (write_count == 0) begin
+      check_running_state(links_clean);
+      return;
+    end
+    latest = start_of(write_event[0] - 1) + align_delay + 32 - longint'($ceil(spi.launch_offset_ps() / BC_PS))
+             - frame_bcs() - 4;
+    check_running_state(links_clean, latest < start_of(0) ? latest : start_of(0));
+    apply_case_writes();
+  endtask
+
+  // Write each register during case event K - 1, so that its acknowledge falls
+  // after that event's column 0 and well before column 0 of event K
+  task automatic apply_case_writes();
+    for (int w = 0; w < write_count; w++) begin
+      write_launch_at(start_of(write_event[w] - 1) + align_delay + 32, write_address[w], write_value[w], OK,
+                      $sformatf("%s %0d for case event %0d", register_name(write_address[w]), write_value[w],
+                                write_event[w]));
+      $display("%0t ns: wrote %s %0d for case event %0d", longint'($realtime / 1000.0),
+               register_name(write_address[w]), write_value[w], write_event[w]);
+    end
+  endtask
+
+  // Read back the last value written to each register
+  task automatic check_written_registers();
+    logic [31:0] value;
+    logic [23:0] address;
+    logic later;
+    for (int w = 0; w < write_count; w++) begin
+      address = write_address[w];
+      later = 1'b0;
+      for (int v = w + 1; v < write_count; v++)
+        if (write_address[v] == address)
+          later = 1'b1;
+      if (later)
+        continue;
+      read_ok(address, value, $sformatf("%s read back after the case writes", register_name(address)));
+      check(value === write_value[w], $sformatf("%s reads %0d after the case writes, expected %0d",
+                                                register_name(address), value, write_value[w]));
+    end
   endtask
 
   // Switch to playback between column 0 of the last warm-up event and that of case event 0
@@ -1962,16 +2141,18 @@ module tb_top;
   endtask
 
   task automatic run_sdram_case();
-    check_running_state(1'b1);
+    check_running_then_write(1'b1);
     close_scoreboard();
+    check_written_registers();
     check_ring_records(entry_of(0), entry_of(case_events - 1), 1);
   endtask
 
   // Full-length run
   task automatic run_long();
     logic [31:0] value;
-    check_running_state(1'b1);
+    check_running_then_write(1'b1);
     close_scoreboard();
+    check_written_registers();
     check(records_matched == case_events, $sformatf("%0d of %0d case records matched", records_matched, case_events));
     check(latency_checks >= case_events && latency_low == latency && latency_high == latency,
           $sformatf("latency %0d to %0d BC over %0d records, expected %0d for all", latency_low, latency_high,
@@ -2044,6 +2225,8 @@ module tb_top;
     if ((scenario == "relock" || scenario == "reset_capture") && case_events < trigger_event + recover_events + 24)
       $fatal(1, "scenario %s needs at least %0d case events, %s has %0d", scenario,
              trigger_event + recover_events + 24, case_name, case_events);
+    if (write_count > 0 && scenario != "case" && scenario != "sdram_bringup" && scenario != "long")
+      $fatal(1, "scenario %s does not make the %0d register writes of %s", scenario, write_count, case_name);
 
     if (scenario == "case")
       run_case();

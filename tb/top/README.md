@@ -41,6 +41,7 @@ the committed case, because the warm-up events only precede them.
 | `--warm-up N` | Run a copy of the case with N warm-up events, 0 for the case's own |
 | `--repeat N` | Run a copy of the case with its events repeated N times |
 | `--flip-expected` | Flip record bit 23 of the first case record in a copy of `expected.hex` (the run must fail) |
+| `--flip-bit N` | The same with record bit N |
 | `--icarus` | Short four-state run in Icarus (smoke, the first 150 us) with the X and Z checks |
 | `--coverage` | Verilator line coverage, merged into `build/tb_top/coverage.dat` |
 | `--netlist FILE` | Simulate a `write_verilog` netlist of `synth_ecp5` with the yosys ECP5 cell library |
@@ -60,7 +61,7 @@ then be measured for 100 us before `ALIGN_DELAY` changes. `sdram_bringup` runs
 
 | Scenario | What happens | What is checked |
 |---|---|---|
-| `case` | The case runs through the links, or from `PLAYBACK` when the case sets `playback` | Every record, latency, `RUN_STATUS`, output spy, SDRAM ring, input spy for playback |
+| `case` | The case runs through the links, or from `PLAYBACK` when the case sets `playback`, with the register writes that the case lists | Every record, latency, `RUN_STATUS`, output spy, SDRAM ring, input spy for playback, the written registers read back |
 | `reset_core` | `RESET_CONTROL` bit 0 in mid-traffic | `IN_RESET` while held, first access after release, quiet outputs until the BCR, later records, write pointer kept |
 | `reset_tx` | `RESET_CONTROL` bit 1 | No record while held, later records, `TX_PHASE` |
 | `reset_capture` | `RESET_CONTROL` bit 2 + `capture_link` | Link flagged while held, other links untouched, exact records after `recover_events` events |
@@ -79,6 +80,35 @@ sent while a link recovers must carry the right bunch number, a good CRC-16
 and the link flags of the undisturbed links. The first event read after a
 core reset or relock finds every link zeroed, as after configuration, and is
 checked in the same way.
+
+## Settings and register writes
+
+The model's `settings.txt` gives the thresholds, the central band and the
+central threshold, and the testbench writes them during configuration. It
+reads `CENTRAL_BAND` and `CENTRAL_THRESHOLD` before writing them, expecting
+the reset values 22 and 30, and reads them back afterwards. A run stops with
+an error when `settings.txt` has no `central_band` or `central_threshold`
+line, a line that is not a key and a value, or a key that the testbench does
+not know.
+
+A line `write K ADDRESS VALUE` changes a register from case event `K` on. The
+testbench launches the write while case event `K - 1` runs, 32 BC after that
+event's column 0 is read, which is `ALIGN_DELAY` BC after the source sent it.
+The acknowledge comes within the 8 turnaround clocks, at most 17 BC after
+the launch, and column 0 of event `K` is read 64 BC after that of event
+`K - 1`. Each write must answer OK, and after the stimulus the last value
+written to each register is read back. Only `HT_THRESHOLD`, `CENTRAL_BAND`
+and `CENTRAL_THRESHOLD` can be written this way, and `K` must lie between 1
+and the last case event. The address is six hex digits, with or without
+`0x`.
+
+One SPI frame and its gap take 168 BC, so writes must be at least three case
+events apart, and a playback case needs its first write at event 6 or later,
+after the playback start and its read-back. A write that cannot be launched
+in time fails its launch check. `RUN_STATUS` is read early enough that its
+frame ends before the first write starts, which can be during the warm-up
+events. The scenarios `case`, `sdram_bringup` and `long` make the writes,
+and the other scenarios stop with an error on a case that has any.
 
 ## Plusargs
 
@@ -194,6 +224,7 @@ must fail there:
 | Command | Check that fails |
 |---|---|
 | `run.sh --case smoke --flip-expected` | Record comparison |
+| `run.sh --case smoke --flip-bit 55` | Record comparison in the central MHT field |
 | `run.sh --scenario sdram_bringup +corrupt_ring=2` | Ring record equal to the model |
 | `run.sh --scenario sdram_bringup +default_capture=pass` | Reset setting at 0.5 ns |
 | `run.sh --scenario arrival +arrival_expect_shift=2` | Arrival figures |
