@@ -71,7 +71,8 @@ pass 1 and closes in pass 2, the lanes deliver them in pass 0 and pass 1.
 `mutants.py` copies `rtl` into `build/lanes/mutants`, plants one bug per copy
 (a range boundary, the clamp limit, a projection shift, the odd square bit,
 a missing multiplier output register, the threshold comparison, the
-CORDIC floor correction, the MHT rounding, the tie order, the count saturation,
+central threshold comparison, one copy of the band's upper edge for both
+events in flight, the CORDIC floor correction, the MHT rounding, the tie order, the count saturation,
 the event boundary after the close's own BC, the clearing of the sorter cells at
 the boundary and the order of the entries a cell passes down) and runs the
 unit's testbench on it. Every planted bug must make the testbench fail.
