@@ -824,6 +824,7 @@ module tb_top;
   int          write_event [0:MAX_WRITES-1];
   logic [23:0] write_address [0:MAX_WRITES-1];
   int          write_value [0:MAX_WRITES-1];
+  logic        write_made [0:MAX_WRITES-1];
 
   function automatic string register_name(input logic [23:0] address);
     case (address)
@@ -1479,10 +1480,23 @@ module tb_top;
   endtask
 
   // Write each register during case event K - 1, so that its acknowledge falls
-  // after that event's column 0 and well before column 0 of event K
+  // after that event's column 0 and well before column 0 of event K. A write
+  // whose frame would have to start before the previous one ends fails and is
+  // not made, so that it delays neither the later writes nor the end of the run.
   task automatic apply_case_writes();
+    longint launch;
+    real start;
     for (int w = 0; w < write_count; w++) begin
-      write_launch_at(start_of(write_event[w] - 1) + align_delay + 32, write_address[w], write_value[w], OK,
+      launch = start_of(write_event[w] - 1) + align_delay + 32;
+      start = bc_time(launch) + 5000.0 - spi.launch_offset_ps();
+      write_made[w] = start >= $realtime;
+      if (!write_made[w]) begin
+        fail($sformatf("%s %0d for case event %0d not made: its frame must start at BC %0d, %0d BC before the SPI is free, and one frame takes %0d BC",
+                       register_name(write_address[w]), write_value[w], write_event[w], bc_at(start),
+                       bc_at($realtime) - bc_at(start), frame_bcs()));
+        continue;
+      end
+      write_launch_at(launch, write_address[w], write_value[w], OK,
                       $sformatf("%s %0d for case event %0d", register_name(write_address[w]), write_value[w],
                                 write_event[w]));
       $display("%0t ns: wrote %s %0d for case event %0d", longint'($realtime / 1000.0),
@@ -1499,9 +1513,9 @@ module tb_top;
       address = write_address[w];
       later = 1'b0;
       for (int v = w + 1; v < write_count; v++)
-        if (write_address[v] == address)
+        if (write_address[v] == address && write_made[v])
           later = 1'b1;
-      if (later)
+      if (later || !write_made[w])
         continue;
       read_ok(address, value, $sformatf("%s read back after the case writes", register_name(address)));
       check(value === write_value[w], $sformatf("%s reads %0d after the case writes, expected %0d",

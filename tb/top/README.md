@@ -104,8 +104,9 @@ and the last case event. The address is six hex digits, with or without
 
 One SPI frame and its gap take 168 BC, so writes must be at least three case
 events apart, and a playback case needs its first write at event 6 or later,
-after the playback start and its read-back. A write that cannot be launched
-in time fails its launch check. `RUN_STATUS` is read early enough that its
+after the playback start and its read-back. A write whose frame would have to
+start before the previous frame ends fails and is not made, so that it
+delays neither the later writes nor the end of the run. `RUN_STATUS` is read early enough that its
 frame ends before the first write starts, which can be during the warm-up
 events. The scenarios `case`, `sdram_bringup` and `long` make the writes,
 and the other scenarios stop with an error on a case that has any.
