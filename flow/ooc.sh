@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # look up the unit
 line=$(grep "^$unit," flow/ooc/units.csv) || { echo "ooc $unit: not in flow/ooc/units.csv"; exit 1; }
-IFS=, read -r _ top parameters sources cells clocks <<< "$line"
+IFS=, read -r _ top parameters sources cells clocks regions <<< "$line"
 
 # read every RTL file so that the unit picks up whatever it instantiates
 rtl=$(sed 's|^|rtl/|' rtl/files.f | tr '\n' ' ')
@@ -44,6 +44,23 @@ for clock in $clocks; do
   echo "ctx.addClock(\"${clock%=*}\", ${clock#*=})" >> "$out/clocks.py"
 done
 
+# take the unit's regions from the full device's floorplan
+# The lanes block holds 80 of the 81 multipliers, and the full device fixes them on the sites
+# beside each engine's lanes. Left free, the placer spreads them and the lanes' logic over the
+# die, so the block would be timed on a placement that the device never has.
+pre_place=""
+if [ -n "$regions" ]; then
+  head -2 flow/floorplan.csv > "$out/floorplan.csv"
+  for region in $regions; do
+    grep "^${region//\*/[^,]*}," flow/floorplan.csv >> "$out/floorplan.csv" || true
+  done
+  if [ "$(wc -l < "$out/floorplan.csv")" -le 2 ]; then
+    echo "ooc $unit: no floorplan region matches $regions"
+    exit 1
+  fi
+  pre_place="--pre-place flow/floorplan.py"
+fi
+
 # place and route every seed side by side
 # nextpnr exits with 1 when a clock misses, so the stage succeeds once the report exists
 # and the exit code is kept for the summary.
@@ -52,10 +69,12 @@ for seed in $seeds; do
   mkdir -p "$run"
   echo "ooc $unit: place and route, seed $seed"
   python3 scripts/stage.py "ooc-$unit-seed$seed" --inputs "$out/$unit.json" "$out/clocks.py" \
+    $([ -n "$pre_place" ] && echo "$out/floorplan.csv flow/floorplan.py scripts/floorplan.py") \
     --outputs "$run/report.json" "$run/exit_code" -- \
     bash -c "rm -f $run/report.json $run/exit_code
+      FLOORPLAN=$out/floorplan.csv FLOORPLAN_NETLIST=$out/$unit.json \
       nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --threads 1 \
-        --seed $seed --json $out/$unit.json --pre-pack $out/clocks.py \
+        --seed $seed --json $out/$unit.json --pre-pack $out/clocks.py $pre_place \
         --report $run/report.json --log $run/nextpnr.log > /dev/null 2>&1
       echo \$? > $run/exit_code
       test -s $run/report.json" &

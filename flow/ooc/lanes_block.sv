@@ -20,7 +20,12 @@ module lanes_block
   output logic [7:0]                                   mht_code,
   output logic [7:0]                                   phi_code,
   output logic [1:0]                                   sums_tag,
-  output logic                                         sums_done
+  output logic                                         sums_done,
+  output logic [7:0]                                   central_ht_code,
+  output logic [7:0]                                   central_mht_code,
+  output logic [7:0]                                   central_phi_code,
+  output logic [1:0]                                   central_tag,
+  output logic                                         central_done
 );
 
   calibrated_jet_t [LANES-1:0] calibrated_jet;
@@ -65,7 +70,12 @@ module lanes_block
     .mht_code,
     .phi_code,
     .tag (sums_tag),
-    .done (sums_done)
+    .done (sums_done),
+    .central_ht_code,
+    .central_mht_code,
+    .central_phi_code,
+    .central_tag,
+    .central_done
   );
 
 endmodule
