@@ -30,6 +30,10 @@ Release rule: pass
 - Hold: the Hold column counts the hold violations that the log reports.
   nextpnr 0.11.1 reports no hold figures for ECP5, so the 0 means not
   checked: hold inside a clock domain is not checked by this run.
+  Correction made for release 1.1 (finding LR-19): nextpnr 0.11.1 does
+  check hold after routing and prints its count only when it finds a
+  violation, so the 0 was a check with no violation, under a model that gives
+  the global clock nets no delay.
 
 | Seed | Clock | Worst path | Delay | Slack | Cause |
 |---|---|---|---|---|---|
