@@ -663,9 +663,16 @@ def central_energies(result, band, threshold):
     return sorted(j["energy"] for j in result["jets"] if algorithm.is_central(j["eta"], band) and j["energy"] > threshold)
 
 
+def filler(note, row=21, col=32, seed=60):
+    # Fill an event with one jet while the next write's SPI frame runs
+    event = Event(f"{note}, one jet while the next write's frame runs").jet(row, col, seed)
+    expect_seeds(event, [(row, col)])
+    return event
+
+
 def central_band_edges():
     settings = {"central_band": 10}
-    writes = [write(1, "CENTRAL_BAND", 1), write(2, "CENTRAL_BAND", 22), write(3, "CENTRAL_BAND", 5)]
+    writes = [write(3, "CENTRAL_BAND", 1), write(6, "CENTRAL_BAND", 22), write(9, "CENTRAL_BAND", 5)]
 
     # Put jets on the rows just outside and just inside each band
     layouts = [
@@ -674,27 +681,35 @@ def central_band_edges():
         ("band 22: jets on rows 0 and 43 and on the band 10 edges, all inside", [0, 11, 12, 31, 32, 43]),
         ("band 5: jets on rows 16 and 27 outside, 17 and 26 inside", [16, 17, 26, 27]),
     ]
-    events = []
+    edges = []
     for note, rows in layouts:
         event = Event(note)
         for n, row in enumerate(rows):
             event.jet(row, 6 + 10 * n, 60 + 17 * n)
         expect_seeds(event, [(row, 6 + 10 * n) for n, row in enumerate(rows)])
-        events.append(event)
+        edges.append(event)
+
+    # Leave two one-jet events before each band write
+    events = [edges[0]]
+    for band, event in zip((10, 1, 22), edges[1:]):
+        events += [filler(f"band {band}"), filler(f"band {band}"), event]
 
     # Check that exactly the inner rows enter the central sums
     results, values = central_results(events, settings, writes)
     wanted = [[12, 31], [21, 22], [0, 11, 12, 31, 32, 43], [17, 26]]
-    for result, value, rows in zip(results, values, wanted):
+    for index, rows, band in zip((0, 3, 6, 9), wanted, (10, 1, 22, 5)):
+        result, value = results[index], values[index]
         inside = sorted(j["eta"] for j in result["jets"] if algorithm.is_central(j["eta"], value["central_band"]))
-        if inside != rows or result["central_ht"] != sum(central_energies(result, value["central_band"], 30)):
-            raise AssertionError(f"central_band_edges: band {value['central_band']} takes rows {inside}, wanted {rows}")
-        if value["central_band"] != 22 and result["central_ht"] == result["ht"]:
+        if value["central_band"] != band or inside != rows:
+            raise AssertionError(f"central_band_edges: event {index} band {value['central_band']} takes rows {inside}")
+        if result["central_ht"] != sum(central_energies(result, band, 30)):
+            raise AssertionError(f"central_band_edges: event {index} central HT {result['central_ht']}")
+        if band != 22 and result["central_ht"] == result["ht"]:
             raise AssertionError("central_band_edges: the rows outside the band must change the sums")
 
     return case(
         "central_band_edges",
-        "Jets on the rows just inside and just outside the central band (rows 22 - B - 1, 22 - B, 21 + B and 21 + B + 1) at bands 10, 1, 22 and 5, the band written between events.",
+        "Jets on the rows just inside and just outside the central band (rows 22 - B - 1, 22 - B, 21 + B and 21 + B + 1) at bands 10, 1, 22 and 5, the band written every third event with one-jet events between.",
         ["central band edge", "CENTRAL_BAND write", "band 1", "band 22"],
         events,
         settings=settings,
@@ -709,7 +724,7 @@ def seam_jets(event, placed):
 
 
 def central_seam():
-    writes = [write(1, "CENTRAL_BAND", 1), write(2, "CENTRAL_BAND", 22)]
+    writes = [write(1, "CENTRAL_BAND", 1), write(4, "CENTRAL_BAND", 22)]
 
     # Mirror the design's failing case: a jet of E' 100 at row 5, column 1 under band 22
     first = Event("band 22: seam jets, one of E' 100 at row 5 column 1, central here but not under the next band")
@@ -723,31 +738,37 @@ def central_seam():
                        (27, 3, 90)])
     expect_seeds(second, [(21, 1), (22, 60), (6, 63), (33, 0), (14, 2), (40, 60), (27, 3)])
 
-    third = Event("band 22 again: seam jets outside band 1, central here")
-    seam_jets(third, [(5, 1, 120), (21, 61, 90), (37, 63, 110), (12, 0, 80), (28, 3, 95)])
-    expect_seeds(third, [(5, 1), (21, 61), (37, 63), (12, 0), (28, 3)])
+    before = Event("band 1 before the change back: seam jets on rows 21 and 22 and outside the band")
+    seam_jets(before, [(22, 1, 90), (21, 60, 100), (5, 62, 115), (34, 0, 95), (13, 3, 75), (41, 61, 70),
+                       (28, 2, 85)])
+    expect_seeds(before, [(22, 1), (21, 60), (5, 62), (34, 0), (13, 3), (41, 61), (28, 2)])
 
-    last = Event("empty after the seam events")
-    events = [first, second, third, last]
+    after = Event("band 22 again: seam jets outside band 1, central here")
+    seam_jets(after, [(5, 1, 120), (21, 61, 90), (37, 63, 110), (12, 0, 80), (28, 3, 95)])
+    expect_seeds(after, [(5, 1), (21, 61), (37, 63), (12, 0), (28, 3)])
 
-    # Check that each seam event's central codes change under its neighbour's band
+    events = [first, second, filler("band 1"), before, after, Event("empty after the seam events")]
+
+    # Check that the seam events on both sides of each change differ under each other's band
     results, values = central_results(events, {}, writes)
-    if [value["central_band"] for value in values] != [22, 1, 22, 22]:
-        raise AssertionError("central_seam: bands per event")
+    bands = [value["central_band"] for value in values]
+    if bands != [22, 1, 1, 1, 22, 22]:
+        raise AssertionError(f"central_seam: bands per event {bands}")
     jet = next(j for j in results[0]["jets"] if (j["eta"], j["phi"]) == (5, 1))
     if not 95 <= jet["energy"] <= 105:
         raise AssertionError(f"central_seam: the row 5 jet has E' {jet['energy']}, wanted near 100")
-    for n in range(3):
-        own, other = values[n]["central_band"], values[n + 1]["central_band"] if n < 2 else values[n - 1]["central_band"]
-        seam = [j for j in results[n]["jets"] if j["phi"] >= 60 or j["phi"] <= 3]
-        marks = [j for j in seam if algorithm.is_central(j["eta"], own) != algorithm.is_central(j["eta"], other)]
-        wrong = algorithm.process_event(events[n].grid(), 4, 30, TABLE, central_band=other)
-        if not marks or wrong["central_ht_code"] == results[n]["central_ht_code"]:
-            raise AssertionError(f"central_seam: event {n} is not changed by band {other}")
+    for change in (1, 4):
+        for n, other in ((change - 1, bands[change]), (change, bands[change - 1])):
+            own = bands[n]
+            seam = [j for j in results[n]["jets"] if j["phi"] >= 60 or j["phi"] <= 3]
+            marks = [j for j in seam if algorithm.is_central(j["eta"], own) != algorithm.is_central(j["eta"], other)]
+            wrong = algorithm.process_event(events[n].grid(), 4, 30, TABLE, central_band=other)
+            if not marks or wrong["central_ht_code"] == results[n]["central_ht_code"]:
+                raise AssertionError(f"central_seam: event {n} is not changed by band {other}")
 
     return case(
         "central_seam",
-        "Seam jets in columns 60 to 63 and 0 to 3 with CENTRAL_BAND written from 22 to 1 and back between back-to-back events, so each event's seam jets leave the lanes after the next event's band is sampled; event 0 holds a jet of E' 100 at row 5, column 1.",
+        "Seam jets in columns 60 to 63 and 0 to 3 with CENTRAL_BAND written from 22 to 1 between back-to-back events 0 and 1 and back to 22 between events 3 and 4, so the seam jets of events 0 and 3 leave the lanes after the next event's band is sampled; event 0 holds a jet of E' 100 at row 5, column 1.",
         ["phi seam", "CENTRAL_BAND write", "band per event", "CR-2"],
         events,
         writes=writes,
@@ -756,29 +777,39 @@ def central_seam():
 
 def central_flags():
     settings = {"central_band": 5, "ht_threshold": 100, "central_threshold": 100}
-    writes = [
-        write(1, "HT_THRESHOLD", 400), write(2, "HT_THRESHOLD", 100), write(2, "CENTRAL_THRESHOLD", 400),
-        write(3, "HT_THRESHOLD", 400), write(4, "HT_THRESHOLD", 100), write(4, "CENTRAL_THRESHOLD", 100),
-        write(5, "HT_THRESHOLD", 400),
-    ]
+    writes = [write(3, "HT_THRESHOLD", 400), write(6, "CENTRAL_THRESHOLD", 400), write(9, "HT_THRESHOLD", 100)]
+
+    # Step the thresholds one register at a time: (HT, central) 100/100, 400/100, 400/400, 100/400
     layouts = [
         ("flagged jet inside the band, above both thresholds", 21, (True, True)),
-        ("flagged jet inside the band, above CENTRAL_THRESHOLD and below HT_THRESHOLD", 21, (True, False)),
-        ("flagged jet inside the band, below CENTRAL_THRESHOLD and above HT_THRESHOLD", 22, (False, True)),
-        ("flagged jet inside the band, below both thresholds", 22, (False, False)),
         ("flagged jet outside the band, above both thresholds", 8, (False, True)),
+        None,
+        ("flagged jet inside the band, above CENTRAL_THRESHOLD and below HT_THRESHOLD", 21, (True, False)),
         ("flagged jet outside the band, above CENTRAL_THRESHOLD and below HT_THRESHOLD", 35, (False, False)),
+        None,
+        ("flagged jet inside the band, below both thresholds", 22, (False, False)),
+        ("flagged jet outside the band, below both thresholds", 35, (False, False)),
+        None,
+        ("flagged jet inside the band, below CENTRAL_THRESHOLD and above HT_THRESHOLD", 22, (False, True)),
+        ("flagged jet outside the band, below CENTRAL_THRESHOLD and above HT_THRESHOLD", 8, (False, True)),
     ]
     events = []
-    for note, row, _ in layouts:
-        event = Event(note)
-        event.set(row, 20, 255).jet(25, 45, 150, spread=0.2).jet(10, 5, 120, spread=0.2).jet(18, 35, 200, spread=0.6)
-        expect_seeds(event, [(row, 20), (25, 45), (10, 5), (18, 35)])
+    for layout in layouts:
+        if layout is None:
+            events.append(filler("no flag", row=30, col=50))
+            continue
+        event = Event(layout[0])
+        event.set(layout[1], 20, 255).jet(25, 45, 150, spread=0.2).jet(10, 5, 120, spread=0.2)
+        event.jet(18, 35, 200, spread=0.6)
+        expect_seeds(event, [(layout[1], 20), (25, 45), (10, 5), (18, 35)])
         events.append(event)
 
     # Check which sums each flagged jet saturates
     results, values = central_results(events, settings, writes)
-    for n, (result, (_, row, wanted)) in enumerate(zip(results, layouts)):
+    for n, (result, layout) in enumerate(zip(results, layouts)):
+        if layout is None:
+            continue
+        _, row, wanted = layout
         flagged = next(j for j in result["jets"] if j["flag"])
         central = algorithm.is_central(row, 5)
         states = (result["central_saturated"], result["saturated"])
@@ -786,10 +817,13 @@ def central_flags():
             raise AssertionError(f"central_flags: event {n} saturates {states}, wanted {wanted}")
         if not result["central_saturated"] and result["central_ht"] == 0:
             raise AssertionError(f"central_flags: event {n} needs a central sum beside the flag")
+    pairs = {(value["ht_threshold"], value["central_threshold"]) for value in values}
+    if pairs != {(100, 100), (400, 100), (400, 400), (100, 400)}:
+        raise AssertionError(f"central_flags: threshold pairs {sorted(pairs)}")
 
     return case(
         "central_flags",
-        "A flagged jet (one 255 tower) inside and outside band 5, above and below CENTRAL_THRESHOLD and HT_THRESHOLD in turn, with unflagged jets in the sums beside it; the thresholds are written between events.",
+        "A flagged jet (one 255 tower) inside and outside band 5 under each order of CENTRAL_THRESHOLD and HT_THRESHOLD (100 and 400, one register written every third event), with unflagged jets in the sums beside it and one-jet events between the writes.",
         ["saturation", "central saturation", "flag outside band", "HT_THRESHOLD write", "CENTRAL_THRESHOLD write"],
         events,
         settings=settings,
@@ -803,28 +837,31 @@ def calibrated_raw(row, energy):
 
 def central_thresholds():
     settings = {"ht_threshold": 100, "central_threshold": 60}
-    writes = [write(1, "CENTRAL_THRESHOLD", 150), write(2, "CENTRAL_THRESHOLD", 100)]
+    writes = [write(3, "CENTRAL_THRESHOLD", 150), write(6, "CENTRAL_THRESHOLD", 100)]
 
     # Place lone towers whose calibrated energies sit at and around both thresholds
     energies = [(14, 50), (18, 60), (22, 61), (26, 100), (30, 101), (34, 150), (10, 151), (20, 220)]
-    events = []
+    checked = []
     for note in ("CENTRAL_THRESHOLD 60 below HT_THRESHOLD 100", "CENTRAL_THRESHOLD 150 above HT_THRESHOLD 100",
                  "CENTRAL_THRESHOLD equal to HT_THRESHOLD at 100"):
         event = Event(f"{note}, jets of E' 50, 60, 61, 100, 101, 150, 151 and 220")
         for n, (row, energy) in enumerate(energies):
             event.set(row, 4 + 8 * n, calibrated_raw(row, energy))
-        events.append(event)
+        checked.append(event)
+    events = [checked[0], filler("CENTRAL_THRESHOLD 60"), filler("CENTRAL_THRESHOLD 60"), checked[1],
+              filler("CENTRAL_THRESHOLD 150"), filler("CENTRAL_THRESHOLD 150"), checked[2]]
 
     results, _ = central_results(events, settings, writes)
     wanted = [[61, 100, 101, 150, 151, 220], [151, 220], [101, 150, 151, 220]]
-    for result, central in zip(results, wanted):
+    for index, central in zip((0, 3, 6), wanted):
+        result = results[index]
         got = sorted(j["energy"] for j in result["jets"])
         if got != sorted(e for _, e in energies) or result["central_ht"] != sum(central) or result["ht"] != 622:
             raise AssertionError(f"central_thresholds: energies {got}, central HT {result['central_ht']}")
 
     return case(
         "central_thresholds",
-        "CENTRAL_THRESHOLD below, above and equal to HT_THRESHOLD 100 at band 22, with jets calibrated to exactly each threshold and one above.",
+        "CENTRAL_THRESHOLD below, above and equal to HT_THRESHOLD 100 at band 22, with jets calibrated to exactly each threshold and one above, and one-jet events between the writes.",
         ["central threshold", "HT threshold", "CENTRAL_THRESHOLD write"],
         events,
         settings=settings,
@@ -833,7 +870,7 @@ def central_thresholds():
 
 
 def central_whole_band():
-    writes = [write(1, "CENTRAL_BAND", 1), write(3, "CENTRAL_BAND", 22)]
+    writes = [write(1, "CENTRAL_BAND", 1), write(4, "CENTRAL_BAND", 22)]
     rng = random.Random(1111)
     whole = realistic_event(rng, "band 22: jets anywhere and a flagged jet, central equal to full grid", jets=(4, 6))
     whole.set(2, 40, 255).set(2, 39, 200)
@@ -848,12 +885,12 @@ def central_whole_band():
 
     again = Event("band 22: the same jets on rows 20 to 23, central equal to full grid")
     again.towers = dict(mixed.towers)
-    events = [whole, narrow, mixed, again]
+    events = [whole, narrow, mixed, filler("band 1, central equal to full grid"), again]
 
     results, _ = central_results(events, {}, writes)
     same = [all(r["central_" + key] == r[key] for key in ("ht", "mhx", "mhy", "ht_code", "mht_code", "phi_code"))
             for r in results]
-    if same != [True, True, False, True] or not results[0]["saturated"]:
+    if same != [True, True, False, True, True] or not results[0]["saturated"]:
         raise AssertionError(f"central_whole_band: central equals full grid {same}")
 
     return case(
@@ -867,8 +904,8 @@ def central_whole_band():
 
 def central_hand():
     settings = {"central_band": 10}
-    writes = [write(1, "CENTRAL_BAND", 22), write(2, "CENTRAL_BAND", 1), write(2, "CENTRAL_THRESHOLD", 101),
-              write(3, "CENTRAL_THRESHOLD", 100)]
+    writes = [write(1, "CENTRAL_BAND", 22), write(4, "CENTRAL_BAND", 1), write(7, "CENTRAL_THRESHOLD", 101),
+              write(10, "CENTRAL_THRESHOLD", 100)]
 
     # Work the codes out by hand, as in tests/model/test_central.py:
     # row 22 raw 100 calibrates to 101 and projects on column 16 (-50, 1,023) to (-5, 100),
@@ -876,23 +913,31 @@ def central_hand():
     # Full grid: HT 183 (code 109), MHT |(-76, -104)| = 129 (code 96), phi step 166.29 (166).
     # Row 22 alone: HT 101 (code 89), MHT |(5, -100)| = 100 (code 89), phi step 194.04 (194).
     full = dict(ht_code=109, mht_code=96, phi_code=166)
-    hands = [
-        ("band 10: row 22 central, row 5 not", dict(central_ht_code=89, central_mht_code=89, central_phi_code=194)),
-        ("band 22: both jets central", dict(central_ht_code=109, central_mht_code=96, central_phi_code=166)),
-        ("band 1, CENTRAL_THRESHOLD 101: the row 22 jet of E' 101 is not above it",
-         dict(central_ht_code=0, central_mht_code=0, central_phi_code=0)),
-        ("band 1, CENTRAL_THRESHOLD 100: the row 22 jet enters", dict(central_ht_code=89, central_mht_code=89,
-                                                                       central_phi_code=194)),
-    ]
+    alone = dict(central_ht_code=89, central_mht_code=89, central_phi_code=194)
+    both = dict(central_ht_code=109, central_mht_code=96, central_phi_code=166)
+    none = dict(central_ht_code=0, central_mht_code=0, central_phi_code=0)
+    hands = (
+        [("band 10: row 22 central, row 5 not", alone)]
+        + [("band 22: both jets central", both)] * 3
+        + [("band 1: row 22 central, row 5 not", alone)] * 3
+        + [("band 1, CENTRAL_THRESHOLD 101: the row 22 jet of E' 101 is not above it", none)] * 3
+        + [("band 1, CENTRAL_THRESHOLD 100: the row 22 jet enters", alone)]
+    )
     events = []
     for note, central in hands:
         event = Event(f"{note}; codes worked out by hand").set(22, 16, 100).set(5, 0, 72)
         event.hand = dict(full, **central)
         events.append(event)
 
+    # Check that the writes give each event the settings its note names
+    _, values = central_results(events, settings, writes)
+    given = [(value["central_band"], value["central_threshold"]) for value in values]
+    if given != [(10, 30)] + [(22, 30)] * 3 + [(1, 30)] * 3 + [(1, 101)] * 3 + [(1, 100)]:
+        raise AssertionError(f"central_hand: band and threshold per event {given}")
+
     return case(
         "central_hand",
-        "One central jet (row 22, column 16) and one non-central jet (row 5, column 0) with their full-grid and central codes worked out by hand from the calibration and projection tables, under bands 10, 22 and 1 and central thresholds at and below the central jet's E'.",
+        "One central jet (row 22, column 16) and one non-central jet (row 5, column 0) with their full-grid and central codes worked out by hand from the calibration and projection tables, under bands 10, 22 and 1 and central thresholds below, at and one below the central jet's E', one register written every third event.",
         ["hand-computed codes", "central and full-grid fields apart", "CR-3", "CENTRAL_BAND write",
          "CENTRAL_THRESHOLD write"],
         events,
