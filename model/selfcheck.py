@@ -103,6 +103,15 @@ def read_settings(path, case, check):
         check.expect(1 <= event < len(case["grids"]), f"settings.txt writes at event {event}, not a later case event")
     check.expect(len(writes) == len(case["writes"]), f"settings.txt has {len(writes)} writes, the case {len(case['writes'])}")
 
+    # Check that the testbench can make every write in time
+    events = sorted(event for event, _, _ in writes)
+    for before, after in zip(events, events[1:]):
+        check.expect(after - before >= stimulus.WRITE_SPACING,
+                     f"settings.txt writes at events {before} and {after}, fewer than {stimulus.WRITE_SPACING} apart")
+    if events and values.get("playback") == "1":
+        check.expect(events[0] >= stimulus.PLAYBACK_FIRST_WRITE,
+                     f"settings.txt writes at event {events[0]} of a playback case, before {stimulus.PLAYBACK_FIRST_WRITE}")
+
     per_event = []
     for index in range(len(case["grids"])):
         for event, address, value in writes:
@@ -285,9 +294,10 @@ def check_anchors(check):
 
 
 def check_case(case_path, out_dir, regenerate):
-    case = stimulus.load_case(case_path)
-    check = Checker(case["name"])
+    check = Checker(pathlib.Path(case_path).stem)
     try:
+        case = stimulus.load_case(case_path)
+        check.name = case["name"]
         if regenerate:
             stimulus.run_case(case_path, out_dir, progress=lambda text: None)
         lines = read_stimulus(out_dir / "stimulus.hex", check)

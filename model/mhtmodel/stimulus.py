@@ -46,6 +46,11 @@ REGISTERS = {
     "CENTRAL_BAND": ("central_band", 0x00001A, CENTRAL_BAND_BITS),
     "CENTRAL_THRESHOLD": ("central_threshold", 0x00001B, THRESHOLD_BITS),
 }
+# Keep case writes three events apart, because one SPI write frame takes at
+# least 160 BC at the host's 20 MHz limit and an event only 64 BC. A playback
+# case also needs the SPI for its playback start and read-back until event 5.
+WRITE_SPACING = 3
+PLAYBACK_FIRST_WRITE = 6
 HAND_FIELDS = ("ht_code", "mht_code", "phi_code", "central_ht_code", "central_mht_code", "central_phi_code")
 
 # Where an injected error flips a bit: (column in block, line, word)
@@ -95,9 +100,8 @@ def check_register_value(register, value):
     return value
 
 
-def normalise_writes(writes, event_count):
+def normalise_writes(writes, event_count, playback=False):
     normalised = []
-    seen = set()
     for write in writes:
         if set(write) != {"event", "register", "value"}:
             raise ValueError(f"write {write} needs exactly event, register and value")
@@ -106,11 +110,23 @@ def normalise_writes(writes, event_count):
             raise ValueError(f"write {write} names no register of {sorted(REGISTERS)}")
         if isinstance(event, bool) or not isinstance(event, int) or not 1 <= event < event_count:
             raise ValueError(f"write {write} must name case event 1 to {event_count - 1}")
-        if (event, register) in seen:
-            raise ValueError(f"two writes of {register} take effect at event {event}")
-        seen.add((event, register))
+        if playback and event < PLAYBACK_FIRST_WRITE:
+            raise ValueError(f"write {write} comes before event {PLAYBACK_FIRST_WRITE}, which a playback case needs"
+                             " for its playback start and read-back")
         normalised.append(dict(event=event, register=register, value=check_register_value(register, write["value"])))
-    return sorted(normalised, key=lambda write: (write["event"], REGISTERS[write["register"]][1]))
+    normalised.sort(key=lambda write: (write["event"], REGISTERS[write["register"]][1]))
+
+    # Check the spacing of one SPI frame per write
+    pairs = list(zip(normalised, normalised[1:]))
+    for before, after in pairs:
+        if before["event"] == after["event"]:
+            raise ValueError(f"two writes take effect at event {after['event']} ({before['register']} and"
+                             f" {after['register']}), but one SPI frame allows one write per event")
+    for before, after in pairs:
+        if after["event"] - before["event"] < WRITE_SPACING:
+            raise ValueError(f"writes at events {before['event']} and {after['event']} are closer than"
+                             f" {WRITE_SPACING} events, but one SPI frame takes longer than two events")
+    return normalised
 
 
 def event_values(settings, writes, event_count):
@@ -158,7 +174,7 @@ def load_case(path):
 
     grids = [event_grid(spec) for spec in case["events"]]
     errors = [normalise_error(error, len(grids)) for error in case.get("link_errors", [])]
-    writes = normalise_writes(case.get("writes", []), len(grids))
+    writes = normalise_writes(case.get("writes", []), len(grids), settings["playback"])
     if settings["playback"] and errors:
         raise ValueError(f"{path}: link errors in a playback case are not modelled")
     if settings["playback"] and len(grids) > PLAYBACK_EVENTS:

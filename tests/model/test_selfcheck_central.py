@@ -51,3 +51,19 @@ def test_wrong_hand_value_fails(tmp_path):
     bad.write_text(json.dumps(content))
     check = selfcheck.check_case(bad, out, regenerate=False)
     assert any("central_phi_code 194, by hand 193" in message for message in check.failures)
+
+
+def test_close_write_lines_fail(tmp_path):
+    """Write lines in settings.txt fewer than three events apart fail the self-check."""
+    out = written(tmp_path, "central_hand")
+    settings = out / "settings.txt"
+    settings.write_text(settings.read_text().replace("write 4 00001A 1", "write 3 00001A 1"))
+    check = selfcheck.check_case(CASES / "central_hand.json", out, regenerate=False)
+    assert any("writes at events 1 and 3, fewer than 3 apart" in message for message in check.failures)
+
+
+def test_bad_write_case_fails(tmp_path):
+    """The case with writes too close together is a failure of the self-check, not a crash."""
+    check = selfcheck.check_case(CASES / "model" / "writes_too_close.json", tmp_path / "out", regenerate=True)
+    assert check.name == "writes_too_close"
+    assert any("two writes take effect at event 2" in message for message in check.failures)
