@@ -113,6 +113,24 @@ def realistic_event(rng, note, jets=(1, 5), noise=0.15, low=20, high=400):
     return event
 
 
+# Give random events a band and central threshold away from the defaults, so
+# that their central fields differ from the full-grid fields
+NARROW_CENTRAL = {"central_band": 12, "central_threshold": 45}
+
+
+def check_central_apart(name, events, settings, least):
+    # Count the events whose central codes differ from the full-grid codes
+    apart = 0
+    for event in events:
+        result = algorithm.process_event(event.grid(), 4, settings.get("ht_threshold", 30), TABLE,
+                                         central_band=settings["central_band"],
+                                         central_threshold=settings["central_threshold"])
+        apart += any(result["central_" + key] != result[key] for key in ("ht_code", "mht_code", "phi_code"))
+    if apart < least:
+        raise AssertionError(f"{name}: central codes differ from full-grid codes in {apart} events, wanted {least}")
+    print(f"{name}: central codes differ from full-grid codes in {apart} of {len(events)} events")
+
+
 # Cases
 
 def smoke():
@@ -501,12 +519,14 @@ def link_crc():
 def random_events():
     rng = random.Random(505)
     events = [realistic_event(rng, f"random event {n}", jets=(0, 6)) for n in range(32)]
+    settings = {"first_bunch": 1000, "first_event": 40, **NARROW_CENTRAL}
+    check_central_apart("random", events, settings, len(events) // 2)
     return case(
         "random",
-        "Random events with a few jets of 20 to 400 GeV on a noise floor of 1 to 3 GeV.",
-        ["random", "realistic spread"],
+        "Random events with a few jets of 20 to 400 GeV on a noise floor of 1 to 3 GeV, at central band 12 and central threshold 45.",
+        ["random", "realistic spread", "central band 12"],
         events,
-        settings={"first_bunch": 1000, "first_event": 40},
+        settings=settings,
     )
 
 
@@ -628,12 +648,14 @@ def long_run(count=1000, seed=1010):
         else:
             event = realistic_event(rng, f"long event {n}", jets=(0, 8))
         events.append(event)
+    settings = {"first_bunch": 0, "first_event": 0, **NARROW_CENTRAL}
+    check_central_apart("long", events, settings, count // 2)
     return case(
         "long",
-        f"{count} random events back to back from seed {seed}, written at run time for the full-length run.",
-        ["full rate", "constant latency", "orbit wrap", "SDRAM ring"],
+        f"{count} random events back to back from seed {seed}, at central band 12 and central threshold 45, written at run time for the full-length run.",
+        ["full rate", "constant latency", "orbit wrap", "SDRAM ring", "central band 12"],
         events,
-        settings={"first_bunch": 0, "first_event": 0},
+        settings=settings,
     )
 
 
