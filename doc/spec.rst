@@ -545,3 +545,25 @@ has one line per BC, the send count followed by sixteen 25-bit words in hex
 the frame line in bit 24, as sent on the wires. ``expected.hex`` has one line per
 record: the bunch number, the event index in the case and the 432 record bits as
 108 hex digits with record bit 0 in the least significant digit.
+
+A case can also list register writes, each of which gives a case event ``K``
+(1 or later), a register (``HT_THRESHOLD``, ``CENTRAL_BAND`` or
+``CENTRAL_THRESHOLD``) and a value. The value applies from case event ``K`` on,
+and the settings give the values before the first write. The model writes the
+settings and one line ``write K ADDRESS VALUE`` per write into
+``settings.txt``, and the testbench makes each write during event ``K - 1``,
+so that its acknowledge falls after that event's column 0 and well before the
+column 0 of event ``K``.
+
+One SPI write frame takes at least 160 BC at the host's 20 MHz limit, and an
+event takes 64 BC. The writes of a case must therefore be at least three
+events apart, and no two may take effect in the same event. A case that needs
+two registers changed for one event sets one of them in its settings or is
+split in two. In a playback case the playback start and its read-back come
+first on the SPI, so the first write is at event 6 or later. The model refuses
+a case that breaks these rules.
+
+An event can carry a ``hand`` object with the record's HT, MHT and phi codes
+and the three central codes as worked out by hand. The model stops when its
+record differs from any of them, so a fault that the model and the RTL share
+is still seen in those fields.

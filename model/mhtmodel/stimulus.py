@@ -48,7 +48,7 @@ REGISTERS = {
 }
 # Keep case writes three events apart, because one SPI write frame takes at
 # least 160 BC at the host's 20 MHz limit and an event only 64 BC. A playback
-# case also needs the SPI for its playback start and read-back until event 5.
+# case takes the SPI first for its playback start and read-back.
 WRITE_SPACING = 3
 PLAYBACK_FIRST_WRITE = 6
 HAND_FIELDS = ("ht_code", "mht_code", "phi_code", "central_ht_code", "central_mht_code", "central_phi_code")

@@ -85,8 +85,18 @@ in force for it. `settings.txt` then holds `write K ADDRESS VALUE`, with `K`
 in decimal, the register address in six hex digits and the value in decimal.
 The testbench must write the register so that its acknowledge falls inside
 event `K - 1`, after that event's column 0 has entered the engines and well
-before the column 0 of event `K`. At most one write per register and event is
-accepted.
+before the column 0 of event `K`.
+
+One SPI write frame takes at least 160 BC at the host's 20 MHz limit (168 BC
+with the testbench's host), and events are 64 BC apart. The writes of a case
+must therefore be at least three events apart, and no two may take effect in
+the same event. Fill the events between two writes with short events (the
+central cases use one jet), and when two registers must change for one event,
+set one of them in `settings` or split the case. In a playback case the
+playback start and its read-back take the SPI first, so the first write must
+be at event 6 or later. The stimulus writer and the self-check
+refuse a case that breaks these rules, and
+`tests/cases/model/writes_too_close.json` is kept as one that must fail.
 
 A `hand` object gives the record's `ht_code`, `mht_code`, `phi_code`,
 `central_ht_code`, `central_mht_code` and `central_phi_code` as worked out by
@@ -103,7 +113,11 @@ still passes parity.
 `tests/cases/generate.py` writes every committed case from fixed seeds. It
 checks that each event gives the seeds it was built for, taking exactly one
 winner from each group of equal towers, so the cases hold for either tie
-direction. Run it again after you change a case.
+direction. The `random` case and the full-length case (`generate.py --long
+FILE`, which `tb/top/run.sh --scenario long` calls) run at central band 12
+and central threshold 45, and the generator stops unless their central codes
+differ from the full-grid codes in at least half of the events. Run it again
+after you change a case.
 
 ## Release 1.0 records
 
