@@ -169,12 +169,12 @@ was worked through against the specification and the RTL as they stand.
      - The plan for the central HT and MHT took the cycles of a shared rotation from the latency budget's 5 BC of margin, but the build had used that margin. The record builder latches at pass 0 of BC 17 after the close (``LATCH_BC`` = ``START_BC`` = 17), one cycle after the sums finish, and loads record BC 0, which holds bits 47 to 70, two cycles later. Central codes two or more cycles behind the full-grid codes would put the previous event's central fields, and a CRC over them, into every record.
      - high
      - The central codes are ready at most one cycle after the full-grid codes and the builder takes them in that cycle, at the pass 1 edge of BC 17, so the pin latency does not change. A second rotation runs beside the first if the shared one cannot meet this. The specification's latency budget now gives the build's stage lengths, which fill the 20 BC from the read of column 63 to record BC 0 with no cycle left.
-     - Top-level suite and 1,000-event run, with the latency check of every record, and the budget table in :doc:`spec` (Latency), whose core cycle counts were read from the RTL and agree with a simulation of ``smoke``.
+     - Top-level suite and 1,000-event run, with the latency check of every record (``random`` and the 1,000-event run at central band 12 and central threshold 45, so that their central fields differ from the full-grid fields), the ``ht_mht`` testbench of ``tb/unit/lanes``, which checks the central codes exactly one cycle after the full-grid codes, and the budget table in :doc:`spec` (Latency), whose core cycle counts were read from the RTL and agree with a simulation of ``smoke``.
    * - CR-2
      - A band latched at column 0 and applied in the lane marks the seam jets of an event with the next event's band. With band 22 for event N and band 1 for N+1, written before N+1's column 0, a jet of N at row 5, column 1 with E' = 100 leaves its lane after N+1's column 0, is marked non-central, and N's central HT is wrong. About 10 of the 64 columns are affected at every band change.
      - high
      - The sums unit marks a jet central from its row against the band of its own event, kept as two copies selected by the event tag, like the thresholds.
-     - Top-level case ``central_seam`` (seam jets in columns 60 to 63 and 0 to 3, the band written from 22 to 1 and back between back-to-back events, and that jet of E' 100 at row 5, column 1), ``central_band_edges``, and ``tests/model/test_case_writes.py`` for the register values of each event.
+     - Top-level case ``central_seam`` (seam jets in columns 60 to 63 and 0 to 3, the band written from 22 to 1 between back-to-back events 0 and 1 and back to 22 between events 3 and 4, and that jet of E' 100 at row 5, column 1 in event 0), ``central_band_edges``, and ``tests/model/test_case_writes.py`` for the register values of each event and the spacing of the writes, which must be three events apart because one SPI frame takes at least 160 BC.
    * - CR-3
      - Regenerating every expected record from the model removes the independent check on the unchanged fields. A swap of the full-grid and central fields made in both the model and the RTL passes every case, and is invisible at band 22 with equal thresholds.
      - medium
