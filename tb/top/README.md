@@ -71,7 +71,7 @@ then be measured for 100 us before `ALIGN_DELAY` changes. `sdram_bringup` runs
 | `bcr_error` | An off-schedule BCR | `RUN_STATUS` BCR error, `BCR_ERRORS` 0 before, 1 after it and 2 after the shifted orbit BCR, suppressed records, exact records after the next orbit BCR |
 | `sdram_bringup` | The SDRAM read capture procedure of the interface description, before the links start, once with 0.5 ns and once with 3.0 ns of board delay each way (`run.sh` makes the two runs) | The reset setting fails at 0.5 ns and reads the pattern at 3.0 ns, the passing settings form one run that touches neither end, its length and centre agree with the SDRAM model, the centre reads the pattern, and every case record read back from the ring equals the model's |
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
-| `long` | 1,000 random events back to back, drawn at run time by `tests/cases/generate.py --long` (seed 1010) and not kept in `tests/cases` | Every record, one latency for all of them, `BCR_ERRORS` 0 over the 20 orbit BCRs, every 50th case record read back from the ring equal to the model's |
+| `long` | 1,000 random events back to back, drawn at run time by `tests/cases/generate.py --long` (seed 1010) and not kept in `tests/cases`, with central band 12 and central threshold 45 so that the central fields differ from the full-grid ones in most events | Every record, one latency for all of them, `BCR_ERRORS` 0 over the 20 orbit BCRs, every 50th case record read back from the ring equal to the model's |
 
 Records around a disturbance are classed from the planned BCs. Records that
 finish before it, and records of events read whole after recovery, must match
