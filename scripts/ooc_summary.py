@@ -10,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 UNITS = ROOT / "flow" / "ooc" / "units.csv"
-FIELDS = ["unit", "top", "parameters", "sources", "cells", "clocks"]
+FIELDS = ["unit", "top", "parameters", "sources", "cells", "clocks", "regions"]
 CLOCK = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)=([0-9]+(?:\.[0-9]+)?)$")
 
 
