@@ -61,11 +61,19 @@ module bank_engine
     return present ? towers[present ? row : 0] : 8'd0;
   endfunction
 
+  // Keep an entry register of its own in every engine. The four engines
+  // register the same column information and share their halo rows, and
+  // without the keep attribute synthesis merges these registers into one
+  // engine, whose column decode then reaches across the die to the others.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     for (int l = 0; l < VIEW_ROWS; l++)
       entry_rows[l] <= board_tower(column_towers, FIRST_ROW + l);
     entry_valid <= column_info.valid;
     entry_info <= '{column_info.column, column_info.tag, column_info.seed_threshold, column_info.ht_threshold};
+  end
+
+  always_ff @(posedge clk_core) begin
     input_rows <= entry_rows;
     for (int l = 0; l < VIEW_ROWS; l++)
       input_saturated[l] <= &entry_rows[l];
