@@ -25,6 +25,7 @@ FORBIDDEN = [
     r"--ignore-loops",
     r"--no-tmdriv",
     r"--freq\b",
+    r"--ignore-rel-clk",
 ]
 
 
@@ -45,7 +46,7 @@ def main():
             failures += 1
 
     # scan every flow file for options that weaken the result
-    for path in ["flow/pnr.sh", "flow/synth.tcl", "Makefile"]:
+    for path in ["flow/pnr.sh", "flow/ooc.sh", "flow/synth.tcl", "Makefile"]:
         text = texts.get(path) or pathlib.Path(path).read_text()
         for pattern in FORBIDDEN:
             if re.search(pattern, text):

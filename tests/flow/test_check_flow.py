@@ -8,7 +8,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
-FILES = ["flow/pnr.sh", "flow/synth.tcl", "Makefile", "constraints/mht_top.lpf", "scripts/check_flow.py"]
+FILES = ["flow/pnr.sh", "flow/ooc.sh", "flow/synth.tcl", "Makefile", "constraints/mht_top.lpf", "scripts/check_flow.py"]
 
 
 def copy_flow(tmp_path):
@@ -42,3 +42,19 @@ def test_missing_flow_step_fails(tmp_path, removed, meaning):
     result = check(root)
     assert result.returncode == 1
     assert meaning in result.stdout
+
+
+@pytest.mark.parametrize("path, option", [
+    ("flow/pnr.sh", "--timing-allow-fail"),
+    ("flow/pnr.sh", "--ignore-rel-clk"),
+    ("flow/ooc.sh", "--timing-allow-fail"),
+])
+def test_weakening_option_fails(tmp_path, path, option):
+    root = copy_flow(tmp_path)
+    script = root / path
+    text = script.read_text()
+    assert "--placer static" in text
+    script.write_text(text.replace("--placer static", f"--placer static {option}", 1))
+    result = check(root)
+    assert result.returncode == 1
+    assert f"{path} uses {option}" in result.stdout
