@@ -45,6 +45,10 @@ module bunch_counter (
   assign last_bc_of_orbit = (bcn == orbit_last);
 
   // keep the BC grid through a core reset so that idle words stay aligned
+  // The keep attribute stops synthesis from merging these registers with a
+  // pass copy's, which would give that copy the edge detect of the main
+  // counter and a second route across the die.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     bcr_previous <= bcr_sample;
     pass <= (bcr_rise || pass == 2'd2) ? 2'd0 : pass + 2'd1;
