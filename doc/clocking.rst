@@ -129,6 +129,30 @@ to provide clock arrival, and keeps the assumed skew in the bounds until then.
   ``clk_tx`` is 0.6 ns early, and the other sample has half a period, which
   allows 4.17 - 1.0 - 0.4 - 0.2 = 2.5 ns.
 
+Hold inside a clock domain
+--------------------------
+
+nextpnr-ecp5 checks hold after routing on every path whose launch and capture
+are on the same clock edge, or on clocks related through one common driver,
+with the hold times of the flip-flops, block RAMs and distributed RAMs from
+the Trellis database. It prints ``N Hold/min time violations`` only when N is
+above zero, so the timing summary (``scripts/timing_summary.py``) marks hold
+as checked only for a nextpnr version known to run this check and only when
+the log holds the post-route path reports and the Fmax lines. The design
+``tests/cases/flow/hold`` shows the check at work: a capture register whose
+clock runs through a LUT on fabric routing gives four violations.
+
+The check rests on nextpnr's model, which gives every global clock net zero
+delay. Within a domain on a global clock there is therefore no clock skew, and
+since the smallest clock-to-output in the database (328 ps) is above the
+largest hold time (323 ps), no such path can fail. The I/O cell registers
+have fixed figures in nextpnr (hold 0), routes use their maximum delay for
+the early analysis too, and only one corner is analysed. A clock taken
+through a LUT and then onto a global buffer shows no violation, because the
+route into the buffer is not counted (the ``global`` design of the same
+case). Paths between unrelated clocks and from pins are not part of this
+check. The crossing report bounds their minimum routed delays.
+
 Read capture phase
 ------------------
 
