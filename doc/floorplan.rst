@@ -21,7 +21,7 @@ Coordinates are tile columns (x, 0 at the left) and rows (y, 0 at the top),
 both ends included. The last column is the logic tiles that the region's
 flip-flops need at least, once they are grouped as the device requires (see
 Sizing), against the logic tiles of the region. The figures come from
-``scripts/floorplan.py`` on the netlist of commit ``f7d8d18``.
+``scripts/floorplan.py`` on the netlist of the release 1.1 run.
 
 ==============  ===================  ==========================================  ==========
 Region          Tiles                Cells                                       FF tiles
@@ -30,10 +30,10 @@ receiver0       X2..22, Y2..48       link 0 receiver and capture reset (bank 7) 
 receiver1       X2..22, Y46..93      link 1 receiver and capture reset (bank 6)  349 / 924
 receiver2       X104..124, Y2..48    link 2 receiver and capture reset (bank 2)  349 / 903
 receiver3       X104..124, Y46..93   link 3 receiver and capture reset (bank 3)  353 / 924
-engine0         X2..50, Y2..50       bank engine 0, over receiver 0              835 / 2205
-engine1         X2..50, Y44..93      bank engine 1, over receiver 1              844 / 2254
-engine2         X76..124, Y2..50     bank engine 2, over receiver 2              843 / 2205
-engine3         X76..124, Y44..93    bank engine 3, over receiver 3              855 / 2254
+engine0         X2..50, Y2..50       bank engine 0, over receiver 0              856 / 2205
+engine1         X2..50, Y44..93      bank engine 1, over receiver 1              865 / 2254
+engine2         X76..124, Y2..50     bank engine 2, over receiver 2              864 / 2205
+engine3         X76..124, Y44..93    bank engine 3, over receiver 3              856 / 2254
 lanes0          X30..62, Y10..50     the four lanes of engine 0 and their        164 / 1221
                                      calibration write copy
 lanes1          X30..62, Y44..85     the same for engine 1                       160 / 1254
@@ -41,20 +41,26 @@ lanes2          X64..96, Y10..50     the same for engine 2                      
 lanes3          X64..96, Y44..85     the same for engine 3                       159 / 1254
 multipliers0-3  multiplier rows      each engine's 20 lane multipliers, fixed
                 Y10..34 and Y58      on the multiplier sites nearest its lanes
-sums            X40..86, Y12..58     HT, MHT and phi, between the upper lanes    316 / 2021
-sorter          X40..86, Y50..85     the sorter, between the lower lanes         307 / 1551
-feed            X30..96, Y10..93     the column feed, over the middle columns    277 / 5159
-builder         X96..124, Y8..50     the record builder, toward bank 2           123 / 1131
+sums            X40..86, Y12..58     HT, MHT and phi, full grid and central,     400 / 2021
+                                     between the upper lanes
+sorter          X40..86, Y50..85     the sorter, between the lower lanes         308 / 1551
+feed            X30..96, Y10..93     the column feed, over the middle columns    282 / 5159
+builder         X96..124, Y8..50     the record builder, toward bank 2           126 / 1131
 transmitter     X114..124, Y10..45   the output link logic, beside its pins      9 / 363
 output_word     X121..124, Y14..41   the 27 falling-edge word registers          4 / 104
-control         X30..96, Y2..23      registers, SPI, SDRAM controller and spy    259 / 1340
+control         X30..96, Y2..23      registers, SPI, SDRAM controller and spy    320 / 1340
                                      memory, under banks 0 and 1, down to block
                                      RAM row 22
 ==============  ===================  ==========================================  ==========
 
-The 449 cells in no region, among them the bunch counter with its
-replicated pass and reset registers, are left to the placer, so that it can
-put each copy beside its loads.
+The bunch counter's copies of the core reset for the control unit, the
+sorter and the sums are placed in the regions of those units, so that each
+reset reaches its unit from nearby. The other 436 cells in no region, among
+them the bunch counter with its pass copies, are left to the placer. A pass
+copy takes the BCR from its pin on the left side in one cycle, and a copy
+held in a region on the right side of the die missed clk_core on that route
+(``runs/017-closure-fixes.md``), so the placer puts each pass copy between
+the pin and its loads.
 
 Why
 ---
