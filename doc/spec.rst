@@ -486,14 +486,15 @@ not change.
 The core cycle counts were read from the RTL of the column feed, the bank
 engine, the calibration lane, the sorter, the sums and the record builder. A
 top-level simulation of the ``smoke`` case with ``ALIGN_DELAY`` 10, with the
-stage outputs printed, gave the same counts at all 239 event closes of the run
+stage outputs printed by a probe that is not kept in the repository, gave the
+same counts at all 239 event closes of the run
 and a latency of 95 BC with the first bit 20.83 ns into the BC. The rows before
 the column feed and the transmitter pipeline were checked only through that
 total. The central codes are simulated in two places. The ``ht_mht`` testbench
 of ``tb/unit/lanes`` checks them exactly one cycle after the full-grid codes of
 every event, and the top-level cases match every record, central fields
-included, with the model's at a latency of 95 BC. These include the six central cases, with
-the band and thresholds written between events, and ``random`` and the
+included, with the model's at a latency of 95 BC. These include the six
+central cases, with the band and thresholds written between events, and ``random`` and the
 1,000-event run at central band 12 and central threshold 45, where the central
 fields differ from the full-grid fields in most events.
 
