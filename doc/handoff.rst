@@ -3,7 +3,7 @@ Hand-off to the board and firmware teams
 
 This is what you need to lay out the board, load the image and bring it up.
 It points into the other documents rather than repeating them. The image is
-release 1.0, commit ``d055e1f``; its release run is ``runs/013-release.md``,
+release 1.1, commit ``b0a2cdc``. Its release run is ``runs/020-release.md``,
 and the README's status and known issues say what it meets and what not.
 
 Pins and banks
@@ -63,16 +63,14 @@ Rebuilding the bitstream
 ------------------------
 
 The bitstream is not kept in the repository. From the release commit
-``d055e1f``, run
+``b0a2cdc``, run
 
 ::
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
-The release run's bitstream of seed 1 had 1,395,753 bytes with a SHA-256
-beginning ``026d9c1dbd9ccd8c``. This command, run from another clean clone of
-``d055e1f`` on the same machine and tools, gave the same bitstream byte for
-byte.
+The release run's bitstream of seed 1 had 1,446,193 bytes with a SHA-256
+beginning ``314729f413f2d792``.
 
 with the tool versions of the release run:
 
@@ -171,8 +169,9 @@ Bits         Field
 ===========  ==============================================
 
 A code of 255 in the HT or MHT field, full-grid or central, means overflow or
-a saturated tower in a jet of that sum. Release 1.0 sends bits 47 to 70 as
-zero, and its CRC covers them as zero.
+a saturated tower in a jet of that sum. Release 1.0 sent bits 47 to 70 as
+zero, and its CRC covered them as zero. From release 1.1 they hold the
+central fields, and a receiver that ignores them needs no change.
 
 The receiver must
 

@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a second HT and MHT over the central jets, in the record
+bits that release 1.0 held at zero, with the latency unchanged. It is made
+from commit ``b0a2cdc``, whose release run from a clean checkout
+(``runs/020-release.md``) passed every stage. Every clock is met on all four
+seeds, hold is checked on each of them, and every record of the 31 test
+runs and of the 1,000-event run equals the model, central fields included.
+The README lists what is met and what is open.
+
+Function
+~~~~~~~~
+
+- Central HT, central MHT and the central MHT phi in record bits 47 to 70,
+  with the quad-linear and phi codes of the full-grid fields. A jet is
+  central when its seed row lies within ``CENTRAL_BAND`` rows of eta 0, and
+  it enters the central sums above ``CENTRAL_THRESHOLD`` (:doc:`spec`,
+  Central HT and MHT).
+- Two new registers, ``CENTRAL_BAND`` (0x00001A, reset 22, the whole grid)
+  and ``CENTRAL_THRESHOLD`` (0x00001B, reset 30, equal to the reset value of
+  ``HT_THRESHOLD``). With the reset values the central fields equal the
+  full-grid fields. Both are sampled with ``HT_THRESHOLD`` at column 0 of each
+  event, and every jet is judged against the values of its own event, the
+  seam jets included (:doc:`interface`).
+- The record layout, its CRC range, the SDRAM word map, the output spy and
+  the output link are unchanged. The first record bit still leaves
+  63 + ``ALIGN_DELAY`` + 22 BC after the source sends column 0 (95 BC at
+  ``ALIGN_DELAY`` 10). The specification's latency budget now gives the
+  stage lengths of the build, which leave no cycle of the 20 BC from the read
+  of column 63 to record BC 0 unused.
+- The central vector follows the full-grid vector one cycle behind through
+  the same rotations, so no rotation was added. The record builder takes the
+  central codes one cycle after the full-grid codes, before record BC 0 is
+  loaded.
+
+Closure
+~~~~~~~
+
+- The register block decodes each request into registered per-register
+  selects ahead of the commit and selects its read value over two cycles.
+- The link frame search registers its pattern match one word early, and the
+  phase loop compares its delays one stage ahead of the frame select add.
+- The output spy shifts its record out word by word instead of selecting it.
+- Every bank engine keeps its own entry registers, and the bunch counter's
+  main BCR registers stay apart from its pass copies, where synthesis had
+  merged them across the die. The reset copies of the control unit, the
+  sorter and the sums are placed in their units' regions.
+- ``make ooc`` times the lanes block with the multiplier regions of the full
+  floorplan, and every unit meets its target on both seeds
+  (``runs/018-ooc-central.md``).
+
+Hold
+~~~~
+
+nextpnr 0.11.1 checks hold after routing and prints a count only when it
+finds a violation. Release 1.0 recorded hold as not checked. The timing
+summary now reports hold per seed as checked, and a small design with a
+fabric-routed capture clock shows the check failing. The check rests on a
+model with no clock skew on global nets, which :doc:`clocking` describes.
+
 Release 1.0
 -----------
 
