@@ -169,17 +169,17 @@ was worked through against the specification and the RTL as they stand.
      - Hold was recorded as not checked. nextpnr-ecp5 0.11.1 prints ``N Hold/min time violations`` only when N is above zero, so the 0 in the timing summary of the release 1.0 run was neither a pass nor proof that hold had not been analyzed.
      - medium
      - nextpnr's timing analyser checks hold after routing on every path within one clock edge and between related clocks, with the cells' hold times from the Trellis database, and gives global clock nets zero delay. The timing summary reports hold per seed as checked only for a nextpnr version known to do this and only with the post-route path reports and Fmax lines present, and fails otherwise. The known issues state what the model leaves out.
-     - ``tests/flow/test_hold.py`` with the designs of ``tests/cases/flow/hold`` (a capture clock through fabric routing gives four violations, the same clock through a global buffer gives none), ``tests/flow/test_timing_summary.py`` and the four seeds of the release run.
+     - ``tests/flow/test_hold.py`` with the designs of ``tests/cases/flow/hold`` (a capture clock through fabric routing gives four violations, the same clock through a global buffer gives none), ``tests/flow/test_timing_summary.py`` and the four seeds of the release 1.1 run (``runs/020-release.md``), each with hold checked and no violation.
    * - LR-20
      - clk_core missed 120 MHz on seed 4 of the release 1.0 run (116.33 MHz). The register block's access decode took the control reset copy as logic, and the placer put that copy 19 rows below the control logic.
      - high
      - The register block decodes each request into registered per-register selects ahead of the commit, the core reset enters the commit only as its last AND, and the read value is selected over two cycles. The bunch counter's reset copies sit in the regions of the units they reset. The pass copies stay free, because their BCR input comes from the pin on the left side (``runs/017-closure-fixes.md``).
-     - ``tb/unit/control`` (a core reset in each cycle of a write, and a lockstep run against the earlier block), ``make ooc`` on the register block, and the four seeds of the release run.
+     - ``tb/unit/control`` (a core reset in each cycle of a write, and a lockstep run against the earlier block), ``make ooc`` on the register block, and the four seeds of the release 1.1 run (``runs/020-release.md``), all of which meet every clock.
    * - LR-21
      - clk_capture had 0.05 ns of slack on the committed seed of the release 1.0 run, in the phase loop's select, and the frame search reached only 145.2 and 155.3 MHz on two seeds of another placement, through the window's pattern match and six gates into the frame count's reset.
      - medium
      - The phase loop compares the delays one stage ahead of the frame select add, and the frame search registers its pattern match one word early, with no added latency.
-     - ``tb/unit/link_rx`` with its lockstep testbench against the earlier receiver, ``make ooc`` on the receiver, and the four seeds of the release run.
+     - ``tb/unit/link_rx`` with its lockstep testbench against the earlier receiver, ``make ooc`` on the receiver, and the four seeds of the release 1.1 run (``runs/020-release.md``), all of which meet every clock.
    * - CR-1
      - The plan for the central HT and MHT took the cycles of a shared rotation from the latency budget's 5 BC of margin, but the build had used that margin. The record builder latches at pass 0 of BC 17 after the close (``LATCH_BC`` = ``START_BC`` = 17), one cycle after the sums finish, and loads record BC 0, which holds bits 47 to 70, two cycles later. Central codes two or more cycles behind the full-grid codes would put the previous event's central fields, and a CRC over them, into every record.
      - high
@@ -199,4 +199,4 @@ was worked through against the specification and the RTL as they stand.
      - The closure list re-timed only the sums unit. The two new registers widen the register block's address decode and read select, whose access decode is already the worst ``clk_core`` path (seed 4 at 116.33 MHz, seed 3 with 0.21 ns of slack) and which meets its out-of-context target by 1%.
      - medium
      - Out-of-context timing of every changed unit, and the new addresses decoded ahead of the access commit.
-     - ``make ooc`` on the changed units and the four seeds of the release run.
+     - ``make ooc`` on the changed units (``runs/018-ooc-central.md``) and the four seeds of the release 1.1 run (``runs/020-release.md``), all of which meet every clock.
