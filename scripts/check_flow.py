@@ -47,7 +47,12 @@ def main():
 
     # scan every flow file for options that weaken the result
     for path in ["flow/pnr.sh", "flow/ooc.sh", "flow/synth.tcl", "Makefile"]:
-        text = texts.get(path) or pathlib.Path(path).read_text()
+        file = pathlib.Path(path)
+        if path not in texts and not file.is_file():
+            print(f"check_flow: FAIL {path} is missing")
+            failures += 1
+            continue
+        text = texts.get(path) or file.read_text()
         for pattern in FORBIDDEN:
             if re.search(pattern, text):
                 print(f"check_flow: FAIL {path} uses {pattern}")

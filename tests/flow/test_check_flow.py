@@ -58,3 +58,11 @@ def test_weakening_option_fails(tmp_path, path, option):
     result = check(root)
     assert result.returncode == 1
     assert f"{path} uses {option}" in result.stdout
+
+
+def test_missing_scanned_script_fails(tmp_path):
+    root = copy_flow(tmp_path)
+    (root / "flow" / "ooc.sh").unlink()
+    result = check(root)
+    assert result.returncode == 1
+    assert "flow/ooc.sh is missing" in result.stdout
