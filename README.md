@@ -71,7 +71,10 @@ when the content of its inputs changes.
 Release 1.1 is made from commit `b0a2cdc`. Its release run from a clean
 checkout (`make -k -j8 release`, `runs/020-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-commits after `b0a2cdc` change only documents and run records.
+commits after `b0a2cdc` change documents and run records, and the flow
+check (`scripts/check_flow.py`), which CI at `a55704e` found to stop with an
+exception in the planted-fault test and which now fails cleanly on a missing
+flow script. The image and every release figure are unchanged by them.
 
 ### Met
 
