@@ -70,7 +70,9 @@ The bitstream is not kept in the repository. From the release commit
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
 The release run's bitstream of seed 1 had 1,446,193 bytes with a SHA-256
-beginning ``314729f413f2d792``.
+beginning ``314729f413f2d792``. This command, run from another clean clone of
+``b0a2cdc`` on the same machine and tools, gave the same bitstream byte for
+byte.
 
 with the tool versions of the release run:
 

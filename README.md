@@ -40,8 +40,8 @@ It lints the RTL, checks the pin plan and the flow settings, runs the model's
 tests, the unit testbenches and the smoke case of the top-level testbench
 against the model, synthesizes the whole design, packs it for the device, and
 checks that every planted fault in `tests/mutants/table.csv` is caught.
-`.ci/run` from a clean clone of commit `d6934f0` with an empty HOME passed in
-28 minutes on the 15-core machine while eight place and route jobs shared it.
+`.ci/run` from a clean clone of commit `000e33e` with an empty HOME passed in
+24 minutes on the 15-core machine while one place and route job shared it.
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -94,12 +94,12 @@ flow script. The image and every release figure are unchanged by them.
 | Line coverage of 90% | 97.0% (2,363 of 2,436 lines) | run 020 |
 | Smoke test on the synthesized netlist | every record matches, 103 checks | run 020 |
 | Four-state run with no unknown control output after reset | Icarus smoke run, 33 checks | run 020 |
-| Bitstream packs | seed 1, 1,446,193 bytes, SHA-256 beginning `314729f413f2d792` | run 020 |
+| Bitstream packs | seed 1, 1,446,193 bytes, SHA-256 beginning `314729f413f2d792`; `make bitstream COMMITTED_SEED=1 SEEDS=1` from another clean clone of `b0a2cdc` gave it again byte for byte | run 020 |
 | Floorplan applied | all 23 regions bound on every seed, 81 multipliers fixed; each region's flip-flops fit its tiles after control sets | run 020, `doc/floorplan.rst` |
 | Out-of-context margin of a third | every unit on both seeds; the smallest margins are the lanes block at 163.7 MHz (seed 2) and `ht_mht` at 170.8 MHz (seed 2) against 160 | run 018, the release RTL |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 165 pins, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database | `make ci` |
 | Planted faults caught | 6 of 6, one of them in the central band | `make ci` |
-| CI from a clean clone with an empty HOME | every stage passed in 28 minutes while eight place and route jobs shared the machine, against an aim of 20 | `.ci/run` at `d6934f0` |
+| CI from a clean clone with an empty HOME | every stage passed in 24 minutes while one place and route job shared the machine | `.ci/run` at `000e33e` |
 | Design review findings covered | DR-1 to DR-8, LR-1 to LR-21 and CR-1 to CR-4 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
@@ -132,6 +132,7 @@ known weakness and every part not yet built.
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | The register block keeps the core reset in its commit | The decode and the read select are free of the reset, but the commit is still the AND of a registered finish flag, a registered select and the reset, because a reset copy asserts without a clock edge and a write in its first cycle would otherwise be acknowledged while its command pulse is lost (`tb/unit/control`). |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
+| CI takes 24 minutes | The aim is 20 minutes. The central sums added about 19,000 checks to each simulator's run of the sums testbench, the planted central fault runs the lane testbenches once more, and the hold cases route three small designs. The last CI run (`000e33e`) shared the machine with one place and route job. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
