@@ -132,7 +132,7 @@ known weakness and every part not yet built.
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | The register block keeps the core reset in its commit | The decode and the read select are free of the reset, but the commit is still the AND of a registered finish flag, a registered select and the reset, because a reset copy asserts without a clock edge and a write in its first cycle would otherwise be acknowledged while its command pulse is lost (`tb/unit/control`). |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
-| CI takes 24 minutes | The aim is 20 minutes. The central sums added about 19,000 checks to each simulator's run of the sums testbench, the planted central fault runs the lane testbenches once more, and the hold cases route three small designs. The last CI run (`000e33e`) shared the machine with one place and route job. |
+| CI takes 24 minutes | The aim is 20 minutes. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and the planted central fault runs the lane testbenches once more. The last CI run (`000e33e`) shared the machine with one place and route job. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
