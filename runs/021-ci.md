@@ -6,7 +6,7 @@ work on release 1.1.
 | Commit | Result | Time | Sharing the machine |
 |---|---|---|---|
 | `d6934f0` | every stage passed | 28 minutes | two place and route trials (eight nextpnr jobs) and out-of-context runs |
-| `a55704e` | failed in `flow-test` | stopped after 7 minutes | one place and route job |
+| `a55704e` | failed in `flow-test`, exit code 2 | about 7 minutes | one place and route job |
 | `000e33e` | every stage passed, 6 of 6 planted faults caught | 24 minutes | one place and route job |
 
 ```
