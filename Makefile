@@ -10,7 +10,7 @@ UNITS := primitives link_rx bank_engine lanes control
 USERCODE ?=
 
 .PHONY: ci lint pins model-test flow-test unit smoke synth pack pack-check mutants \
-        release release-sim release-long tb-plants pnr timing crossings sdram-pins picture coverage netlist-smoke four-state bitstream
+        release clean-tree release-stages release-sim release-long tb-plants pnr timing crossings sdram-pins picture coverage netlist-smoke four-state bitstream
 
 # CI: everything that fits in about twenty minutes
 ci: lint pins model-test flow-test unit smoke synth pack pack-check mutants
@@ -94,9 +94,16 @@ ooc:
 # Place and route comes first, because it is the longest stage and make starts
 # prerequisites from the left. Run it with -j8 so that place and route gets a
 # job as soon as synthesis ends.
-release: timing crossings sdram-pins picture bitstream release-sim release-long coverage netlist-smoke four-state
+release: clean-tree
+	$(MAKE) release-stages
 	$(PYTHON) flow/usercode.py --require-clean
 	@echo "release: every full-size run passed"
+
+# A tree with uncommitted build inputs is refused before any stage starts.
+clean-tree:
+	$(PYTHON) flow/usercode.py --require-clean
+
+release-stages: timing crossings sdram-pins picture bitstream release-sim release-long coverage netlist-smoke four-state
 
 release-sim:
 	bash tb/top/run.sh --suite --jobs 4
@@ -119,7 +126,7 @@ crossings: pnr
 	$(PYTHON) scripts/crossing_report.py build/pnr/seed$(COMMITTED_SEED)/placed.json --netlist build/synth/mht_top.json
 
 sdram-pins: pnr
-	$(PYTHON) scripts/sdram_pins.py build/pnr/seed$(COMMITTED_SEED)/placed.sdf
+	$(PYTHON) scripts/sdram_pins.py $(foreach seed,$(SEEDS),build/pnr/seed$(seed)/placed.sdf)
 
 picture: pnr
 	$(PYTHON) scripts/placement_png.py build/pnr/seed$(COMMITTED_SEED)/placed.json build/pnr/placement.png

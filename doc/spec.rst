@@ -607,14 +607,15 @@ Bits        Contents
 15 to 0     First 16 bits of the SHA-256 of the build inputs' git object ids
 ==========  ==============================================================
 
-The build inputs are ``rtl/``, ``constraints/``, ``flow/``, the Makefile and
-``scripts/bank_vccio.py``. The digest is taken over one line
+The build inputs are ``rtl/``, ``constraints/``, ``flow/``, the Makefile,
+``scripts/bank_vccio.py`` and ``scripts/floorplan.py``. The digest is taken over one line
 ``<path> <object id>`` for each, as ``git rev-parse HEAD:<path>`` gives it, so
 a commit that changes only documents or tests keeps the USERCODE and the
 bitstream. ``python3 flow/usercode.py --find <USERCODE>`` lists the commits of
 the checked-out history whose build inputs give that value. The pack step fails
 when git cannot give the object ids, unless the USERCODE is given on the
-command line, and a release run refuses a tree with uncommitted build inputs.
+command line, and a release run refuses a tree with uncommitted build inputs
+before its first stage starts.
 
 Verification data formats
 -------------------------

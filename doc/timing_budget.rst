@@ -74,16 +74,12 @@ address, mask, write data and data enable output leaves from a register in its
 pin's I/O cell, and ``sdram_clk`` comes from an ODDRX1F in its own I/O cell that
 sends 0 then 1, so the SDRAM clock rises half a period after the edge that
 launches a command. The clock and the commands therefore leave through the same
-kind of cell and buffer, and only their difference enters the budget. The read
-data are captured by ``clk_read`` at the setting of ``SDRAM_CAPTURE`` (see
-:doc:`clocking`). Their capture registers are fabric registers next to the
-pins, because an ECP5 I/O cell has one clock, which the data's output and
-enable registers take.
+kind of cell and buffer, and only their difference enters the budget.
 
-The routed figures come from seed 1 of the release 1.2 run
-(``runs/026-release.md``), read from its SDF by ``make sdram-pins``
-(``scripts/sdram_pins.py``). nextpnr gives the I/O cell register no
-clock-to-output delay and leaves the buffers out, so those remain assumed.
+The routed figures come from the release 1.3 run (``runs/028-release.md``),
+read from its SDF by ``make sdram-pins`` (``scripts/sdram_pins.py``). nextpnr
+gives the I/O cell register no clock-to-output delay and leaves the buffers out,
+so those remain assumed.
 
 =====================================  ===============  ==========================================
 Item                                   Value            Note
@@ -97,24 +93,61 @@ SDRAM clock edge after launch          4.17 ns          plus the clock pin delay
 SDRAM setup and hold                   1.5 and 0.8 ns   assumed, -7 speed part
 Setup margin, commands and write data  2.2 ns           4.17 - 0.2 - 0.2 - 1.5
 Hold margin, commands and write data   2.9 ns           4.17 - 0.2 - 0.2 - 0.8
-Access time tAC and hold tOH           5.4 and 3.0 ns   assumed, -7 speed part
-Data eye at the SDRAM pins             5.9 ns           8.33 - 5.4 + 3.0
-Pad to capture register                1.17 to 3.55 ns  routed, 16 fabric registers on ``clk_read``
-Spread over the 16 data bits           2.4 ns           routed, both corners
-Board skew between data lines          0.2 ns           assumed
-Capture register setup and hold        0.2 ns           routed model
-Eye left for the capture setting       3.1 ns           5.9 - 2.4 - 0.2 - 0.2
-Capture setting step                   0.26 ns          128 settings, 25.0 to 58.1 ns after launch
-Round trip covered by the settings     0 to 25 ns       clock out, board, tAC, board, pad to register
-Margin each side at the centre         1.4 ns           (3.1 - 0.26) / 2
 =====================================  ===============  ==========================================
 
-The read capture no longer depends on the board's delays, because the
-bring-up procedure in :doc:`interface` finds the centre of the eye for each
-board. What it cannot remove is the spread of the 16 capture registers, which
-the placer sets, so read the spread from the routed SDF after every place and
-route. The capture data reach ``clk_core`` within the crossing bound given in
-:doc:`clocking`.
+Read capture
+~~~~~~~~~~~~
+
+The read data are captured by ``clk_read`` at the setting of ``SDRAM_CAPTURE``
+(see :doc:`clocking`). Their capture registers are fabric registers, because an
+ECP5 I/O cell has one clock, which the data's output and enable registers take.
+``flow/pad_registers.csv`` fixes each capture register, and the two
+``clk_core`` registers and the hold register behind it, in the logic tiles
+nearest its pad, so the placement is the same on every seed.
+
+The bring-up procedure in :doc:`interface` finds the window of settings in
+which all 16 bits read back and takes its centre, so the board's round trip
+does not enter the budget. What the window loses is the spread of the 16 bits,
+which the placement sets. With a spread ``S``, the setting lies (5.9 - ``S``) / 2
+from each edge of the SDRAM's data eye, and each side must still hold the items
+below. Skews between bits are counted whole on each side, which is
+conservative, because a skew narrows the window by its value once.
+
+=====================================  ===============  ==========================================
+Item                                   Value            Note
+=====================================  ===============  ==========================================
+Access time tAC and hold tOH           5.4 and 3.0 ns   assumed, -7 speed part
+Data eye at the SDRAM pins             5.9 ns           8.33 - 5.4 + 3.0
+Capture setting step                   0.26 ns          the centre is found to one step
+Board skew between data lines          0.2 ns           assumed
+Input buffer skew between data bits    0.1 ns           assumed, not in the SDF
+``clk_read`` skew over the 16          0.3 ns           assumed, nextpnr gives every clock pin 0 ns
+registers
+Capture register setup or hold         0.23 ns          SDF, setup 0.00 ns, hold 0.20 to 0.23 ns
+``clk_read`` jitter                    0.1 ns           assumed, half of 0.2 ns peak to peak
+Drift after bring-up                   0.4 ns           assumed, temperature and supply
+Margin needed each side                1.59 ns          sum of the seven items above
+Largest read data spread               2.7 ns           5.9 - 2 x 1.59, rounded down
+=====================================  ===============  ==========================================
+
+The routed spread is the interconnect delay from each data pad's input buffer
+output to its capture register's data pin, taken as the lowest fast-corner
+figure and the highest slow-corner figure of the 16 bits, so it also holds the
+routes' own change between corners. It leaves out the input buffer, the
+``clk_read`` skew and the board, which are in the table as assumed figures.
+``make sdram-pins`` reads the SDF of every seed of the run and fails when a
+seed's spread is above 2.7 ns, when an SDF, a data bit or the bound row above
+is missing, or when a line of an SDF is not one that nextpnr writes.
+
+=====================================  ===============  ==========================================
+Seed                                   Spread           Margin each side
+=====================================  ===============  ==========================================
+RESULTS
+=====================================  ===============  ==========================================
+
+Release 1.2 (run 026), with the capture registers left to the placer, had
+spreads of 2.38, 2.49, 1.94 and 1.76 ns on seeds 1 to 4. The capture data
+reach ``clk_core`` within the crossing bound given in :doc:`clocking`.
 
 SPI
 ---

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-INPUTS = ["rtl", "constraints", "flow", "Makefile", "scripts/bank_vccio.py"]
+INPUTS = ["rtl", "constraints", "flow", "Makefile", "scripts/bank_vccio.py", "scripts/floorplan.py"]
 PACKAGE = "rtl/mht_pkg.sv"
 CODE = re.compile(r"0x[0-9a-fA-F]{8}")
 DIRTY = 1 << 31

@@ -12,6 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "flow" / "floorplan.csv"
+PAD_TABLE = ROOT / "flow" / "pad_registers.csv"
+PAD_FIELDS = ["pads", "registers"]
 TILEGRID_DEFAULT = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/tilegrid.json"
 FIELDS = ["region", "cells", "x0", "y0", "x1", "y1"]
 FILL_LIMIT = 0.75
@@ -121,6 +123,78 @@ def read_netlist(path):
     return modules[0]
 
 
+def read_pad_table(path):
+    """Rows of pad name patterns and the register names that are fixed beside those pads."""
+    path = Path(path)
+    if not path.is_file():
+        raise FloorplanError(f"{path}: missing")
+    with path.open(newline="") as handle:
+        lines = [line for line in handle if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    if reader.fieldnames != PAD_FIELDS:
+        raise FloorplanError(f"{path}: header must be {','.join(PAD_FIELDS)}")
+    rows = []
+    for number, row in enumerate(reader, 2):
+        if None in row or any(value is None for value in row.values()):
+            raise FloorplanError(f"{path}: row {number} has the wrong number of fields")
+        pads, registers = row["pads"].split(), row["registers"].split()
+        if not pads or not registers:
+            raise FloorplanError(f"{path}: row {number} names no pads or no registers")
+        rows.append(([glob_regex(pad) for pad in pads], registers))
+    if not rows:
+        raise FloorplanError(f"{path}: no rows")
+    return rows
+
+
+def pad_registers(rows, anchors, data_driver):
+    """The pad that feeds each listed register, directly or through listed registers, and the
+    number of registers on the way from the pad.
+
+    anchors maps flip-flop cells to their RTL names, and data_driver maps a flip-flop to the cell
+    that drives its data input."""
+    chains = {}
+    for pad_regexes, registers in rows:
+        members = {name for name, rtl in anchors.items() if rtl in registers}
+        for register in registers:
+            if not any(anchors[name] == register for name in members):
+                raise FloorplanError(f"pad registers: {register} matches no flip-flop")
+        for name in sorted(members):
+            stage, cell, seen = 0, name, {name}
+            while True:
+                driver = data_driver.get(cell)
+                if driver is None:
+                    raise FloorplanError(f"pad registers: {name} has no driven data input")
+                if any(regex.match(driver) for regex in pad_regexes):
+                    chains[name] = (driver, stage)
+                    break
+                if driver not in members or driver in seen:
+                    raise FloorplanError(f"pad registers: {name} takes its data from {driver}, "
+                                         f"which is neither a listed pad nor a listed register")
+                stage, cell = stage + 1, driver
+                seen.add(driver)
+    return chains
+
+
+def pad_sites(chains, pad_locations, tile_bels, control_sets):
+    """A flip-flop site for every pad register, in the free tile nearest its pad that holds no
+    other control set, first stage first."""
+    tiles = {}
+    fixed = {}
+    for name in sorted(chains, key=lambda cell: (chains[cell][1], pad_locations[chains[cell][0]], cell)):
+        pad_x, pad_y = pad_locations[chains[name][0]]
+        key = control_sets[name]
+        candidates = sorted((abs(x - pad_x) + abs(y - pad_y), abs(x - pad_x), y, x)
+                            for (x, y), bels in tile_bels.items()
+                            if tiles.get((x, y), (key, 0))[0] == key and tiles.get((x, y), (key, 0))[1] < len(bels))
+        if not candidates:
+            raise FloorplanError(f"pad registers: no free tile for {name}")
+        _, _, y, x = candidates[0]
+        used = tiles.get((x, y), (key, 0))[1]
+        fixed[name] = tile_bels[(x, y)][used]
+        tiles[(x, y)] = (key, used + 1)
+    return fixed
+
+
 def source_file(cell):
     """The design file that a cell comes from, skipping the Yosys cell library."""
     for entry in cell.get("attributes", {}).get("src", "").split("|"):
@@ -184,7 +258,8 @@ def label_cells(module, regions):
 
     # match storage by its RTL name, first region first
     labels, hits = {}, Counter()
-    for name, rtl in sorted(anchor_names(cells, names).items()):
+    anchors = anchor_names(cells, names)
+    for name, rtl in sorted(anchors.items()):
         labels[name] = FREE
         for region in regions:
             matched = [index for index, regex in enumerate(region.regexes) if regex.match(rtl)]
@@ -226,7 +301,7 @@ def label_cells(module, regions):
              for bit in cell["connections"].get("CIN", []) if bit in carry]
     chains = group(links)
     join(labels, chains)
-    return labels, hits
+    return labels, hits, anchors
 
 
 def group(links):
@@ -453,12 +528,38 @@ def print_tiles(regions, demand, set_counts, sites, needed, placed):
     print(f"flip-flop tiles after control sets: {needed} needed, {placed:.0f} fit at {TILE_LIMIT:.0%} of the tiles")
 
 
-def apply(ctx, table, netlist):
-    """Constrain the packed design in nextpnr to the regions of the table."""
+def netlist_drivers(module):
+    """The cell or pad port that drives the data input of each flip-flop of the netlist."""
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    for name, port in module.get("ports", {}).items():
+        if port.get("direction") in ("input", "inout"):
+            for bit in port.get("bits", []):
+                drivers[bit] = name
+    data = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            bits = cell["connections"].get("DI", [])
+            if len(bits) == 1 and bits[0] in drivers:
+                data[name] = drivers[bits[0]]
+    return data
+
+
+def apply(ctx, table, netlist, pad_table=None):
+    """Constrain the packed design in nextpnr to the regions of the table, and fix the pad
+    registers beside their pads."""
     regions = read_table(table)
     log(f"{len(regions)} regions from {table}")
     module = read_netlist(netlist)
-    labels, hits = label_cells(module, regions)
+    labels, hits, anchors = label_cells(module, regions)
+    pad_rows = read_pad_table(pad_table) if pad_table else []
+    chains = pad_registers(pad_rows, anchors, netlist_drivers(module)) if pad_rows else {}
+    for name in chains:
+        labels[name] = FREE
     sites = defaultdict(Counter)
     for bel in ctx.getBels():
         kind = BEL_KIND.get(str(ctx.getBelType(bel)))
@@ -538,12 +639,57 @@ def apply(ctx, table, netlist):
                 count += 1
         log(f"region {region.name}: {count} cells bound to {region.box()}")
     log(f"{len(fixed)} multipliers fixed on their sites")
+    if chains:
+        fix_pad_registers(ctx, chains)
+
+
+def fix_pad_registers(ctx, chains):
+    """Fix each pad register on a flip-flop site in the tile nearest its pad."""
+    tile_bels = defaultdict(list)
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            tile_bels[(location.x, location.y)].append((location.z, str(bel)))
+    tile_bels = {tile: [name for _, name in sorted(bels)] for tile, bels in tile_bels.items()}
+    pad_locations, control_sets = {}, {}
+    for name, (pad, _) in chains.items():
+        if pad not in ctx.cells:
+            raise FloorplanError(f"pad registers: pad {pad} is not in the packed design")
+        match = re.match(r"X(\d+)/Y(\d+)/", attributes(ctx.cells[pad]).get("BEL", ""))
+        if not match:
+            raise FloorplanError(f"pad registers: pad {pad} has no site")
+        pad_locations[pad] = (int(match[1]), int(match[2]))
+        if name not in ctx.cells:
+            raise FloorplanError(f"pad registers: {name} is not in the packed design")
+        cell = ctx.cells[name]
+        params = attributes(cell, "params")
+        nets = {}
+        for port in cell.ports:
+            net = port.second.net
+            nets[str(port.first)] = str(net.name) if net is not None else ""
+        control_sets[name] = (nets.get("CLK", ""), nets.get("LSR", ""), nets.get("CE", ""),
+                              params.get("CLKMUX", ""), params.get("LSRMUX", ""), params.get("CEMUX", ""),
+                              params.get("SRMODE", ""))
+    fixed = pad_sites(chains, pad_locations, tile_bels, control_sets)
+    for name, bel in sorted(fixed.items()):
+        ctx.cells[name].setAttr("BEL", bel)
+        log(f"pad register {name}: {bel}, stage {chains[name][1]} from {chains[name][0]}")
+    log(f"{len(fixed)} pad registers fixed beside {len(set(pad for pad, _ in chains.values()))} pads")
+
+
+def attributes(cell, field="attrs"):
+    # nextpnr's attribute map yields an iterator that only a plain loop accepts
+    values = {}
+    for item in getattr(cell, field):
+        values[str(item.first)] = str(item.second)
+    return values
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the placement regions against a synthesized netlist.")
     parser.add_argument("netlist", type=Path, help="synthesized netlist (build/synth/mht_top.json)")
     parser.add_argument("--table", type=Path, default=TABLE)
+    parser.add_argument("--pads", type=Path, default=PAD_TABLE, help="pad register table")
     parser.add_argument("--tilegrid", default=os.environ.get("TRELLIS_TILEGRID", TILEGRID_DEFAULT))
     args = parser.parse_args()
 
@@ -553,7 +699,10 @@ def main():
         sites = tilegrid_sites(args.tilegrid)
         module = read_netlist(args.netlist)
         log(f"{len(module['cells'])} cells in {args.netlist}")
-        labels, hits = label_cells(module, regions)
+        labels, hits, anchors = label_cells(module, regions)
+        chains = pad_registers(read_pad_table(args.pads), anchors, netlist_drivers(module))
+        for name in chains:
+            labels[name] = FREE
         types = {name: cell["type"] for name, cell in module["cells"].items()}
         rows, _, _, free, errors = check(regions, labels, types, sites, NETLIST_USE, hits)
         demand, set_counts = tile_demand(module, labels)
@@ -566,6 +715,10 @@ def main():
     print_tiles(regions, demand, set_counts, sites, needed, placed)
     for error in errors:
         print(f"floorplan: FAIL: {error}")
+    for pad in sorted({pad for pad, _ in chains.values()}):
+        stages = sorted((stage, anchors[name]) for name, (source, stage) in chains.items() if source == pad)
+        print(f"floorplan: pad {pad}: " + ", ".join(f"{rtl} (stage {stage})" for stage, rtl in stages))
+    print(f"floorplan: {len(chains)} pad registers beside {len({pad for pad, _ in chains.values()})} pads")
     print(f"floorplan: {len(regions)} regions, {len(errors)} errors")
     return 1 if errors else 0
 

@@ -15,7 +15,7 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests" / "cases" / "flow" / "pack"
 BUILD = ROOT / "build" / "flow" / "pack"
-INPUTS = ["rtl", "constraints", "flow", "Makefile", "scripts/bank_vccio.py"]
+INPUTS = ["rtl", "constraints", "flow", "Makefile", "scripts/bank_vccio.py", "scripts/floorplan.py"]
 REPO_FILES = INPUTS + ["doc", ".gitignore"]
 EXPECTED = "0x01020000"
 GIT_IDENTITY = ["-c", "user.name=pack test", "-c", "user.email=pack.test@localhost"]
@@ -240,13 +240,14 @@ def test_readback_fails_on_a_bad_boot_env(packed, tmp_path):
 def test_clean_tree_gives_release_and_digest(repo):
     code = code_of(usercode(repo))
     assert code >> 31 == 0
-    assert code >> 16 == 0x0102
+    assert code >> 16 == 0x0103
     assert code & 0xFFFF == contract_digest(repo)
 
 
 @pytest.mark.parametrize("name, change", [
     ("rtl/mht_pkg.sv", "modify"),
     ("scripts/bank_vccio.py", "modify"),
+    ("scripts/floorplan.py", "modify"),
     ("constraints/mht_top.lpf", "stage"),
     ("flow/extra.tcl", "untracked"),
 ])
