@@ -276,8 +276,10 @@ pattern and take the centre of those that read it back:
    field, read ``SDRAM_CAPTURE`` until bit 31 is 0, write ``SDRAM_ADDRESS``
    with 0xFFFFF0 and read ``SDRAM_DATA`` eight times. The setting passes when
    every access answers OK and the eight words equal the pattern.
-5. The passing settings form one run of consecutive ``s``, at most 23 settings
-   long (the 5.9 ns data eye) and shorter by the skew of the data bits. Write
+5. The passing settings form one run of consecutive ``s``. On a board within
+   the SDRAM timing budget of :doc:`timing_budget` the run is at least 8
+   settings long, and it is usually longer, because the data sheet's 5.9 ns
+   eye is a worst case over parts and conditions. Write
    ``SDRAM_CAPTURE`` with the setting at the centre of the run, rounded down,
    and read it until bit 31 is 0.
 6. Clear ``CONTROL.recorder_freeze``.

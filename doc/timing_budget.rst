@@ -135,6 +135,11 @@ output to its capture register's data pin, taken as the lowest fast-corner
 figure and the highest slow-corner figure of the 16 bits, so it also holds the
 routes' own change between corners. It leaves out the input buffer, the
 ``clk_read`` skew and the board, which are in the table as assumed figures.
+At the largest spread, the window that the bring-up sweep finds is at least
+5.9 - 2.7 - 0.2 - 0.1 - 0.3 - 0.23 - 0.2 = 2.17 ns wide (board, input buffer
+and clock skew, setup plus hold, and the jitter peak to peak), which is 8
+settings.
+
 ``make sdram-pins`` reads the SDF of every seed of the run and fails when a
 seed's spread is above 2.7 ns, when an SDF, a data bit or the bound row above
 is missing, or when a line of an SDF is not one that nextpnr writes.
