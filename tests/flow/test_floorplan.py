@@ -12,7 +12,9 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "flow" / "floorplan"
 DESIGN = ROOT / "tests" / "cases" / "flow" / "design"
-BAD_TABLES = sorted(path for path in CASES.glob("*.csv") if path.name != "regions.csv")
+PAD_TABLES = sorted(CASES.glob("pads_*.csv"))
+BAD_TABLES = sorted(path for path in CASES.glob("*.csv")
+                    if path.name not in ("regions.csv", "pads.csv", "chain_pads.csv") and path not in PAD_TABLES)
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
 sys.path.insert(0, str(ROOT / "scripts"))
@@ -41,16 +43,18 @@ def netlist(tmp_path_factory):
 
 
 def test_regions_pass(run_script, netlist):
-    result = run_script("floorplan.py", netlist, "--table", CASES / "regions.csv")
+    result = run_script("floorplan.py", netlist, "--table", CASES / "regions.csv", "--pads", CASES / "pads.csv")
     assert result.returncode == 0
     assert "| sorter | X40..49 Y40..49 | 220 | 184/720 | 72/720 | 26% | 0 free | 0 free |" in result.stdout
     assert "| control | X50..60 Y2..9 | 86 | 23/704 | 61/704 | 9% | 0 free | 2 free |" in result.stdout
+    assert "floorplan: pad bcr: bcr_sample (stage 0)" in result.stdout
+    assert "floorplan: 1 pad registers beside 1 pads" in result.stdout
     assert "7 regions, 0 errors" in result.stdout
 
 
 @pytest.mark.parametrize("table", BAD_TABLES, ids=[t.stem for t in BAD_TABLES])
 def test_bad_table_is_caught(run_script, netlist, table):
-    result = run_script("floorplan.py", netlist, "--table", table)
+    result = run_script("floorplan.py", netlist, "--table", table, "--pads", CASES / "pads.csv")
     assert result.returncode in (1, 2)
     assert expectation(table) in result.stdout + result.stderr
 
@@ -72,8 +76,10 @@ def test_committed_table_reads():
 
 
 def place(netlist, table, out):
+    # The flow test design has no pad cell of its own, and nextpnr names the pad of a port after
+    # the port with a suffix, so its pad registers are turned off.
     out.mkdir(parents=True, exist_ok=True)
-    environment = dict(os.environ, FLOORPLAN=str(table), FLOORPLAN_NETLIST=str(netlist))
+    environment = dict(os.environ, FLOORPLAN=str(table), FLOORPLAN_NETLIST=str(netlist), FLOORPLAN_PADS="")
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--threads", "1",
                "--json", str(netlist), "--lpf", str(DESIGN / "flow_case.lpf"), "--placer", "static",
                "--pre-place", "flow/floorplan.py", "--no-route", "--write", str(out / "placed.json"),
@@ -112,3 +118,4 @@ def test_nextpnr_stops_on_a_bad_table(netlist, tmp_path):
     result = place(netlist, CASES / "unmatched.csv", tmp_path)
     assert result.returncode != 0
     assert "region spare: pattern gen_engine[2].* matches no cell" in result.stdout + (tmp_path / "nextpnr.log").read_text()
+
