@@ -4,6 +4,7 @@ import csv
 import hashlib
 import importlib.util
 import os
+import re
 import shlex
 import shutil
 import subprocess
@@ -332,6 +333,58 @@ def test_release_lines_must_be_there_once(repo, edit, message):
     result = usercode(repo)
     assert result.returncode == 1
     assert message in result.stderr
+
+
+# release refuses a dirty tree first
+
+def make(root, *args):
+    # keep the settings of a make that runs these tests out of the scratch repository's make
+    env = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    return run(["make", "--no-print-directory", *args], cwd=root, env=env)
+
+
+@pytest.mark.parametrize("name, change", [
+    ("rtl/mht_pkg.sv", "modify"),
+    ("constraints/mht_top.lpf", "modify"),
+    ("flow/pad_registers.csv", "stage"),
+    ("Makefile", "modify"),
+    ("scripts/bank_vccio.py", "modify"),
+    ("scripts/floorplan.py", "modify"),
+    ("rtl/extra.sv", "untracked"),
+])
+def test_clean_tree_refuses_uncommitted_build_inputs(repo, name, change):
+    assert make(repo, "clean-tree").returncode == 0
+    path = repo / name
+    if change == "untracked":
+        path.write_text("// not committed\n")
+    else:
+        path.write_text(path.read_text() + "\n")
+    if change == "stage":
+        git(repo, "add", name)
+    result = make(repo, "clean-tree")
+    assert result.returncode != 0
+    assert "uncommitted" in result.stdout + result.stderr
+
+
+def test_clean_tree_passes_with_uncommitted_documents(repo):
+    document = next((repo / "doc").glob("*.rst"))
+    document.write_text(document.read_text() + "\nA line that is not committed.\n")
+    assert make(repo, "clean-tree").returncode == 0
+
+
+def test_release_checks_the_tree_before_any_stage(repo):
+    # make -n prints the commands, and runs the recursive make with -n as well
+    result = make(repo, "-n", "release")
+    assert result.returncode == 0
+    commands = [line for line in result.stdout.splitlines() if line.strip()]
+    assert re.fullmatch(r"\S+ flow/usercode\.py --require-clean", commands[0]), commands[0]
+    recursion = next(index for index, line in enumerate(commands) if re.search(r"\brelease-stages$", line))
+    stages = [line for line in commands[recursion + 1:] if "flow/usercode.py" not in line]
+    for stage in ("flow/pnr.sh", "scripts/sdram_pins.py", "scripts/timing_summary.py", "flow/pack.sh",
+                  "tb/top/run.sh"):
+        assert any(stage in line for line in stages), f"{stage} not among the release stages"
+    assert not any("flow/pnr.sh" in line or "yosys" in line for line in commands[:recursion]), \
+        "a stage command comes before the recursive make"
 
 
 # without git
