@@ -159,7 +159,7 @@ def test_bad_pad_table_is_caught(run_script, netlist, table):
 
 
 def test_pad_chain_on_the_flow_design(run_script, netlist):
-    # shift <= {shift[14:0], spi_mosi} and payload <= {shift[14:0], spi_mosi}, shift[15] unused
+    # Each bit of the SPI shift register adds a stage. shift[15] is unused, and payload[15] is stage 15.
     result = run_script("floorplan.py", netlist, "--table", CASES / "regions.csv", "--pads", CASES / "chain_pads.csv")
     assert result.returncode == 0
     assert "floorplan: pad bcr: bcr_sample (stage 0)" in result.stdout
@@ -180,7 +180,7 @@ def test_pad_table_patterns():
     assert matches(rows[1], "spi_mosi") and matches(rows[1], "spi_mosx") and matches(rows[1], "spi_miso")
     assert not matches(rows[1], "spi_mos") and not matches(rows[1], "spi_mosii")
 
-    # brackets and dots are literal
+    # check that brackets are literal
     rows = floorplan.read_pad_table(CASES / "pads_brackets.csv")
     assert matches(rows[0], "spi_mos[i]") and not matches(rows[0], "spi_mosi")
 
@@ -197,7 +197,7 @@ def test_committed_pad_table():
 
 
 def test_committed_pad_table_on_the_capture_chain():
-    # captured from the pad, rise_sample and fall_sample from captured, fall_held from fall_sample
+    # build the capture chain of the recorder for each of the 16 bits
     rows = floorplan.read_pad_table(ROOT / "flow" / "pad_registers.csv")
     anchors, drivers, expected = {}, {}, {}
     for bit in range(16):
@@ -207,8 +207,9 @@ def test_committed_pad_table_on_the_capture_chain():
         anchors.update({cell: name for name, cell in cells.items()})
         drivers.update({captured: pad, rise: captured, fall: captured, held: fall})
         expected.update({captured: (pad, 0), rise: (pad, 1), fall: (pad, 1), held: (pad, 2)})
-    anchors["control.recorder.controller.read_data_TRELLIS_FF_Q"] = "control.recorder.controller.read_data"
-    drivers["control.recorder.controller.read_data_TRELLIS_FF_Q"] = "control.recorder.controller.rise_sample_TRELLIS_FF_Q_0"
+    reader = "control.recorder.controller.read_data_TRELLIS_FF_Q"
+    anchors[reader] = "control.recorder.controller.read_data"
+    drivers[reader] = "control.recorder.controller.rise_sample_TRELLIS_FF_Q_0"
     assert floorplan.pad_registers(rows, anchors, drivers) == expected
 
 
@@ -272,7 +273,7 @@ def test_two_pads_in_one_column_share_a_tile():
 
 
 def test_second_control_set_goes_to_another_tile():
-    # stage first, then name; d = 2 ties go to smaller |dx| first, then smaller x
+    # Registers go by stage, then by name. Ties at a distance of 2 go to the smaller |dx|, then the smaller x.
     chains = {"cap": ("pad", 0), "rise": ("pad", 1), "fall": ("pad", 1), "held": ("pad", 2)}
     control_sets = {"cap": "read", "rise": "core", "fall": "core inverted", "held": "core"}
     sites = floorplan.pad_sites(chains, {"pad": (10, 0)}, tiles((9, 1), (10, 1), (11, 1), (10, 2), (10, 3)),
@@ -356,13 +357,13 @@ def test_nextpnr_fixes_pad_registers_beside_their_pads(pad_case, tmp_path):
              re.findall(r"floorplan: pad register (\S+): (\S+), stage (\d+) from (\S+)", result.stdout)}
     assert len(fixed) == 64
 
-    # every fixed register stays on its site
+    # check that every fixed register stays on its site
     module = next(iter(json.loads((tmp_path / "placed.json").read_text())["modules"].values()))
     cells = module["cells"]
     for name, (bel, _, _) in fixed.items():
         assert cells[name]["attributes"]["NEXTPNR_BEL"] == bel, name
 
-    # each capture register is in a logic tile nearest its pad
+    # find the logic tiles nearest each pad
     def tile(bel):
         return tuple(map(int, BEL.match(bel).groups()))
 
@@ -385,7 +386,7 @@ def test_nextpnr_fixes_pad_registers_beside_their_pads(pad_case, tmp_path):
     for position, placed in shared.items():
         assert len(set(placed)) == 1, f"capture registers of the pads at {position} in several tiles"
 
-    # one clock and set/reset in each tile that holds a pad register
+    # check one clock and set/reset in each tile of a pad register
     for position in {tile(bel) for bel, _, _ in fixed.values()}:
         keys = {(tuple(cell["connections"].get("CLK", [])), cell["parameters"].get("CLKMUX"),
                  tuple(cell["connections"].get("LSR", [])), cell["parameters"].get("LSRMUX"))

@@ -338,7 +338,7 @@ def test_release_lines_must_be_there_once(repo, edit, message):
 # release refuses a dirty tree first
 
 def make(root, *args):
-    # keep the settings of a make that runs these tests out of the scratch repository's make
+    # drop the settings of a make that runs these tests
     env = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     return run(["make", "--no-print-directory", *args], cwd=root, env=env)
 

@@ -75,7 +75,7 @@ def test_good_seeds_pass(run_script):
     assert not failures(result.stderr)
     assert last_line(result.stdout) == (4, 4, 2.7)
 
-    # one summary row per seed
+    # check one summary row per seed
     rows = summary(result.stdout)
     assert list(rows) == ["seed1", "seed2", "seed3", "seed4"]
     assert rows["seed1"] == ["0.90 to 3.30", "2.40", "0.30", "pass"]
@@ -85,7 +85,7 @@ def test_good_seeds_pass(run_script):
         assert float(below) == pytest.approx(2.7 - SPREADS[name], abs=0.005)
         assert result_cell == "pass"
 
-    # a per-bit table of each seed
+    # check a per-bit table of each seed
     bits = bit_rows(result.stdout)
     assert len(bits) == 4 * 16
     assert [int(bit) for bit, _, _, _ in bits] == list(range(16)) * 4
@@ -93,7 +93,7 @@ def test_good_seeds_pass(run_script):
     assert ("11", "3.10", "3.30", "control.recorder.controller.captured_TRELLIS_FF_Q_11/M") in bits
     assert ("7", "1.84", "2.04", "control.recorder.controller.captured_TRELLIS_FF_Q_7/DI") in bits
 
-    # the I/O logic to pad delays of each seed
+    # check the I/O logic to pad delays of each seed
     outputs = [line for line in result.stdout.splitlines() if "I/O logic to pad" in line]
     assert len(outputs) == 4
     for line in outputs:
@@ -190,7 +190,7 @@ def test_bad_sdf_fails_and_the_next_is_still_read(run_script, case):
     for pattern in BAD[case](path):
         assert re.search(pattern, reason), f"{pattern} not in {reason!r}"
 
-    # the good seed after it is still read and judged
+    # check that the good seed after it is still read and judged
     rows = summary(result.stdout)
     assert rows["bad"][3].startswith("FAIL")
     assert rows["seed2"][1:] == ["2.05", "0.65", "pass"]
