@@ -91,9 +91,6 @@ ooc:
 	[ $${PIPESTATUS[0]} -eq 0 ] && [ $$status -eq 0 ]
 
 # Release: full-size runs from a clean checkout
-# Place and route comes first, because it is the longest stage and make starts
-# prerequisites from the left. Run it with -j8 so that place and route gets a
-# job as soon as synthesis ends.
 release: clean-tree
 	$(MAKE) release-stages
 	$(PYTHON) flow/usercode.py --require-clean
@@ -103,6 +100,9 @@ release: clean-tree
 clean-tree:
 	$(PYTHON) flow/usercode.py --require-clean
 
+# Place and route comes first, because it is the longest stage and make starts
+# prerequisites from the left. Run it with -j8 so that place and route gets a
+# job as soon as synthesis ends.
 release-stages: timing crossings sdram-pins picture bitstream release-sim release-long coverage netlist-smoke four-state
 
 release-sim:

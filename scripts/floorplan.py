@@ -653,9 +653,11 @@ def fix_pad_registers(ctx, chains):
     tile_bels = {tile: [name for _, name in sorted(bels)] for tile, bels in tile_bels.items()}
     pad_locations, control_sets = {}, {}
     for name, (pad, _) in chains.items():
-        if pad not in ctx.cells:
+        # nextpnr names the buffer of a top-level port after the port
+        packed_pad = pad if pad in ctx.cells else f"{pad}$tr_io"
+        if packed_pad not in ctx.cells:
             raise FloorplanError(f"pad registers: pad {pad} is not in the packed design")
-        match = re.match(r"X(\d+)/Y(\d+)/", attributes(ctx.cells[pad]).get("BEL", ""))
+        match = re.match(r"X(\d+)/Y(\d+)/", attributes(ctx.cells[packed_pad]).get("BEL", ""))
         if not match:
             raise FloorplanError(f"pad registers: pad {pad} has no site")
         pad_locations[pad] = (int(match[1]), int(match[2]))

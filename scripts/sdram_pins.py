@@ -58,7 +58,7 @@ def read(path):
             match = INTERCONNECT.match(line)
             if match:
                 source, sink = unescape(match[1]), unescape(match[2])
-                values = [int(match[index]) / 1000 for index in range(3, 9)]
+                values = [int(match[index]) for index in range(3, 9)]
                 low, high = min(values), max(values)
                 pad = DATA_PAD.match(source)
                 if pad and sink.rsplit("/", 1)[-1] in ("M", "DI"):
@@ -128,22 +128,26 @@ def main():
         print("|---|---|---|")
         for bit in sorted(capture):
             low, high, sink = capture[bit]
-            print(f"| {bit} | {low:.2f} to {high:.2f} | {sink} |")
+            print(f"| {bit} | {low / 1000:.2f} to {high / 1000:.2f} | {sink} |")
+
+        # compare in whole picoseconds, as the SDF gives them
         low = min(value[0] for value in capture.values())
         high = max(value[1] for value in capture.values())
         spread = high - low
-        out_low = min(value[0] for value in output.values())
-        out_high = max(value[1] for value in output.values())
-        print(f"{name}: pad to capture register {low:.2f} to {high:.2f} ns, spread over the {DATA_BITS} bits "
-              f"{spread:.2f} ns; I/O logic to pad {out_low:.2f} to {out_high:.2f} ns over {len(output)} outputs")
-        if round(spread, 2) > bound:
-            print(f"sdram_pins: FAIL: {name}: spread {spread:.2f} ns above the bound of {bound:.2f} ns",
+        out_low = min(value[0] for value in output.values()) / 1000
+        out_high = max(value[1] for value in output.values()) / 1000
+        print(f"{name}: pad to capture register {low / 1000:.2f} to {high / 1000:.2f} ns, spread over the "
+              f"{DATA_BITS} bits {spread / 1000:.2f} ns; I/O logic to pad {out_low:.2f} to {out_high:.2f} ns "
+              f"over {len(output)} outputs")
+        if spread > round(bound * 1000):
+            print(f"sdram_pins: FAIL: {name}: spread {spread / 1000:.2f} ns above the bound of {bound:.2f} ns",
                   file=sys.stderr)
             failures += 1
             result = "FAIL"
         else:
             result = "pass"
-        rows.append((name, f"{low:.2f} to {high:.2f}", f"{spread:.2f}", f"{bound - spread:.2f}", result))
+        rows.append((name, f"{low / 1000:.2f} to {high / 1000:.2f}", f"{spread / 1000:.2f}",
+                     f"{(round(bound * 1000) - spread) / 1000:.2f}", result))
 
     print("| Run | Pad to capture register (ns) | Spread (ns) | Below the bound (ns) | Result |")
     print("|---|---|---|---|---|")
