@@ -77,11 +77,11 @@ def test_committed_table_reads():
 
 
 def place(netlist, table, out, lpf=DESIGN / "flow_case.lpf", committed_pads=False):
-    # The flow test design has no pad cell of its own, and nextpnr names the pad of a port after
-    # the port with a suffix, so its pad registers are turned off. The pad case takes the
-    # committed table, as make pnr does.
+    # The flow test design's pad register sits behind a top-level port, whose pad nextpnr names
+    # after the port with a suffix. The pad case takes the committed table, as make pnr does.
     out.mkdir(parents=True, exist_ok=True)
-    environment = dict(os.environ, FLOORPLAN=str(table), FLOORPLAN_NETLIST=str(netlist), FLOORPLAN_PADS="")
+    environment = dict(os.environ, FLOORPLAN=str(table), FLOORPLAN_NETLIST=str(netlist),
+                       FLOORPLAN_PADS=str(CASES / "pads.csv"))
     if committed_pads:
         del environment["FLOORPLAN_PADS"]
     command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--threads", "1",
@@ -97,6 +97,10 @@ def test_nextpnr_keeps_cells_in_their_regions(netlist, tmp_path):
     log = (tmp_path / "nextpnr.log").read_text()
     assert result.returncode == 0, log[-3000:]
     assert re.search(r"floorplan: region sorter: \d+ cells bound to X40..49 Y40..49", result.stdout + log)
+    fixed = re.search(r"floorplan: pad register (\S+): (X\d+/Y\d+/\S+), stage 0 from bcr\n", result.stdout + log)
+    assert fixed and "floorplan: 1 pad registers fixed beside 1 pads" in result.stdout + log
+    placed_cells = next(iter(json.loads((tmp_path / "placed.json").read_text())["modules"].values()))["cells"]
+    assert placed_cells[fixed[1]]["attributes"]["NEXTPNR_BEL"] == fixed[2]
 
     # check every bound cell against its rectangle
     regions = {region.name: region for region in floorplan.read_table(CASES / "regions.csv")}
