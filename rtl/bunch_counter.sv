@@ -65,20 +65,24 @@ module bunch_counter (
   // them and the placer can put each one beside its loads. Each copy finds the BCR edge from
   // the I/O cell's sample against a register of its own, so the sample's route across the die
   // ends in one gate. The copies see the same BCR edge, so they always equal pass.
+  // Each next-state bit is written as a gated term rather than a clear to 0, because synthesis
+  // turns a clear into the flip-flop's set/reset input. That put two gates and a set/reset route
+  // at the far end of the BCR route, the worst clk_core path of every release. As a gated term
+  // each bit is one LUT4 in the slice of its flip-flop.
   localparam int PASS_COPIES = 7;
 
   logic [PASS_COPIES-1:0][1:0] pass_copy;
   logic [PASS_COPIES-1:0]      copy_bcr_previous;
 
   for (genvar copy = 0; copy < PASS_COPIES; copy++) begin : gen_pass_copy
-    logic copy_bcr_rise;
+    logic copy_counting;
 
-    assign copy_bcr_rise = bcr_sample && !copy_bcr_previous[copy];
+    assign copy_counting = !(bcr_sample && !copy_bcr_previous[copy]) && pass_copy[copy] != 2'd2;
 
     (* keep *)
     always_ff @(posedge clk_core) begin
       copy_bcr_previous[copy] <= bcr_sample;
-      pass_copy[copy] <= (copy_bcr_rise || pass_copy[copy] == 2'd2) ? 2'd0 : pass_copy[copy] + 2'd1;
+      pass_copy[copy] <= {copy_counting && pass_copy[copy] == 2'd1, copy_counting && pass_copy[copy] == 2'd0};
     end
 
     initial begin
