@@ -235,3 +235,13 @@ was worked through against the specification and the RTL as they stand.
      - high
      - Bank 8 is at 3.3 V for a 3.3 V serial NOR flash read in master SPI mode. :doc:`pinout` and :doc:`handoff` give the configuration interface, with each fact's source or marked assumed.
      - ``make pins`` (bank 8 at other than 3.3 V and the configuration pins are checked, with bad tables), and the configuration rows of :doc:`pinout` and :doc:`handoff`.
+   * - LR-24
+     - The SDRAM read capture spread had no bound. With the capture registers left to the placer it grew from 1.77 ns (release 1.1) to 2.38 ns (release 1.2), read on the committed seed only, and a placement that closed the read window would have passed the release run.
+     - high
+     - :doc:`timing_budget` derives the largest spread, 2.7 ns, from the margin that each side of the capture setting needs. ``flow/pad_registers.csv`` fixes the capture registers and the two ``clk_core`` stages behind them in the tiles beside their pads, and ``make sdram-pins`` checks every seed against the bound.
+     - ``tests/flow/test_sdram_pins.py`` (a seed above the bound, 1 ps above it, a missing SDF, a missing or doubled data bit, an unparsed line, a truncated SDF, a budget without its bound), run in CI, and the spread of all four seeds in the release 1.3 run.
+   * - LR-25
+     - ``make release`` checked for uncommitted build inputs only after its last stage, so a dirty tree cost a whole release run before it was refused.
+     - low
+     - ``make release`` runs the check as ``clean-tree`` before it starts the stages, and again at the end.
+     - ``tests/flow/test_pack.py`` (``make clean-tree`` on a dirty and a clean scratch repository, and the order of ``make -n release``) and the dirty-clone run in the release 1.3 run record.

@@ -93,6 +93,21 @@ block RAM row 22 so that their two memories have sites inside the region.
 The column feed gets the whole middle, because it reads all four receivers
 and feeds all four engines.
 
+The SDRAM read data are the one place where single registers are fixed.
+``flow/pad_registers.csv`` names the ``clk_read`` capture register, the two
+``clk_core`` registers that take its output on the rising and the falling
+edge, and the hold register behind the falling one. The pre-place script
+follows each register's data input back to its pad and fixes it in the
+logic tile nearest that pad, capture registers first, and gives each tile
+one clock and set/reset only. Every capture register then lies in row 2
+straight below its pad, whatever the seed. Left to the placer inside the
+control region, whose left edge is column 30 while data bits 0 to 11 enter
+at columns 6 to 20, the capture registers ended up 40 and more columns from
+some pads, and the spread of the 16 bits went from 1.77 ns in release 1.1
+to 2.38 ns in release 1.2 (:doc:`timing_budget`, SDRAM). The sample and hold
+registers are fixed too, because the crossing into ``clk_core`` allows
+2.0 ns and the falling-edge register passes its word on half a period later.
+
 Sizing
 ------
 
