@@ -3,7 +3,7 @@ Hand-off to the board and firmware teams
 
 This is what you need to lay out the board, load the image and bring it up.
 It points into the other documents rather than repeating them. The image is
-release 1.2, commit ``2a4f404``. Its release run is ``runs/026-release.md``,
+release 1.3, commit ``69bb7cd``. Its release run is ``runs/028-release.md``,
 and the README's status and known issues say what it meets and what not.
 
 Pins and banks
@@ -54,8 +54,8 @@ their own pull-ups, and the ten unused bank 8 pins stay unconnected.
 Flash and boot settings
 -----------------------
 
-The flash must hold the compressed image, which takes 1,446,754 bytes (about
-11.6 Mbit) in release 1.2 and is written to the flash as the ``.bit`` file is,
+The flash must hold the compressed image, which takes 1,444,090 bytes (about
+11.6 Mbit) in release 1.3 and is written to the flash as the ``.bit`` file is,
 from address 0. A
 16 Mbit flash holds it, and 32 Mbit leaves room for an uncompressed image of
 the 85k device (13,294 frames of 1,136 bits, about 15.1 Mbit, plus the block
@@ -70,7 +70,7 @@ on hand).
 The pack command writes the boot settings into the bitstream from
 ``flow/boot.env``: fast read, a 62.0 MHz master clock and compression.
 :doc:`spec` (Configuration and identification) argues the clock. The release
-1.2 image loads in 0.187 s at 62.0 MHz, one bit per clock, under the 0.5 s
+1.3 image loads in 0.186 s at 62.0 MHz, one bit per clock, under the 0.5 s
 that the specification allows.
 
 Clocks and resets
@@ -98,28 +98,30 @@ must meet the figures marked assumed there, in particular:
 - the skew between the lines of one backplane link (the alignment rule),
 - the ``bcr`` arrival window against ``bunch_clk``,
 - the SDRAM trace delays, which the read capture setting then absorbs,
+- the SDRAM read capture figures marked assumed (board skew between data
+  lines, input buffer and ``clk_read`` skew, jitter and drift after bring-up),
 - the output link's pair-to-pair skew at the receiver.
 
 Release image
 -------------
 
-The bitstream is not kept in the repository. Release 1.2 is built from commit
-``2a4f404``:
+The bitstream is not kept in the repository. Release 1.3 is built from commit
+``69bb7cd``:
 
 ================  ==========================================================
 Property          Value
 ================  ==========================================================
-USERCODE          0x0102907d (release 1.2, tree digest 0x907d, bit 31 clear)
-``VERSION``       0x00000102
+USERCODE          0x0103d417 (release 1.3, tree digest 0xd417, bit 31 clear)
+``VERSION``       0x00000103
 ``ID``            0x544D4801
-Size              1,446,754 bytes, compressed
-SHA-256           begins ``fb11da4b571ff875``
+Size              1,444,090 bytes, compressed
+SHA-256           begins ``e82c162ba492fb48``
 Boot settings     fast read (0Bh), master clock 62.0 MHz, compression on
 ================  ==========================================================
 
 ``scripts/check_bitstream.py`` read these boot settings and the USERCODE back
 from the release bitstream in the release run. To build it again, run this
-from a clean clone of ``2a4f404`` or of any later commit that gives the same
+from a clean clone of ``69bb7cd`` or of any later commit that gives the same
 USERCODE:
 
 ::
@@ -189,7 +191,7 @@ Bring the board up in this order:
    bit 31 marks an image built from uncommitted inputs.
 #. Release ``board_rst_n`` and read ``VERSION`` over SPI before any other
    register. It answers without the bunch clock and the PLL, and must read
-   0x00000102 for release 1.2. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
+   0x00000103 for release 1.3. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
    and their records differ in bits 47 to 70.
 #. Apply ``bunch_clk`` and read ``STATUS`` until bit 0 (PLL locked) is set.
 #. Write ``ORBIT_LENGTH`` and start sending BCRs. ``RUN_STATUS.running`` rises

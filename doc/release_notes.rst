@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 fixes the placement of the SDRAM read capture and bounds it on
+every seed. The record, the register map, the latency, the output link and
+the boot settings are those of release 1.2, and ``VERSION`` reads
+0x00000103. It is made from commit ``69bb7cd``, whose release run from a
+clean checkout (``runs/028-release.md``) passed every stage. Every clock is
+met on all four seeds with hold checked, every record of the 31 test runs
+and of the 1,000-event run equals the model at its ``clk_tx`` cycle, and the
+boot settings and the USERCODE 0x0103d417 were read back from the release
+bitstream.
+
+SDRAM read capture
+~~~~~~~~~~~~~~~~~~
+
+- ``flow/pad_registers.csv`` fixes the 16 ``clk_read`` capture registers
+  and the ``clk_core`` registers behind them in the logic tiles beside their
+  data pads. The pad to capture register delays are 0.62 to 0.78 ns on all
+  four seeds, a spread of 0.15 ns, where release 1.2 had 1.76 to 2.49 ns
+  depending on the seed. The crossing into ``clk_core`` takes 0.30 to
+  0.52 ns against 2.0 ns.
+- :doc:`timing_budget` derives the largest spread that leaves each side of
+  the capture setting its 1.59 ns of margin, 2.7 ns, and says what the routed
+  figure leaves out. ``make sdram-pins`` checks every seed of the run against
+  it and fails on a missing SDF or data bit and on any line it cannot parse.
+- The bring-up sweep in :doc:`interface` no longer gives 23 settings as the
+  longest passing run, because the SDRAM's own eye is usually wider than the
+  data sheet's worst case. A board within the budget passes at least 8.
+
+Closure and flow
+~~~~~~~~~~~~~~~~
+
+- Each pass copy of the bunch counter counts with a gated next state, so the
+  BCR route from the left-side pin ends in one LUT in the copy's slice
+  instead of two gates and a set/reset route. That route was the worst
+  ``clk_core`` path of every earlier release and is the worst of no seed in
+  this one. ``clk_core`` reaches 128.63 to 134.92 MHz.
+- ``make release`` refuses a tree with uncommitted build inputs before its
+  first stage, not after its last. ``scripts/floorplan.py`` is now one of the
+  build inputs that the USERCODE digest covers.
+
 Release 1.2
 -----------
 

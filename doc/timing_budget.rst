@@ -144,15 +144,21 @@ settings.
 seed's spread is above 2.7 ns, when an SDF, a data bit or the bound row above
 is missing, or when a line of an SDF is not one that nextpnr writes.
 
+The release 1.3 run gives the same figures on all four seeds, because the
+registers sit on the same sites and take the same routes:
+
 =====================================  ===============  ==========================================
-Seed                                   Spread           Margin each side
+Figure                                 Value            Note
 =====================================  ===============  ==========================================
-RESULTS
+Pad to capture register                0.62 to 0.78 ns  routed, seeds 1 to 4
+Spread over the 16 data bits           0.15 ns          routed, seeds 1 to 4, bound 2.7 ns
+Margin each side of the setting        2.88 ns          (5.9 - 0.15) / 2, 1.29 ns above the 1.59 ns needed
+Capture register to ``clk_core``       0.30 to 0.52 ns  routed, seed 1, bound 2.0 ns (:doc:`clocking`)
 =====================================  ===============  ==========================================
 
-Release 1.2 (run 026), with the capture registers left to the placer, had
-spreads of 2.38, 2.49, 1.94 and 1.76 ns on seeds 1 to 4. The capture data
-reach ``clk_core`` within the crossing bound given in :doc:`clocking`.
+Release 1.2 (run 026), with the capture registers left to the placer inside
+the control region, had spreads of 2.38, 2.49, 1.94 and 1.76 ns on seeds 1 to
+4, and release 1.1 (run 020) 1.77 ns on seed 1.
 
 SPI
 ---

@@ -44,9 +44,9 @@ against the model, synthesizes the whole design, packs it for the device,
 routes a small design and packs it with the release's pack command
 (`flow/pack.sh`) and reads its boot settings back, and checks that every
 planted fault in `tests/mutants/table.csv` is caught. `.ci/run` from a
-clean clone of commit `9af61ae` with an empty HOME passed in 19 minutes on
-the 15-core machine while a place and route job shared it, and in 23 minutes
-at `2a4f404` beside the release run (`runs/024-ci.md`).
+clean clone of commit `3f5922e` with an empty HOME passed in 11 minutes on
+the 15-core machine while four place and route jobs shared it
+(`runs/029-ci.md`).
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -54,13 +54,15 @@ The full-size runs are one target, run from a clean checkout at a release:
 make -k -j8 release
 ```
 
-It runs place and route on four seeds side by side with the floorplan, the
-timing and crossing reports, the routed SDRAM pin delays (`make sdram-pins`),
-the placement picture, the bitstream with its boot settings and USERCODE read
+It first refuses a tree with uncommitted build inputs (`make clean-tree`).
+It then runs place and route on four seeds side by side with the floorplan,
+the timing and crossing reports, the SDRAM read capture spread of every seed
+against the bound of `doc/timing_budget.rst` (`make sdram-pins`), the
+placement picture, the bitstream with its boot settings and USERCODE read
 back (`scripts/check_bitstream.py`), every test case and scenario in the
 top-level testbench, the 1,000-event run at full rate (`make release-long`),
-line coverage, the netlist smoke test and the four-state run in Icarus, and it
-refuses a tree with uncommitted build inputs. The release run of 1.2 took
+line coverage, the netlist smoke test and the four-state run in Icarus. The
+release run of 1.2 took
 112 minutes from a clean clone, the first 23 of them beside a CI run and a
 rebuild (`runs/026-release.md`). `make tb-plants` plants the abort and the SPI
 local decode of release 1.1 back into copies of the RTL and fails unless a
@@ -82,44 +84,43 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 is made from commit `2a4f404`. Its release run from a clean
-checkout (`make -k -j8 release`, `runs/026-release.md`) passed every stage,
+Release 1.3 is made from commit `69bb7cd`. Its release run from a clean
+checkout (`make -k -j8 release`, `runs/028-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-first release run, of `e9842ed`, failed in its coverage stage on a fault of
-the testbench runner (`runs/023-release-attempt.md`). The commits after
-`2a4f404` change documents and run records only, so the USERCODE and the
-bitstream are unchanged (`runs/026-release.md`, Rebuild).
+commits after `69bb7cd` change documents and run records only, so the
+USERCODE and the bitstream stay those of the release.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 133.23, 128.24, 129.02 and 129.63 MHz against 120; clk_capture 174.46, 175.59, 173.58 and 186.99 MHz against 160; clk_tx 351.99 to 373.83 MHz against 120; spi_sck 120.05 to 124.50 MHz against 20. Seed 1 is committed | run 026 |
-| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 026, `tests/flow/test_hold.py` |
-| Every crossing within its routed bound | 1,821 crossings on seed 1, none failing; the output word 0.31 to 0.83 ns against 2.9 ns | run 026 |
-| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 10 scenarios (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor), 31 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 026 |
-| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 026 |
-| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 026 |
-| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 026, run 025 |
-| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 026, `tests/model/test_release_records.py` |
-| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 026, `arrival` scenario |
-| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 026, `sdram_bringup` scenario |
-| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad; read data 1.17 to 3.55 ns from pad to capture register, a spread of 2.38 ns over the 16 bits | run 026 seed 1 |
-| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 026, run 025 |
-| Boot settings and USERCODE read back | release bitstream: USERCODE 0x0102907d, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 026, `make pack-check` |
-| Configuration time under 0.5 s | 1,446,754 bytes at 62.0 MHz, one bit per clock: 0.187 s (0.298 s at 38.8 MHz) | run 026 |
-| `VERSION` register | reads 0x00000102 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 026, `make ci` |
-| A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from clean clones of `9af61ae`, the document commit after the release, and of `6145c6e`, whose build inputs equal the release's and whose other files differ, gave USERCODE 0x0102907d and the release bitstream byte for byte | run 026 |
+| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 133.69, 131.06, 128.63 and 134.92 MHz against 120; clk_capture 181.92, 179.82, 188.68 and 180.38 MHz against 160; clk_tx 312.40 to 344.83 MHz against 120; spi_sck 116.43 to 127.45 MHz against 20. Seed 1 is committed. No allow option is used | run 028 |
+| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 028, `tests/flow/test_hold.py` |
+| Every crossing within its routed bound | 1,821 crossings on seed 1, none failing; the output word 0.31 to 0.73 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns | run 028 |
+| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 10 scenarios (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor), 31 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 028 |
+| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 028 |
+| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 028 |
+| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 028, run 025 |
+| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 028, `tests/model/test_release_records.py` |
+| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 028, `arrival` scenario |
+| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 028, `sdram_bringup` scenario |
+| SDRAM read capture spread within the budget on every seed | read data 0.62 to 0.78 ns from pad to capture register on all four seeds, a spread of 0.15 ns against the largest spread of 2.7 ns that `doc/timing_budget.rst` derives (2.38, 2.49, 1.94 and 1.76 ns in release 1.2); the check fails on its bad inputs in CI | run 028, run 027, `tests/flow/test_sdram_pins.py` |
+| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad on every seed | run 028 |
+| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 028, run 025 |
+| Boot settings and USERCODE read back | release bitstream: USERCODE 0x0103d417, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 028, `make pack-check` |
+| Configuration time under 0.5 s | 1,444,090 bytes at 62.0 MHz, one bit per clock: 0.186 s (0.298 s at 38.8 MHz) | run 028 |
+| `VERSION` register | reads 0x00000103 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 028, `make ci` |
+| A release refuses a dirty tree first | `make -k -j8 release` in a clean clone of `69bb7cd` with one uncommitted RTL line stopped in `clean-tree` after 0.3 s, before any stage | run 028 |
 | Line coverage of 90% | 97.0% (2,368 of 2,441 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4% | run 026 |
-| Smoke test on the synthesized netlist | every record matches, 171 checks | run 026 |
-| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 026 |
-| Bitstream packs | seed 1, 1,446,754 bytes, SHA-256 beginning `fb11da4b571ff875` | run 026 |
-| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions | run 026, `doc/floorplan.rst` |
+| Smoke test on the synthesized netlist | every record matches, 171 checks | run 028 |
+| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 028 |
+| Bitstream packs | seed 1, 1,444,090 bytes, SHA-256 beginning `e82c162ba492fb48` | run 028 |
+| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 028, `doc/floorplan.rst` |
 | Out-of-context margin of a third | every unit on both seeds; of the units changed for release 1.2, the record builder 187.1 and 168.5 MHz against 160, the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture`, the register block 188.7 and 191.6 MHz against 160, the SPI slave 141.5 and 128.6 MHz against 27 | runs 018, 022 and 026 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
 | Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants`; 10 of 10 in `tb/unit/control/mutation.sh` | `make ci`, run 025 |
-| CI from a clean clone with an empty HOME | every stage passed at `2a4f404` in 23 minutes while the release run shared the machine, and at `9af61ae` in 19 minutes beside a rebuild | run 024 |
-| Design review findings covered | DR-1 to DR-8, LR-1 to LR-23, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
+| CI from a clean clone with an empty HOME | every stage passed at `3f5922e` in 11 minutes beside four place and route jobs | run 029 |
+| Design review findings covered | DR-1 to DR-8, LR-1 to LR-25, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
 
@@ -134,12 +135,13 @@ known weakness and every part not yet built.
 
 | Item | Reason |
 |---|---|
-| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side. The copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. A copy held in the builder region missed clk_core by 0.03 ns (run 017), and a copy that shared the main counter's edge detect missed by 0.24 ns (run 019). In run 026 this route is the worst clk_core path of seeds 1 and 3 (7.51 and 7.75 ns, 87% and 88% routing, 0.83 and 0.58 ns of slack). The builder's abort no longer takes this route (BR-3). |
+| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side, and the copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. It was the worst clk_core path of every release up to 1.2 and of seed 1 of run 027 (0.39 ns of slack), where it ended in two gates and a set/reset route. Each copy now counts with a gated next state, so the route ends in one LUT in the copy's slice. In run 028 the longest BCR route is 5.65 to 5.84 ns on the four seeds (6.08 to 6.56 ns to the first of the two gates in run 026), and it is the worst path of no seed. The route itself still crosses the die, because the pin plan puts `bcr` on the left side. |
 | Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold rests on nextpnr's model | nextpnr checks hold after routing within each clock edge and between related clocks, but gives every global clock net zero delay, so there is no clock skew inside a domain, and since the smallest clock-to-output of the database (328 ps) exceeds its largest hold time (323 ps), no path on one global clock can fail. The I/O cell registers have fixed figures in nextpnr (hold 0), routes use their maximum delay in the early analysis too, and one corner is analysed. A clock taken through a LUT onto a global buffer is timed without its route into the buffer (`tests/cases/flow/hold`, `global`). Hold inside a domain against real clock skew is therefore not verified by any run, and no hold tolerance is derived from the shortest paths, because nextpnr's single slow corner and maximum route delays would overstate it (BR-5). The timing summary takes the version of the installed nextpnr as that of the logs, because the logs do not name it. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |
 | Out-of-context runs do not time paths from ports | A unit's inputs are unconstrained out of context. The column feed's send count from `bcn` was such a path and showed up only in the full device (run 007). The lanes block is timed with the full floorplan's multiplier regions, because left free its 80 multipliers spread over the die and it reached only 151.2 and 150.3 MHz (run 018). |
-| SDRAM read data registers are in the fabric | An ECP5 I/O cell has one clock. The output, mask and enable registers take the I/O cells on `clk_core`, so the read data registers on `clk_read` stay in the fabric, with a routed spread of 2.38 ns over the 16 bits on seed 1 of run 026 (1.77 ns in run 020). `doc/timing_budget.rst` now uses this spread, which leaves 1.4 ns each side of the capture setting. `make sdram-pins` reports the spread but compares it with no bound, so a placement with a larger spread would pass the release run. The I/O cell clock-to-output and buffer delays are assumed (`doc/timing_budget.rst`). |
+| SDRAM read data registers are in the fabric | An ECP5 I/O cell has one clock. The output, mask and enable registers take the I/O cells on `clk_core`, so the read data registers on `clk_read` stay in the fabric, fixed beside their pads by `flow/pad_registers.csv`. The read capture budget (`doc/timing_budget.rst`) rests on assumed figures for the board skew between data lines, the input buffer skew, the `clk_read` skew over the 16 registers, its jitter and the drift after bring-up, because nextpnr models none of them. The I/O cell clock-to-output and buffer delays are assumed too. |
+| Pad register table and region table repeat their reading code | `read_pad_table` in `scripts/floorplan.py` repeats the file, header and field checks of `read_table`. They were not merged after the release run, because the script is a build input and a change would move the USERCODE of the document commits away from the release's. |
 | PLL dynamic phase details are assumed | The select encoding, direction, pulse widths of PHASESTEP and PHASELOADREG, and the return to the static phase after a relock are taken from the primitive's port list and marked as assumptions in `doc/clocking.rst`, because the ECP5 sysCLOCK PLL/DLL Design and Usage Guide was not available to the search tool. The simulation model follows the same assumptions. |
 | Bank VCCIO is written after routing | nextpnr sets a bank's VCCIO only from its outputs. `scripts/bank_vccio.py` writes the `BANK_VCC` of the LPF into the routed configuration for banks 3, 6 and 7. Bank 8 gets 3.3 V from nextpnr because of `flash_cs_n`. The effect on the 100 ohm termination of `bcr` in bank 7 has not been measured on a board. |
 | Configuration pins are partly assumed | The balls of CCLK, PROGRAMN, INITN, DONE, CFG_0 to CFG_2 and the JTAG pins, every strap and pull-up, the flash's WP# and HOLD# pull-ups, the way the flash is written and the 150 uA pull-down behind the chip select argument come from no Lattice document on hand, because the ECP5 and ECP5-5G sysCONFIG Usage Guide, the family data sheet and the ECP5U-85 pinout file were not available. They are marked assumed in `doc/pinout.rst` and `doc/handoff.rst`, and must be checked before layout. Only the three bank 8 PIOs come from the Trellis database. |
