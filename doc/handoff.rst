@@ -128,9 +128,9 @@ USERCODE:
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
-This command, run from clean clones of ``9af61ae`` and ``6145c6e``, whose
-build inputs equal those of ``2a4f404``, gave the release bitstream byte for
-byte on the same machine and tools. The tool versions of the release run are:
+This command, run from a clean clone of ``0281973``, whose build inputs
+equal those of ``69bb7cd``, gave the release bitstream byte for byte on the
+same machine and tools. The tool versions of the release run are:
 
 ==================  ==========================================
 Tool                Version

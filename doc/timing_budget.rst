@@ -121,8 +121,7 @@ Data eye at the SDRAM pins             5.9 ns           8.33 - 5.4 + 3.0
 Capture setting step                   0.26 ns          the centre is found to one step
 Board skew between data lines          0.2 ns           assumed
 Input buffer skew between data bits    0.1 ns           assumed, not in the SDF
-``clk_read`` skew over the 16          0.3 ns           assumed, nextpnr gives every clock pin 0 ns
-registers
+``clk_read`` skew, 16 registers        0.3 ns           assumed, nextpnr gives every clock pin 0 ns
 Capture register setup or hold         0.23 ns          SDF, setup 0.00 ns, hold 0.20 to 0.23 ns
 ``clk_read`` jitter                    0.1 ns           assumed, half of 0.2 ns peak to peak
 Drift after bring-up                   0.4 ns           assumed, temperature and supply
@@ -131,9 +130,9 @@ Largest read data spread               2.7 ns           5.9 - 2 x 1.59, rounded 
 =====================================  ===============  ==========================================
 
 The routed spread is the interconnect delay from each data pad's input buffer
-output to its capture register's data pin, taken as the lowest fast-corner
-figure and the highest slow-corner figure of the 16 bits, so it also holds the
-routes' own change between corners. It leaves out the input buffer, the
+output to its capture register's data pin, taken from the lowest minimum
+figure to the highest maximum figure that the SDF gives for the 16 bits, so it
+also holds the spread between nextpnr's minimum and maximum route delays. It leaves out the input buffer, the
 ``clk_read`` skew and the board, which are in the table as assumed figures.
 At the largest spread, the window that the bring-up sweep finds is at least
 5.9 - 2.7 - 0.2 - 0.1 - 0.3 - 0.23 - 0.2 = 2.17 ns wide (board, input buffer

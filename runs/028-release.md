@@ -130,9 +130,19 @@ At 62.0 MHz and one bit per clock the 11,552,720 bits load in 0.186 s.
 
 ## Rebuild
 
-`make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of the
-document commit that follows the release was started when this record was
-written, and its result follows in a later commit.
+`make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of `0281973`,
+the document and run record commit that follows the release, took 46 minutes
+beside its CI run (run 029) and gave USERCODE 0x0103d417 and the release
+bitstream byte for byte:
+
+```
+pack: USERCODE 0x0103d417 (from the build inputs in git)
+pack: wrote build/pnr/mht_top.bit (1444090 bytes)
+check_bitstream: expected USERCODE from git: release 1.3, tree digest 0xd417 of HEAD 0281973d0afd, clean
+check_bitstream: 0 differences
+e82c162ba492fb482ddb4ec62c273a563198d823f395bc4ecbdf3869ea42bab7  build/pnr/mht_top.bit
+e82c162ba492fb482ddb4ec62c273a563198d823f395bc4ecbdf3869ea42bab7  ../release-69bb7cd/build/pnr/mht_top.bit
+```
 
 Not checked by this run: hold against real clock skew (nextpnr has none),
 the SDRAM read capture figures that the budget marks assumed, the lockstep
