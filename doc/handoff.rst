@@ -102,6 +102,12 @@ must meet the figures marked assumed there, in particular:
   lines, input buffer and ``clk_read`` skew, jitter and drift after bring-up),
 - the output link's pair-to-pair skew at the receiver.
 
+In release 1.3 the SDRAM read data take 0.62 to 0.78 ns from pad to capture
+register on every seed of the release run, a spread of 0.15 ns against the
+budget's largest spread of 2.7 ns, which leaves 2.88 ns on each side of the
+capture setting where 1.59 ns is needed. The capture registers are fixed
+beside their pads (:doc:`floorplan`), so a rebuild places them the same way.
+
 Release image
 -------------
 
