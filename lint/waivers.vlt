@@ -34,3 +34,7 @@ lint_off -rule PINCONNECTEMPTY -file "*mht_top.sv" -match "*Q1*"
 
 // The SPI frame registers carry their reset values as configuration values as well.
 lint_off -rule PROCASSINIT -file "*spi_slave.sv"
+
+// A domain reset that is only used as a reset, or only used as data, leaves the other output open.
+lint_off -rule PINCONNECTEMPTY -file "*mht_top.sv" -match "*'sync_reset'*"
+lint_off -rule PINCONNECTEMPTY -file "*mht_top.sv" -match "*'clocked_reset'*"

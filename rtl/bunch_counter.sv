@@ -99,20 +99,16 @@ module bunch_counter (
   // copy the core reset once more for every region
   // Copy 0 resets the bunch counter itself, 1 the column feed, 2 to 5 the engines with their
   // lanes, 6 the sorter, 7 the sums, 8 the record builder, 9 the control unit and 10 the link
-  // receivers and the status flags. The copies assert with the synchronized reset and release
-  // one cycle after it, in the same cycle everywhere, so no region sees the release of another
-  // one early.
+  // receivers and the status flags. The copies take the clocked reset, so every region sees
+  // its assertion and its release in the same cycle.
   localparam int RESET_COPIES = 11;
 
   logic [RESET_COPIES-1:0] reset_copy;
 
   for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : gen_reset_copy
     (* keep *)
-    always_ff @(posedge clk_core or posedge rst_core)
-      if (rst_core)
-        reset_copy[copy] <= 1'b1;
-      else
-        reset_copy[copy] <= 1'b0;
+    always_ff @(posedge clk_core)
+      reset_copy[copy] <= rst_core;
 
     initial reset_copy[copy] = 1'b1;
   end

@@ -71,6 +71,45 @@ module column_feed
     end
   end
 
+  // mark the reads made on the current schedule
+  // Each stage of the send count carries a flag that is cleared in every stage at once while the
+  // core is stopped and when ALIGN_DELAY or ORBIT_LENGTH changes. Only an entry whose flag
+  // survived to the check was read on the count that the core now runs, so only such an entry
+  // may set the column index or count as good.
+  logic [17:0] schedule_seen;
+  logic        schedule_change;
+  logic        schedule_flush_now;
+  logic        next_current;
+  logic        difference_current;
+  logic        count_current;
+  logic        check_current;
+  logic        entry_current;
+
+  assign schedule_change = schedule_seen != {orbit_local, align_delay};
+  assign schedule_flush_now = !running || schedule_change;
+
+  always_ff @(posedge clk_core) begin
+    schedule_seen <= {orbit_local, align_delay};
+    if (rst_core || schedule_flush_now) begin
+      next_current       <= 1'b0;
+      difference_current <= 1'b0;
+      count_current      <= 1'b0;
+      check_current      <= 1'b0;
+      entry_current      <= 1'b0;
+    end else begin
+      if (pass == 2'd0)
+        next_current <= 1'b1;
+      if (pass == 2'd1)
+        difference_current <= next_current;
+      if (pass == 2'd2) begin
+        count_current <= difference_current;
+        check_current <= count_current;
+      end
+      if (pass == 2'd0)
+        entry_current <= check_current;
+    end
+  end
+
   // issue three word reads per BC
   assign link_read_enable = running;
   assign link_read_address = send_count[6:0];
@@ -185,8 +224,8 @@ module column_feed
                             : {column_counter_marks, column_counter_next, column_counter};
     pick_high = accepted[2] ? {adopt_column_marks[2], adopt_column_next[2], adopt_column[2]} : pick_last;
     {column_now_marks, column_now_next, column_now} = pick_low_found ? pick_low : pick_high;
-    first_found = |accepted;
-    column_ok = accepted & column_agrees;
+    first_found = |accepted && entry_current;
+    column_ok = accepted & column_agrees & {4{entry_current}};
   end
 
   // register the checked column
@@ -203,17 +242,15 @@ module column_feed
   // follow the link column index again after a schedule change
   // A new ALIGN_DELAY or ORBIT_LENGTH moves the read point, so the core's own
   // index no longer matches the entries. The event being read is dropped.
-  logic [17:0] schedule_seen;
-  logic        schedule_moved;
-  logic        schedule_flush;
+  logic schedule_moved;
+  logic schedule_flush;
 
   always_ff @(posedge clk_core) begin
-    schedule_seen <= {orbit_local, align_delay};
     if (rst_core) begin
       schedule_moved <= 1'b0;
       schedule_flush <= 1'b0;
     end else begin
-      if (schedule_seen != {orbit_local, align_delay})
+      if (schedule_change)
         schedule_moved <= 1'b1;
       else if (pass == 2'd1)
         schedule_moved <= 1'b0;
@@ -414,7 +451,7 @@ module column_feed
             link_clean <= event_whole ? link_all_good : 4'd0;
             link_all_good <= checked_ok & link_locked;
             link_bad_seen <= ~checked_ok;
-            event_whole <= column_trained;
+            event_whole <= column_trained || playback_enable;
             event_tag <= event_tag + 2'd1;
             event_bunch <= checked_send;
             event_seed_threshold <= seed_threshold;

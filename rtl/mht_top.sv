@@ -129,27 +129,33 @@ module mht_top
   // domain resets
   logic [5:0] hold_reset;
   logic       rst_core;
+  logic       core_reset_held;
   logic       rst_config;
   logic       rst_tx;
   logic       rst_align;
   logic [3:0] rst_capture;
+  logic [3:0] capture_reset_held;
+  logic       calibration_restoring;
 
   cdc_reset_sync core_reset (
     .clk (clk_core),
-    .async_reset (!board_rst_n || !pll_lock || hold_reset[0]),
-    .sync_reset (rst_core)
+    .async_reset (!board_rst_n || !pll_lock || hold_reset[0] || calibration_restoring),
+    .sync_reset (core_reset_held),
+    .clocked_reset (rst_core)
   );
 
   cdc_reset_sync config_reset (
     .clk (clk_core),
     .async_reset (!board_rst_n),
-    .sync_reset (rst_config)
+    .sync_reset (),
+    .clocked_reset (rst_config)
   );
 
   cdc_reset_sync align_reset (
     .clk (clk_core),
     .async_reset (!board_rst_n || !pll_lock || hold_reset[1]),
-    .sync_reset (rst_align)
+    .sync_reset (),
+    .clocked_reset (rst_align)
   );
 
   logic phase_correct;
@@ -157,14 +163,16 @@ module mht_top
   cdc_reset_sync tx_reset (
     .clk (clk_tx),
     .async_reset (!board_rst_n || !pll_lock || hold_reset[1] || !phase_correct),
-    .sync_reset (rst_tx)
+    .sync_reset (rst_tx),
+    .clocked_reset ()
   );
 
   for (genvar link = 0; link < 4; link++) begin : gen_capture_reset
     cdc_reset_sync capture_reset (
       .clk (clk_capture),
       .async_reset (!board_rst_n || !pll_lock || hold_reset[2 + link]),
-      .sync_reset (rst_capture[link])
+      .sync_reset (capture_reset_held[link]),
+      .clocked_reset (rst_capture[link])
     );
   end
 
@@ -552,8 +560,10 @@ module mht_top
     .spi_miso (spi_miso_out),
     .spi_miso_enable,
     .hold_reset,
-    .rst_tx,
-    .rst_capture,
+    .core_reset_held,
+    .tx_reset_held (rst_tx),
+    .capture_reset_held,
+    .calibration_restoring,
     .orbit_length,
     .align_delay,
     .seed_threshold,
@@ -656,7 +666,9 @@ module mht_top
       link_error_seen <= 1'b1;
   end
 
-  assign status_led = {link_error_seen, running, pll_lock};
+  // The core's flags clear only on a clk_core edge, which stops with the bunch clock, so the
+  // held reset blanks them while the core is in reset.
+  assign status_led = {link_error_seen && !core_reset_held, running && !core_reset_held, pll_lock};
 
   // Hold the flash deselected once the image runs. The pin keeps the default pull-down of an
   // unused PIO otherwise, which overcomes the board's pull-up on the flash chip select.

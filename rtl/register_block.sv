@@ -61,6 +61,7 @@ module register_block (
   output logic [3:0]       link_arrival_clear,
 
   // calibration tables of all lanes
+  output logic             calibration_restoring,
   output logic             table_write,
   output logic [7:0]       table_address,
   output logic [35:0]      table_data,
@@ -484,8 +485,8 @@ module register_block (
   assign finish_data        = finishing ? read_value : memory_read_data;
 
   // A write takes effect in the cycle that finishes the access, so a core reset can never leave
-  // a write done but reported as aborted. Keep the reset as the last gate, because the reset
-  // copies assert without a clock edge and every unit drops a command pulse in reset.
+  // a write done but reported as aborted. The reset asserts on a clock edge, so the commit, the
+  // memory pulses and the receiver's answer see it in the same cycle.
   logic commit;
   assign commit = finishing && !rst_core;
 
@@ -545,16 +546,14 @@ module register_block (
 
   assign calibration_word = entry_word ? {20'd0, shadow_held[35:24]} : {8'd0, shadow_held[23:0]};
 
-  function automatic logic [35:0] default_entry(input int n);
-    int row;
-    int range;
-    int slope;
-    row   = n / 4;
-    range = n % 4;
-    slope = 2 * row - 43;
-    if (slope < 0)
-      slope = -slope;
-    return {12'(-range), 12'(1024 + 4 * slope), 12'(4 * range)};
+  function automatic logic [35:0] default_entry(input logic [7:0] n);
+    logic [6:0]  twice_row;
+    logic [6:0]  slope;
+    logic [11:0] range;
+    twice_row = {n[7:2], 1'b0};
+    slope     = twice_row >= 7'd43 ? twice_row - 7'd43 : 7'd43 - twice_row;
+    range     = {10'd0, n[1:0]};
+    return {-range, 12'd1024 + {3'd0, slope, 2'd0}, range << 2};
   endfunction
 
   (* no_rw_check *)
@@ -562,7 +561,31 @@ module register_block (
 
   initial
     for (int n = 0; n < 256; n++)
-      shadow[n] = default_entry(n);
+      shadow[n] = default_entry(8'(n));
+
+  // restore the default table after a board reset
+  // The tables are loaded at configuration only, so a board reset writes every entry again
+  // and holds the core in reset until the last one is written.
+  logic [8:0] restore_entry;
+  logic       restore_write;
+
+  always_ff @(posedge clk_core)
+    if (rst_config) begin
+      restore_entry         <= 9'd0;
+      restore_write         <= 1'b0;
+      calibration_restoring <= 1'b1;
+    end else begin
+      if (!restore_entry[8])
+        restore_entry <= restore_entry + 9'd1;
+      restore_write         <= !restore_entry[8];
+      calibration_restoring <= !restore_entry[8] || restore_write;
+    end
+
+  initial begin
+    restore_entry         = 9'h100;
+    restore_write         = 1'b0;
+    calibration_restoring = 1'b1;
+  end
 
   always_ff @(posedge clk_core)
     if (table_write)
@@ -581,14 +604,17 @@ module register_block (
 
   // A pending c0, c1 pair is used only by the c2 write of the same entry.
   always_ff @(posedge clk_core)
-    if (state == STATE_SETTLE) begin
+    if (!restore_entry[8]) begin
+      table_address <= restore_entry[7:0];
+      table_data    <= default_entry(restore_entry[7:0]);
+    end else if (state == STATE_SETTLE) begin
       table_address <= entry;
       table_data    <= {request_data[11:0],
                         held_valid && held_entry == entry ? held_linear : shadow_held[23:0]};
     end
 
   assign calibration_commit = commit && calibration_target && request_write;
-  assign table_write        = calibration_commit && entry_word;
+  assign table_write        = restore_write || (calibration_commit && entry_word);
 
   always_ff @(posedge clk_core)
     if (rst_config)

@@ -120,7 +120,9 @@ module sdram_recorder #(
     else if (!pending && record_valid)
       buffer <= record[383:0];
 
-  // A core reset drops a record that has not started, and the ring keeps its pointer.
+  // A core reset drops a record that has not started, and the ring keeps its pointer. A record
+  // sent before the SDRAM has finished its power-up sequence is not taken, so the first slot
+  // holds the first record after it.
   always_ff @(posedge clk_core)
     if (rst_config) begin
       pending      <= 1'b0;
@@ -132,7 +134,7 @@ module sdram_recorder #(
       if (rst_core) begin
         if (!writing)
           pending <= 1'b0;
-      end else if (!pending && record_valid && recorder_enable && !recorder_freeze)
+      end else if (!pending && record_valid && recorder_enable && !recorder_freeze && sdram_ready)
         pending <= 1'b1;
 
       if (accept && grant_record)

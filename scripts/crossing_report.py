@@ -16,6 +16,10 @@ PLL_OUTPUTS = {"CLKOP": "clk_core", "CLKOS": "eclk_tx", "CLKOS2": "clk_capture"}
 METHODS = {"synchronizer", "reset", "ram", "bounded"}
 PINS = ["bcr"]
 
+# spi_sck runs only inside a frame, and chip select and the board reset set its registers
+# between frames by the host's protocol
+RESET_CHECK_SKIPPED = {"spi_sck"}
+
 # cells that pass a clock on
 CLOCK_BUFFERS = {"DCCA": "CLKI", "DCSC": "CLK0", "TRELLIS_ECLKBUF": "ECLKI", "ECLKSYNCB": "ECLKI",
                  "ECLKBRIDGECS": "CLK0"}
@@ -231,6 +235,167 @@ def read_netlist(path, design):
     if missing:
         raise InputError(f"{path}: flip-flop {missing[0]} of the placed design is not in it, so the files do not match")
     return aliases
+
+
+class ResetNetlist:
+    """The synthesized netlist, for the reset assertion check."""
+
+    def __init__(self, path):
+        if not path.is_file():
+            raise InputError(f"{path}: missing")
+        try:
+            data = json.loads(path.read_text())
+        except json.JSONDecodeError as error:
+            raise InputError(f"{path}: not JSON ({error})")
+        modules = [m for m in data.get("modules", {}).values() if not m.get("attributes", {}).get("blackbox")]
+        module = next((m for m in modules if m.get("attributes", {}).get("top")), None)
+        if module is None:
+            raise InputError(f"{path}: no top module")
+        self.cells = module.get("cells", {})
+        self.names = defaultdict(list)
+        for name, net in module.get("netnames", {}).items():
+            bits = net.get("bits", [])
+            for index, bit in enumerate(bits):
+                if isinstance(bit, int):
+                    self.names[bit].append(name if len(bits) == 1 else f"{name}[{index}]")
+        self.sinks = defaultdict(list)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                if directions.get(port) == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.sinks[bit].append((name, port))
+
+    def pin(self, cell, port):
+        bits = self.cells[cell].get("connections", {}).get(port)
+        return bits[0] if bits else None
+
+    def net_name(self, bit):
+        names = self.names.get(bit, [])
+        public = [name for name in names if not name.startswith("$")]
+        return min(public or names or [f"net{bit}"], key=len)
+
+    def clock_name(self, bit):
+        for alias in self.names.get(bit, []):
+            plain = re.sub(r"^\$glbnet\$", "", alias)
+            if plain in CLOCK_NAMES:
+                return plain
+        return self.net_name(bit)
+
+
+def lut_output(netlist, cell, values):
+    # a LUT4 output is known when every unknown input leaves it the same
+    init = str(netlist.cells[cell].get("parameters", {}).get("INIT", ""))
+    if not re.fullmatch(r"[01]{16}", init):
+        raise InputError(f"{cell}: LUT4 INIT '{init}' is not 16 binary digits")
+    table = [int(digit) for digit in reversed(init)]
+    inputs = []
+    for port in "ABCD":
+        bit = netlist.pin(cell, port)
+        inputs.append(int(bit) if bit in ("0", "1") else values.get(bit))
+    outputs = {table[index] for index in range(16)
+               if all(value is None or (index >> k) & 1 == value for k, value in enumerate(inputs))}
+    return outputs.pop() if len(outputs) == 1 else None
+
+
+def reset_assertion(netlist):
+    """Registers that an asynchronously asserted reset reaches without resetting them.
+
+    A register whose data or enable sees a reset that asserts without a clock edge can decide
+    apart from the registers that the reset clears, so such a reset may reach only reset pins
+    and registers that it clears, which includes the first stage of a synchronizer.
+    """
+    cells = netlist.cells
+    combinational = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+    reset_ports = {"LSR", "RST", "RSTA", "RSTB"}
+    known = combinational | {"TRELLIS_FF", "DP16KD", "MULT18X18D", "ALU54B", "IDDRX1F", "ODDRX1F", "ODDRX2F",
+                             "DELAYF", "TRELLIS_IO", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "$_TBUF_", "$scopeinfo",
+                             "TRELLIS_DPR16X4", "DCCA", "OFS1P3DX"}
+    unknown = sorted({cell["type"] for cell in cells.values() if cell["type"] not in known})
+    if unknown:
+        raise InputError(f"reset check: cell type {unknown[0]} is not supported")
+    sources = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"
+               and cell.get("parameters", {}).get("SRMODE") == "ASYNC"
+               and isinstance(netlist.pin(name, "LSR"), int)]
+    rows = []
+    checked = 0
+    skipped = defaultdict(int)
+    for source in sorted(sources):
+        output = netlist.pin(source, "Q")
+        clock = netlist.pin(source, "CLK")
+        clock_name = netlist.clock_name(clock)
+
+        # follow the output through the logic
+        reached = []
+        seen = set()
+        stack = [output]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for cell, port in netlist.sinks.get(bit, []):
+                if cells[cell]["type"] in combinational:
+                    for out_port, bits in cells[cell]["connections"].items():
+                        if cells[cell].get("port_directions", {}).get(out_port) == "output":
+                            stack += [b for b in bits if isinstance(b, int)]
+                else:
+                    reached.append((cell, port))
+        if clock_name in RESET_CHECK_SKIPPED:
+            skipped[clock_name] += 1
+            continue
+        checked += 1
+
+        # constants with the reset asserted
+        asserted = 1 if cells[source].get("parameters", {}).get("REGSET") == "SET" else 0
+        values = {output: asserted}
+        work = [output]
+        while work:
+            bit = work.pop()
+            for cell, port in netlist.sinks.get(bit, []):
+                if cells[cell]["type"] != "LUT4":
+                    continue
+                result = netlist.pin(cell, "Z")
+                if result not in values:
+                    value = lut_output(netlist, cell, values)
+                    if value is not None:
+                        values[result] = value
+                        work.append(result)
+
+        def level(bit):
+            return int(bit) if bit in ("0", "1") else values.get(bit)
+
+        source_reset = netlist.pin(source, "LSR")
+        for cell, port in sorted(set(reached)):
+            kind = cells[cell]["type"]
+            parameters = cells[cell].get("parameters", {})
+            if port in reset_ports or port.startswith("CLK") or port in ("SCLK", "ECLK"):
+                continue
+            if kind == "TRELLIS_FF":
+                if netlist.pin(cell, "CLK") != clock:
+                    continue
+                if parameters.get("SRMODE") == "ASYNC" and netlist.pin(cell, "LSR") == source_reset:
+                    continue
+                reset_level = level(netlist.pin(cell, "LSR"))
+                if reset_level is not None and reset_level ^ (parameters.get("LSRMUX") == "INV") == 1:
+                    continue
+                enable = 1 if netlist.pin(cell, "CE") is None else level(netlist.pin(cell, "CE"))
+                if enable is not None and parameters.get("CEMUX") == "INV":
+                    enable ^= 1
+                if enable == 1 and level(netlist.pin(cell, "DI")) is not None:
+                    continue
+                destination = netlist.net_name(netlist.pin(cell, "Q"))
+                problem = "held by the reset" if enable == 0 else "not cleared by the reset"
+            else:
+                clocks = [netlist.pin(cell, p) for p in ("CLKA", "CLKB", "CLK0", "CLK", "SCLK")]
+                if clock not in clocks:
+                    continue
+                destination = cell
+                problem = f"reaches a {kind} input"
+            rows.append({"reset": netlist.net_name(output), "clock": clock_name, "destination": destination,
+                         "pin": port, "problem": problem})
+    return {"checked": checked, "skipped": dict(skipped), "rows": rows}
 
 
 def parameter_int(cell, key, default=0):
@@ -655,14 +820,16 @@ def main():
             raise InputError(f"{sdf}: cell {missing[0]} is not in {args.placed}, so the files do not match")
         pins = sorted(set(args.pins.split(",")) - {""} | {b["from_clock"][4:] for b in bounds
                                                          if b["from_clock"].startswith("pin:")})
-        netlist = None
-        if args.netlist:
-            log(f"reading {args.netlist}")
-            netlist = read_netlist(args.netlist, design)
+        if not args.netlist:
+            raise InputError("--netlist is needed for the flip-flop names and the reset check")
+        log(f"reading {args.netlist}")
+        netlist = read_netlist(args.netlist, design)
         crossings = Crossings(design, arcs, wires, pins, netlist)
         log(f"tracing {len(crossings.endpoints)} register inputs")
         rows = merge(crossings.find())
         arrival = clock_arrival(design, arcs, wires)
+        log("tracing the asynchronously asserted resets")
+        resets = reset_assertion(ResetNetlist(args.netlist))
     except InputError as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
@@ -708,13 +875,25 @@ def main():
     total = len(rows) + len(internal)
     print(f"{total} crossings, {failures} failing")
 
+    # resets that assert without a clock edge
+    print()
+    print("| Reset | Clock | Destination | Pin | Problem |")
+    print("|---|---|---|---|---|")
+    for row in resets["rows"]:
+        print(f"| {row['reset']} | {row['clock']} | {row['destination']} | {row['pin']} | {row['problem']} |")
+    skipped = ", ".join(f"{count} on {clock}" for clock, count in sorted(resets["skipped"].items()))
+    print(f"reset assertion: {resets['checked']} asynchronously asserted registers traced"
+          f"{f', not traced {skipped} (the clock runs only inside a frame)' if skipped else ''}, "
+          f"{len(resets['rows'])} failing")
+    failures += len(resets["rows"])
+
     if args.json:
         for row in rows:
             row["from"] = clock_label(row["from"])
             row["to"] = clock_label(row["to"])
         args.json.parent.mkdir(parents=True, exist_ok=True)
         args.json.write_text(json.dumps({"crossings": rows, "rams": internal, "clock_arrival": arrival,
-                                         "failing": failures}, indent=2) + "\n")
+                                         "resets": resets, "failing": failures}, indent=2) + "\n")
         log(f"wrote {args.json}")
     return 1 if failures else 0
 
