@@ -252,6 +252,11 @@ class ResetNetlist:
         if module is None:
             raise InputError(f"{path}: no top module")
         self.cells = module.get("cells", {})
+        bare = [name for name, cell in self.cells.items() if cell.get("type") == "TRELLIS_FF"
+                and ("SRMODE" not in cell.get("parameters", {}) or "port_directions" not in cell)]
+        if bare or not any(cell.get("type") == "LUT4" for cell in self.cells.values()):
+            raise InputError(f"{path}: the reset check needs the whole synthesized netlist, with the flip-flop "
+                             f"modes and the LUTs{f' ({bare[0]} has no mode)' if bare else ''}")
         self.names = defaultdict(list)
         for name, net in module.get("netnames", {}).items():
             bits = net.get("bits", [])
