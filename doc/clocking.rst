@@ -72,24 +72,28 @@ clk_capture                   clk_core             receiver status, 2-flop synch
                                                                                                         period)
 clk_core                      clk_capture          acknowledge and reset count of the arrival monitor,  below 12.5 ns
                                                    2-flop synchronizers
-bcr pin                       clk_core             input register, budgeted against ``bunch_clk``       pin to register below 5.3 ns
+bcr pin                       clk_core             input register, budgeted against ``bunch_clk``       see :doc:`timing_budget`,
+                                                                                                        Bunch counter reset
 clk_core                      clk_tx               output word, taken on the falling ``clk_tx`` edge    below 2.9 ns
                                                    at the corrected phase
 clk_core                      clk_tx               gearbox reset, 2-flop synchronizer                   none (reset)
 clk_tx                        clk_core             phase measurement toggle, sampled on both            0.3 ns to 2.5 ns
                                                    ``clk_core`` edges
-spi_sck                       clk_core             toggle handshake, payload held stable                below 16.6 ns (two ``clk_core``
-                                                                                                        periods before the toggle)
+spi_sck                       clk_core             toggle handshake, payload (access address, write     below 16.6 ns (two ``clk_core``
+                                                   data, command and epoch) held stable                 periods before the toggle)
 clk_read                      clk_core             SDRAM read data, taken on the ``clk_core`` edge      below 2.0 ns
                                                    3.1 to 7.3 ns after the capture edge
-clk_core                      spi_sck              acknowledge toggle and read data, held stable        below 25 ns
+clk_core                      spi_sck              acknowledge toggle and its answer (read data,        below 25 ns
+                                                   status and epoch), held stable
 PLL lock and domain resets    spi_sck              2-flop synchronizers on ``spi_sck``                  none (levels)
 clk_core                      spi_sck              PLL loss count in Gray code, 2-flop synchronizers    below 25 ns
 PLL lock                      clk_core             PLL loss flag, asynchronous set, synchronized        none (level)
                                                    before use
 spi_cs_n falling edge         spi_sck              frame start flag, set by chip select and read on     below 25 ns (host's chip select
                                                    the first ``spi_sck`` edge                           setup, assumed)
-PLL lock                      every domain         asynchronous assert, synchronized release            none (reset recovery is timed)
+PLL lock                      every domain         asynchronous assert, synchronized release, then      none (reset recovery is timed)
+                                                   two flops that assert the copy for logic on the
+                                                   clock
 ============================  ===================  ===================================================  ==============================
 
 The bounds involving ``clk_tx`` follow from the designed phase, at which
@@ -248,17 +252,27 @@ Reset sequence
 =============  =========================================================================  =============================================
 Domain         Asserted by                                                                Released
 =============  =========================================================================  =============================================
-clk_core       board reset, PLL unlocked, ``RESET_CONTROL`` bit 0                         on ``clk_core``, 3 flops after the cause ends
-core config    board reset                                                                on ``clk_core``
+clk_core       board reset, PLL unlocked, ``RESET_CONTROL`` bit 0, default table written  on ``clk_core``, 5 flops after the cause ends
+core config    board reset                                                                on ``clk_core``, 4 flops after the cause ends
 clk_capture l  board reset, PLL unlocked, ``RESET_CONTROL`` bit 2 + l                     on ``clk_capture``
 clk_tx         board reset, PLL unlocked, ``RESET_CONTROL`` bit 1, phase not yet correct  on ``clk_tx``
 spi_sck        board reset, ``spi_cs_n`` high                                             at the first ``spi_sck`` edge of a frame
 =============  =========================================================================  =============================================
 
 Every reset is asserted asynchronously and released synchronously in its own
-domain. The core reset leaves its 2-flop synchronizer through one more flop per
-region (column feed, each engine with its lanes, sorter, sums, record builder,
-control unit, link receivers), so every region has a short reset net and all of
-them release in the same cycle. After the PLL locks, the core waits for a BCR
+domain. A register that takes a reset as data or as an enable must see its
+assertion in the same cycle as every other register of the domain, otherwise a
+reset that lands beside an edge can leave a write half done. The core, core
+configuration, alignment and capture resets therefore pass through two more
+flops, which assert them on the clock as well, and only the SPI status
+synchronizers and the status lights take the asynchronously asserted level.
+The crossing report traces every asynchronously asserted register in the
+synthesized netlist and fails where one reaches the data or enable of a
+register that it does not clear. Registers on ``spi_sck`` are not traced,
+because that clock runs only inside a frame, and chip select and the board
+reset change their state between frames. The core reset leaves its synchronizer
+through one more flop per region (column feed, each engine with its lanes,
+sorter, sums, record builder, control unit, link receivers), so every region
+has a short reset net and all of them assert and release in the same cycle. After the PLL locks, the core waits for a BCR
 before it runs, and the outputs stay quiet until the core has read a column 0
 after that BCR.

@@ -35,9 +35,14 @@ spi_cs_n            in     1      LVCMOS33  SPI chip select, active low
 spi_mosi            in     1      LVCMOS33  SPI data from the host
 spi_miso            out    1      LVCMOS33  SPI data to the host, driven while ``spi_cs_n`` is low
 board_rst_n         in     1      LVCMOS33  Board reset, active low, resets every domain
-status_led          out    3      LVCMOS33  0: PLL locked, 1: running, 2: link error seen
+status_led          out    3      LVCMOS33  0: PLL locked, 1: running, 2: link error seen (see below)
 flash_cs_n          out    1      LVCMOS33  Configuration flash chip select, held high once the image runs
 ==================  =====  =====  ========  =======================================
+
+``status_led`` bit 2 is lit once a link has been zeroed while the core runs,
+including the zeroing while the links train after a start, and is cleared by a
+core reset. Bits 1 and 2 are dark while the core is in reset, also while the
+bunch clock is lost.
 
 SPI frame
 ---------
@@ -75,7 +80,9 @@ Code    Name              Meaning
 
 Codes 0x00 and 0xFF are never sent, so a floating or stuck ``spi_miso`` never
 reads as OK. After a TIMEOUT, the slave refuses accesses with BUSY until the
-outstanding one is acknowledged, and you can read ``STATUS`` to see why.
+outstanding one is acknowledged, and you can read ``STATUS`` to see why. A
+refusal with BUSY leaves the outstanding access's TIMEOUT in ``STATUS`` bits
+15:8.
 
 Registers
 ---------
@@ -90,9 +97,12 @@ read as 0 and ignore writes. A write to a read-only register answers
 BAD_ADDRESS, except for ``RUN_STATUS``, where any write clears the BCR error,
 and ``LINK_ARRIVAL`` (access RC), where any write clears that link's figures.
 Register values are stored as written, without a range check, so keep
-``ALIGN_DELAY`` and the event counts inside their ranges. Configuration
-registers keep their values over a core reset and return to their reset values
-only on a board reset.
+``ALIGN_DELAY``, ``ORBIT_LENGTH`` and the event counts inside their ranges.
+Configuration registers keep their values over a core reset and return to
+their reset values only on a board reset, which also writes the default
+calibration table again and holds the core in reset for the 2.1 us that this
+takes. Reads of ``LINK_RETRAIN``, of ``OUTPUT_SPY`` words 14 and 15 and of
+``CALIBRATION`` entries 176 to 255 answer OK with a value that is free.
 
 ==========  ====================  ======  ============  ==================================================
 Address     Name                  Access  Reset         Fields
@@ -104,7 +114,7 @@ Address     Name                  Access  Reset         Fields
 0x000004    VERSION               RO      0x00000103    15:8: release major number, 7:0: release minor number
 0x000010    CONTROL               RW      0x12          0: playback, 1: recorder enable, 2: recorder freeze, 3: spy arm (write 1, reads 0), 4: output enable
 0x000011    RUN_STATUS            RO      0x0           0: running, 1: BCR error (sticky, cleared by writing ``RUN_STATUS``), 5:2: link zeroed, 9:6: link locked, 10: ``clk_tx`` phase correct, 11: spy capture done, 12: record tag mismatch (internal error, sticky until a core reset)
-0x000012    ORBIT_LENGTH          RW      3564          11:0, BCs per orbit
+0x000012    ORBIT_LENGTH          RW      3564          11:0, BCs per orbit. ``ORBIT_LENGTH mod 128`` must be 0 or at least ``ALIGN_DELAY``
 0x000013    ALIGN_DELAY           RW      10            5:0, read delay in BC, 7 to 48
 0x000014    SEED_THRESHOLD        RW      4             7:0, GeV
 0x000015    HT_THRESHOLD          RW      30            11:0, GeV
@@ -114,7 +124,7 @@ Address     Name                  Access  Reset         Fields
 0x000019    BCR_ERRORS            RO      0             15:0, off-schedule BCRs since the last core reset, saturating
 0x00001A    CENTRAL_BAND          RW      22            4:0, half-width of the central band in rows, 1 to 22
 0x00001B    CENTRAL_THRESHOLD     RW      30            11:0, GeV
-0x000020+l  LINK_STATUS           RO      \-            0: locked, 1: zeroed, 2: frame found, 3: all lines converged, 12:8: lines idle, 31:16: retrain count
+0x000020+l  LINK_STATUS           RO      \-            0: locked, 1: zeroed, 2: frame found, 3: all lines converged, 12:8: lines idle, 31:16: retrain count. A capture reset clears the retrain count, and a retrain command held over the reset counts once
 0x000024+l  LINK_PARITY_ERRORS    RO      0             Count of failing BCs, saturating
 0x000028+l  LINK_CRC_ERRORS       RO      0             Count of failing blocks, saturating
 0x00002C+l  LINK_ARRIVAL          RC      \-            7:0: earliest arrival, 15:8: latest arrival, in BC, 31: figures valid. A write clears them
@@ -123,10 +133,10 @@ Address     Name                  Access  Reset         Fields
 0x000040    RECORDER_POINTER      RO      0             19:0, index of the next record to be written
 0x000041    RECORDER_WRAPS        RO      0             Times the ring has wrapped
 0x000042    SDRAM_ADDRESS         RW      0             23:0, word address of the next ``SDRAM_DATA`` access
-0x000043    SDRAM_DATA            RW      \-            15:0, the word at ``SDRAM_ADDRESS``, which then increments. A write stores the word there
+0x000043    SDRAM_DATA            RW      \-            15:0, the word at ``SDRAM_ADDRESS``, which then increments. A read returns the word fetched when ``SDRAM_ADDRESS`` was written or at the previous ``SDRAM_DATA`` access, and does not see a later recorder write of it. A write stores the word there
 0x000044    SDRAM_CAPTURE         RW      0x108         4:0: read capture phase in 1/32 of the ``clk_core`` period (0.26 ns), 9:8: read capture cycle, 31: phase moving (read only)
 0x000050    OUTPUT_SPY_POINTER    RO      0             3:0, slot of the next record in the output spy
-0x001000    CALIBRATION           RW      default       Entry ``n`` (``4 r + g``): 0x001000 + 2n holds ``c0`` in 11:0 and ``c1`` in 23:12, 0x001001 + 2n holds ``c2`` in 11:0
+0x001000    CALIBRATION           RW      default       Entry ``n`` (``4 r + g``): 0x001000 + 2n holds ``c0`` in 11:0 and ``c1`` in 23:12, 0x001001 + 2n holds ``c2`` in 11:0. A read returns the entry that the lanes use, so a ``c0``, ``c1`` word reads back its new value only after its ``c2`` write
 0x010000    PLAYBACK              RW      \-            Address bits 14:13 link, 12:8 event, 7:2 column, 1:0 word
 0x020000    INPUT_SPY             RO      \-            Same layout as PLAYBACK
 0x030000    OUTPUT_SPY            RO      \-            Address bits 7:4 slot, 3:0 word 0 to 13
@@ -207,7 +217,7 @@ Where requests meet
 ==============================================  ===============================================================
 Case                                            Outcome
 ==============================================  ===============================================================
-Host read of the SDRAM word being written       Host reads are served between recorder bursts. A word reads as either the old or the new record, whole. Records can mix old and new words, so freeze the ring before you read it.
+Host read of the SDRAM word being written       Host reads are served between recorder bursts. A word is fetched when ``SDRAM_ADDRESS`` is written and at each ``SDRAM_DATA`` access, and a read returns the word as fetched, so it does not see a recorder write that comes later. Records can mix old and new words, so freeze the ring before you write ``SDRAM_ADDRESS``.
 Host write of ``SDRAM_DATA`` while recording    The write finishes when a one-word buffer takes the word, and the SDRAM is written between recorder bursts, before any later host read. A word inside the ring keeps the host's value until the recorder next writes that slot, so write inside the ring only while it is frozen. Words 0xFFFFF0 to 0xFFFFFF lie above the ring and are never written by the recorder.
 ``SDRAM_DATA`` read while the phase moves       The read waits until bit 31 of ``SDRAM_CAPTURE`` is 0, and a word fetched ahead before the ``SDRAM_CAPTURE`` write is fetched again, so every read that follows the write's acknowledge returns a word captured at the new setting. A move takes at most 1.6 us and ends before a 20 MHz host can launch its next read, but the move after a core reset can make a read answer TIMEOUT, so poll bit 31 first. Writes do not wait.
 Host write to playback during playback          The write lands between two column reads. The column read in the same cycle gets the old word or the new word, and the order is free.
@@ -216,8 +226,9 @@ Threshold or band write during an event         ``SEED_THRESHOLD``, ``HT_THRESHO
 ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        ``ALIGN_DELAY`` takes effect at once and ``ORBIT_LENGTH`` one ``clk_core`` cycle after the write. The event being read at the change is not sent, and the core follows the link column index again from the next accepted entry. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
 Calibration write during an event               The lane uses the old or the new entry for a jet calibrated in the same cycle, and the order is free. Load the table with the outputs disabled.
 Access to a domain in reset                     Refused with IN_RESET, with no effect.
-Access while ``clk_core`` is stopped            TIMEOUT, then BUSY until the core acknowledges after it restarts.
+Access while ``clk_core`` is stopped            ``clk_core`` stops only when the PLL unlocks, which resets the core. The access in flight is not performed, and later accesses answer IN_RESET until the core leaves reset (see :doc:`clocking`, Handshakes under reset).
 Reset of the core during an access              ABORTED. The access was not performed.
+``SDRAM_DATA`` before the SDRAM's power-up       The access waits for the sequence. It answers TIMEOUT, later accesses answer BUSY, and it is performed when the sequence ends.
 Retrain command to a link in capture reset      The command is held in the handshake and performed after the reset is released.
 ==============================================  ===============================================================
 
@@ -267,7 +278,7 @@ To find the SDRAM read capture setting of a board, sweep every setting over a
 pattern and take the centre of those that read it back:
 
 1. Wait until the SDRAM has finished its power-up sequence, about 104 us after
-   the core leaves reset.
+   configuration or a board reset.
 2. Set ``CONTROL.recorder_freeze``, keeping the other bits of ``CONTROL``.
 3. Write ``SDRAM_ADDRESS`` with 0xFFFFF0, then write ``SDRAM_DATA`` eight times
    with 0x0000, 0xFFFF, 0x5555, 0xAAAA, 0x3333, 0xCCCC, 0x0F0F and 0xF0F0.
@@ -294,9 +305,12 @@ settings are one phase step apart, so the first poll of bit 31 normally reads
 round trip lies outside that range or that the pattern did not reach the SDRAM.
 The pattern words lie above the ring, so the sweep never overwrites a record.
 
-To read the SDRAM ring, set ``CONTROL.recorder_freeze``, read
-``RECORDER_POINTER`` and ``RECORDER_WRAPS``, write ``SDRAM_ADDRESS`` with
-``24 i`` for record ``i``, and read ``SDRAM_DATA`` 24 times. Clear the freeze
-bit to resume recording. Records sent while the ring was frozen are not
-recorded, and neither are records sent before the SDRAM has finished its
-power-up sequence, about 104 us after the core leaves reset.
+To read the SDRAM ring, set ``CONTROL.recorder_freeze`` before you write
+``SDRAM_ADDRESS``, read ``RECORDER_POINTER`` and ``RECORDER_WRAPS``, write
+``SDRAM_ADDRESS`` with ``24 i`` for record ``i``, and read ``SDRAM_DATA`` 24
+times. Clear the freeze bit to resume recording. Records sent while the ring
+was frozen are not recorded, and neither are records sent before the SDRAM has
+finished its power-up sequence, about 104 us after configuration or a board
+reset. A core reset alone does not repeat the sequence, and records are
+recorded again right after it. Record 0 of the ring is the first record sent
+after the sequence.

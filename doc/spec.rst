@@ -142,10 +142,18 @@ A link is locked when all of the following hold, in this order:
    fields (the same ``b`` and ``e`` in all 16 blocks and block indices 0 to 15
    in order).
 
+Step 1 needs delay moves that alternate, which a steady drift never gives, so
+training needs a cable delay that is nearly still. Once the link is locked,
+the loop follows a drift of 60 ps/us.
+
 A parity or CRC failure, or inconsistent frame fields, clears lock. The
-receiver keeps its delays and restarts at step 2, which is a retrain. A capture
-reset of the link, or a retrain command from the host, restarts at step 1 with
-every delay at its initial value.
+receiver keeps its delays and restarts at step 2, which is a retrain. A BC
+whose frame line breaks the pattern 1, 1, 0 counts as a parity failure. A
+capture reset of the link, or a retrain command from the host, restarts at
+step 1 with every delay at its initial value. After a source restarts, write
+``LINK_RETRAIN`` for its link. A half-bit step in the source's phase sends the
+receiver back to step 2 with delays that no longer fit, and it can take
+hundreds of microseconds to be normal again.
 
 Zeroing and error flags
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,8 +182,11 @@ Each receiver writes every good or bad column, after its block is checked, into
 its own alignment buffer. The address is ``s mod 128`` with
 ``s = (b + c) mod ORBIT_LENGTH`` taken from the column's frame fields, and the
 entry holds the towers, ``b``, ``c``, the good mark and bit ``c`` of ``e`` for
-``c`` below 7. Two equal addresses are at least 108 BC apart (3,564 mod 128),
-which bounds the alignment delay.
+``c`` below 7. Inside an orbit two equal addresses are 128 BC apart. Across the
+orbit wrap an entry is overwritten ``ORBIT_LENGTH mod 128`` BC after it is
+written (108 BC at 3,564), so ``ORBIT_LENGTH mod 128`` must be 0 or at least
+``ALIGN_DELAY``. Other values are forbidden, because the core would then read
+overwritten entries and zero every link at every wrap.
 
 The core reads every link at ``s = (BCN - ALIGN_DELAY) mod ORBIT_LENGTH``. An
 entry is accepted when it is good and its ``(b + c) mod ORBIT_LENGTH`` equals
@@ -187,7 +198,10 @@ follows the first accepted entry after it starts running and then counts modulo
 64. An accepted entry whose ``c`` differs from the core's index counts as bad.
 A change of ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` moves the read point, so the
 core then follows the first accepted entry again, and the event whose columns
-are being read at the change is not sent.
+are being read at the change is not sent. Only an entry read on the count that
+the core runs at the time of the check can set the index or be accepted, so
+the reads in flight when the core starts or when the schedule changes are
+taken as missing.
 
 ``ALIGN_DELAY`` must cover the cable delay of the latest link and the 7 BC
 from the first bit of a column at the pins to the end of its write into the
@@ -215,7 +229,16 @@ more because the bunch counter sits beside the ``bcr`` pin on the left side of
 the die and the builder on the right. At the end of cycle ``k + 2`` the builder
 drops its pending record and loads idle words. A record in flight therefore
 reaches the pins with the slices of cycles up to ``k + 2``, one 4-bit slice of
-each pair more than in release 1.1, and its remaining words are never sent.
+each pair more than in release 1.1, and its remaining words are never sent. At
+the pins the last of these slices ends 3.5 BC (87.4 ns at a 24.96 ns BC) after
+the start of the BC in which the BCR pulse is high at the ``bcr`` pin. A cut
+record counts as not sent, so ``RECORD_COUNT``, the ring and the output spy
+leave it out.
+
+After an off-schedule BCR the core reads on the new count and keeps its column
+index until a BCR restores the count. When the BCR moves the count by a
+multiple of 64 BC, the events pass unflagged at a latency moved by that amount.
+Otherwise every link is flagged.
 
 Algorithm
 ---------
@@ -425,9 +448,14 @@ whose edges coincide with bit boundaries.
 
 The outputs are quiet (idle words, forwarded clock running) while the PLL is
 unlocked, after any core reset, and after the first BCR that follows, until the
-core has read a column 0. A record is sent only for an event whose 64 columns
-were all read since then. Records leave only while ``CONTROL.output_enable`` is
-set.
+core has read a column 0. Before the first BCR after configuration or a relock,
+the idle words have no fixed phase to the bunch clock, and the word at that BCR
+can be cut. A record is sent only for an event whose 64 columns were all read
+since then. Records leave only while ``CONTROL.output_enable`` is set. A change
+of the bit takes effect between records, so a record leaves whole or not at
+all. A record counts as sent, in ``RECORD_COUNT``, the ring and the output spy,
+once the builder has started it. This holds even when a transmitter reset then
+keeps it off the wire.
 
 Latency
 -------
@@ -514,9 +542,9 @@ Each clock domain has its own reset, and each can be applied alone.
 Reset           Effect
 ==============  ===========================================================
 Capture link l  Link ``l`` retrains from step 1. Its alignment buffer is no longer written, so the core zeroes and flags the link from the first column that the reset kept from being written. The other links and the core keep running.
-Core            Flushes the column feed, bank engines, lanes, sorter, sums and recorder. Registers keep their values. The outputs are quiet until the next BCR and a following column 0. The SDRAM ring keeps its contents and the write pointer.
+Core            Flushes the column feed, bank engines, lanes, sorter, sums and recorder. A recorder burst that has begun is finished, so its slot holds the whole record. Registers keep their values. The outputs are quiet until the next BCR and a following column 0. The SDRAM ring keeps its contents and the write pointer.
 Transmitter     The output link sends idle words. After release the ``clk_tx`` phase is measured again, and the link resumes with the next record start.
-SPI             Chip select high resets the SPI frame logic. The board reset pin resets every domain.
+SPI             Chip select high resets the SPI frame logic. The board reset pin resets every domain and writes the default calibration table again, holding the core in reset for the 256 writes (2.1 us).
 ==============  ===========================================================
 
 No port accepts a transfer while the logic behind it is in reset. A register
@@ -530,8 +558,9 @@ The playback memory of each link holds up to 32 events of 64 columns. While
 ``CONTROL.playback`` is set, the core replaces every link's accepted data with
 the playback columns at full rate, event 0 to ``PLAYBACK_EVENTS - 1`` in turn,
 starting with event 0 at the first column 0 after the bit is set. The columns
-are taken as good whatever the links do. Every record from such an event has
-the playback bit set.
+are taken as good whatever the links do, so playback also runs on a board whose
+links have never delivered a column. Every record from such an event has the
+playback bit set.
 
 The input spy of each link captures the columns as they enter the engines
 (after zeroing or playback) for ``SPY_EVENTS`` events from the first column 0

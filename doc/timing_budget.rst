@@ -35,8 +35,12 @@ Bunch counter reset
 
 ``bcr`` is launched by the source on the bunch clock and sampled by
 ``clk_core``, which the PLL aligns with the bunch clock. The first ``clk_core``
-edge that sees it high starts pass 0, so its arrival must stay clear of the
-sampling edges.
+edge after the arrival samples it in the IDDRX1F, whose output holds the sample
+from the next edge on (cycle ``k`` of the specification's Alignment section).
+Pass 0 of board count 0 starts at the edge after that, which is the start of
+the next BC. The arrival must stay clear of the sampling edges, and the
+crossing report holds the routed delay from the pin to the register to the
+2.0 ns of the table below.
 
 =====================================  ==============  ===============================
 Item                                   Value           Note
