@@ -252,8 +252,13 @@ class ResetNetlist:
         if module is None:
             raise InputError(f"{path}: no top module")
         self.cells = module.get("cells", {})
-        bare = [name for name, cell in self.cells.items() if cell.get("type") == "TRELLIS_FF"
-                and ("SRMODE" not in cell.get("parameters", {}) or "port_directions" not in cell)]
+        # A flip-flop without REGSET marks a cut-down netlist. SRMODE cannot serve, because yosys
+        # leaves it out on every flip-flop without a reset (its default is LSR_OVER_CE).
+        flops = {name: cell for name, cell in self.cells.items() if cell.get("type") == "TRELLIS_FF"}
+        bare = [name for name, cell in flops.items()
+                if "REGSET" not in cell.get("parameters", {}) or "port_directions" not in cell]
+        if not any("SRMODE" in cell.get("parameters", {}) for cell in flops.values()):
+            bare = bare or ["every flip-flop"]
         if bare or not any(cell.get("type") == "LUT4" for cell in self.cells.values()):
             raise InputError(f"{path}: the reset check needs the whole synthesized netlist, with the flip-flop "
                              f"modes and the LUTs{f' ({bare[0]} has no mode)' if bare else ''}")

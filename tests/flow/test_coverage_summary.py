@@ -20,8 +20,8 @@ def test_below_threshold_fails(run_script, tmp_path):
     result = run_script("coverage_summary.py", DATA, "--threshold", "90", "--rtl-dir", sources(tmp_path))
     assert result.returncode == 1
     assert "| rtl/cdc_handshake_receiver.sv | 49 | 40 | 81.6% |" in result.stdout
-    assert "| total | 65 | 56 | 86.2% |" in result.stdout
-    assert "86.2% below 90.0%" in result.stdout
+    assert "| total | 68 | 59 | 86.8% |" in result.stdout
+    assert "86.8% below 90.0%" in result.stdout
 
 
 def test_above_threshold_passes(run_script, tmp_path):

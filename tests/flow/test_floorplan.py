@@ -46,7 +46,7 @@ def netlist(tmp_path_factory):
 def test_regions_pass(run_script, netlist):
     result = run_script("floorplan.py", netlist, "--table", CASES / "regions.csv", "--pads", CASES / "pads.csv")
     assert result.returncode == 0
-    assert "| sorter | X40..49 Y40..49 | 220 | 184/720 | 72/720 | 26% | 0 free | 0 free |" in result.stdout
+    assert "| sorter | X40..49 Y40..49 | 219 | 183/720 | 72/720 | 25% | 0 free | 0 free |" in result.stdout
     assert "| control | X50..60 Y2..9 | 86 | 23/704 | 61/704 | 9% | 0 free | 2 free |" in result.stdout
     assert "floorplan: pad bcr: bcr_sample (stage 0)" in result.stdout
     assert "floorplan: 1 pad registers beside 1 pads" in result.stdout

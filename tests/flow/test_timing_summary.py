@@ -63,7 +63,7 @@ def test_failing_committed_seed_fails(run_script, tmp_path):
     result = run_script("timing_summary.py", FAILING, *PASSING[1:], "--json", tmp_path / "summary.json")
     assert result.returncode == 1
     assert "committed seed fast9 does not meet timing" in result.stdout
-    assert "clk_capture: 177.71 MHz below 224.01 MHz" in result.stdout
+    assert "clk_capture: 205.80 MHz below 224.01 MHz" in result.stdout
     assert "nextpnr exit code 1" in result.stdout
 
 

@@ -11,11 +11,15 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
+GENERATOR = "tests/cases/flow/make_cases.py"
 CASES = ROOT / "tests" / "cases" / "flow"
 DESIGN = CASES / "design"
 BUILD = ROOT / "build" / "flow" / "case"
 SEEDS = [1, 2, 3, 4]
 FAST_SEED = 9
+RESET = CASES / "reset"
+RESET_CASES = [("enable", "reset_enable", ""), ("clocked", "reset_enable", "-G CLOCKED=1"),
+               ("clear", "reset_clear", ""), ("ebr", "reset_ebr", "")]
 COVERAGE_RTL = ["rtl/cdc_bit_sync.sv", "rtl/cdc_reset_sync.sv", "rtl/cdc_handshake_sender.sv",
                 "rtl/cdc_handshake_receiver.sv"]
 
@@ -25,16 +29,18 @@ def run(command, **options):
     subprocess.run(list(map(str, command)), check=True, cwd=ROOT, **options)
 
 
-def place(seed, lpf, out):
+def place(seed, lpf, out, netlist=BUILD / "flow_case.json"):
     out.mkdir(parents=True, exist_ok=True)
+    pins = ["--lpf", str(lpf)] if lpf else []
     result = subprocess.run(
         ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
-         "--json", str(BUILD / "flow_case.json"), "--lpf", str(lpf), "--placer", "static",
+         "--json", str(netlist), *pins, "--placer", "static",
          "--seed", str(seed), "--report", str(out / "report.json"), "--write", str(out / "placed.json"),
          "--sdf", str(out / "placed.sdf"), "--log", str(out / "nextpnr.log")],
         cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     (out / "exit_code").write_text(f"{result.returncode}\n")
     print(f"seed {seed}: nextpnr exit code {result.returncode}")
+    return result.returncode
 
 
 def build():
@@ -111,8 +117,16 @@ def reduce_crossings(source, target):
                 kind = design.cells[driver]["type"]
                 bit = design.bit(driver, report.CLOCK_BUFFERS[kind]) if kind in report.CLOCK_BUFFERS else None
 
-    # write the reduced placed design
-    data = json.loads((source / "placed.json").read_text())
+    target.mkdir(parents=True, exist_ok=True)
+    cells = write_placed(source / "placed.json", target / "placed.json", keep)
+    write_sdf(source / "placed.sdf", target / "placed.sdf", keep, report)
+    flops = [name for name in cells if cells[name]["type"] == "TRELLIS_FF"]
+    write_netlist(BUILD / "flow_case.json", target / "netlist.json", flops, report)
+    print(f"kept {len(cells)} of {len(design.cells)} cells for {len(rows)} crossing paths")
+
+
+def write_placed(source, target, keep):
+    data = json.loads(source.read_text())
     module = next(iter(data["modules"].values()))
     cells = {}
     bits = set()
@@ -129,50 +143,96 @@ def reduce_crossings(source, target):
     netnames = {name: {"hide_name": net.get("hide_name", 0), "bits": net["bits"]}
                 for name, net in module["netnames"].items() if any(b in bits for b in net["bits"])}
     settings = {k: v for k, v in module["settings"].items() if k.startswith("arch.")}
-    reduced = {"creator": data["creator"], "modules": {"top": {
+    reduced = {"creator": f"{data['creator']}, cut down by {GENERATOR}", "modules": {"top": {
         "settings": settings, "attributes": {}, "ports": {}, "cells": cells, "netnames": netnames}}}
-    target.mkdir(parents=True, exist_ok=True)
-    (target / "placed.json").write_text(json.dumps(reduced, separators=(",", ":")) + "\n")
+    target.write_text(json.dumps(reduced, separators=(",", ":")) + "\n")
+    return cells
 
-    # write the SDF of the kept cells without timing checks
+
+def write_sdf(source, target, keep, report):
+    # keep the cells without their timing checks
     output = []
     block = []
     depth = 0
-    for line in (source / "placed.sdf").read_text().splitlines():
+    for line in source.read_text().splitlines():
         opening = line.count("(") - line.count(")")
         if depth == 1 and line.strip().startswith("(CELL"):
             block = [line]
         elif block:
             block.append(line)
         else:
-            output.append(line)
+            output.append(re.sub(r'^(\s*\(PROGRAM "[^"]*)"', rf'\1, cut down by {GENERATOR}"', line))
         depth += opening
         if block and depth == 1:
             output += filter_cell(block, keep, report)
             block = []
-    (target / "placed.sdf").write_text("\n".join(output) + "\n")
+    target.write_text("\n".join(output) + "\n")
 
-    # write the flip-flop names of the synthesized netlist
-    netlist = json.loads((BUILD / "flow_case.json").read_text())
-    top = netlist["modules"]["flow_case"]
-    flops = {name: cell for name, cell in top["cells"].items()
-             if cell["type"] == "TRELLIS_FF" and name in keep}
-    flop_bits = {cell["connections"]["Q"][0] for cell in flops.values()}
+
+def reset_cone(netlist):
+    # cells that the reset check reads from each asynchronously asserted flip-flop
+    cells = netlist.cells
+    combinational = {"LUT4", "CCU2C", "PFUMX", "L6MUX21"}
+    cone = set()
+    for name, cell in cells.items():
+        if (cell["type"] != "TRELLIS_FF" or cell["parameters"].get("SRMODE") != "ASYNC"
+                or not isinstance(netlist.pin(name, "LSR"), int)):
+            continue
+        cone.add(name)
+        stack = [netlist.pin(name, "Q")]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for sink, port in netlist.sinks.get(bit, []):
+                if cells[sink]["type"] in combinational:
+                    cone.add(sink)
+                    stack += [b for output, bits in cells[sink]["connections"].items()
+                              if cells[sink]["port_directions"].get(output) == "output"
+                              for b in bits if isinstance(b, int)]
+
+                # the check passes over reset and clock pins, so their cells can go
+                elif port not in ("LSR", "RST", "RSTA", "RSTB", "SCLK", "ECLK") and not port.startswith("CLK"):
+                    cone.add(sink)
+    return cone
+
+
+def write_netlist(source, target, flops, report, everything=False):
+    # keep the placed flip-flops and the cells of the reset check, with what the check reads
+    netlist = report.ResetNetlist(source)
+    keep = set(netlist.cells) if everything else set(flops) | reset_cone(netlist)
+    read = {"TRELLIS_FF": ("SRMODE", "REGSET", "LSRMUX", "CEMUX", "CLKMUX"), "LUT4": ("INIT",)}
+    cells = {}
+    bits = set()
+    for name in sorted(keep):
+        cell = netlist.cells[name]
+        parameters = cell.get("parameters", {})
+        cells[name] = {
+            "type": cell["type"],
+            "parameters": {k: parameters[k] for k in read.get(cell["type"], ()) if k in parameters},
+            "port_directions": cell["port_directions"], "connections": cell["connections"]}
+        bits.update(b for value in cell["connections"].values() for b in value if isinstance(b, int))
+    data = json.loads(source.read_text())
+    top_name, top = next((name, m) for name, m in data["modules"].items() if m.get("attributes", {}).get("top"))
     names = {}
     for name, net in top["netnames"].items():
-        if net.get("hide_name"):
-            continue
-        chosen = [b if b in flop_bits else "x" for b in net["bits"]]
+        chosen = [b if b in bits else "x" for b in net["bits"]]
         if any(b != "x" for b in chosen):
-            names[name] = {"hide_name": 0, "bits": chosen}
-    placed_flops = [name for name in cells if cells[name]["type"] == "TRELLIS_FF"]
-    small = {"modules": {"flow_case": {
-        "attributes": {"top": "00000000000000000000000000000001"},
-        "cells": {name: {"type": "TRELLIS_FF", "connections": {"Q": top["cells"][name]["connections"]["Q"]}}
-                  for name in placed_flops},
-        "netnames": names}}}
-    (target / "netlist.json").write_text(json.dumps(small, separators=(",", ":")) + "\n")
-    print(f"kept {len(cells)} of {len(module['cells'])} cells for {len(rows)} crossing paths")
+            names[name] = {"hide_name": net.get("hide_name", 0), "bits": chosen}
+    small = {"creator": f"{data['creator']}, cut down by {GENERATOR}",
+             "modules": {top_name: {"attributes": {"top": "00000000000000000000000000000001"},
+                                    "cells": cells, "netnames": names}}}
+    target.write_text(json.dumps(small, separators=(",", ":")) + "\n")
+
+    # compare the reset check on both netlists
+    whole = report.reset_assertion(netlist)
+    reduced = report.reset_assertion(report.ResetNetlist(target))
+    if whole != reduced:
+        raise SystemExit(f"{target}: the reset check differs from the whole netlist")
+    print(f"kept {len(cells)} of {len(netlist.cells)} netlist cells, {whole['checked']} asynchronously "
+          f"asserted flip-flops traced, {len(whole['rows'])} failing")
 
 
 def filter_cell(block, keep, report):
@@ -204,9 +264,39 @@ def filter_cell(block, keep, report):
     return kept
 
 
+def reset_cases():
+    # synthesize and place each reset assertion design on its own
+    share = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    report = load_crossing_report()
+    for name, top, options in RESET_CASES:
+        print(f"reset case {name}: {top} {options}".rstrip())
+        work = BUILD / "reset" / name
+        work.mkdir(parents=True, exist_ok=True)
+        netlist = work / "netlist.json"
+        script = work / "synth.ys"
+        script.write_text(
+            f"read_slang --empty-blackboxes {share}/lattice/cells_bb_ecp5.v {RESET / 'reset_case.sv'} "
+            f"--top {top} {options}\n"
+            f"hierarchy -check -top {top}\n"
+            f"synth_ecp5 -top {top} -nowidelut -json {netlist}\n")
+        run(["yosys", "-q", "-l", work / "yosys.log", "-s", script])
+        if place(1, None, work, netlist) != 0:
+            raise SystemExit(f"{name}: nextpnr failed, see {work / 'nextpnr.log'}")
+
+        # keep every cell
+        target = RESET / name
+        target.mkdir(parents=True, exist_ok=True)
+        placed = json.loads((work / "placed.json").read_text())
+        keep = set(next(iter(placed["modules"].values()))["cells"])
+        write_placed(work / "placed.json", target / "placed.json", keep)
+        write_sdf(work / "placed.sdf", target / "placed.sdf", keep, report)
+        write_netlist(netlist, target / "netlist.json", [], report, everything=True)
+
+
 def coverage(target):
     work = ROOT / "build" / "flow" / "coverage"
     shutil.rmtree(work / "obj", ignore_errors=True)
+    work.mkdir(parents=True, exist_ok=True)
     run(["verilator", "--binary", "--coverage-line", "-Wno-fatal", "--top-module", "coverage_tb",
          "tests/cases/flow/design/coverage_tb.sv", *COVERAGE_RTL, "-Mdir", work / "obj"],
         stdout=subprocess.DEVNULL)
@@ -227,6 +317,7 @@ def main():
         copy_timing(BUILD / f"seed{seed}", CASES / "timing" / f"seed{seed}")
     copy_timing(BUILD / f"fast{FAST_SEED}", CASES / "timing" / f"fast{FAST_SEED}")
     reduce_crossings(BUILD / "seed1", CASES / "crossing")
+    reset_cases()
     coverage(CASES)
     return 0
 

@@ -7,9 +7,10 @@ module coverage_tb;
   logic reset = 1'b1;
   logic data_out;
   logic reset_out;
+  logic clocked_reset;
 
   cdc_bit_sync synchronizer (.clk, .data_in (data), .data_out);
-  cdc_reset_sync reset_synchronizer (.clk, .reset_in (reset), .reset_out);
+  cdc_reset_sync reset_synchronizer (.clk, .async_reset (reset), .sync_reset (reset_out), .clocked_reset);
 
   // one handshake on a single clock
   logic       start = 1'b0;

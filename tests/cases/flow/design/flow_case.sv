@@ -140,12 +140,15 @@ module flow_engine (
       window[0] <= column;
       for (int k = 1; k < 4; k++)
         window[k] <= window[k-1];
-      for (int k = 0; k < 3; k++)
-        sum[k] <= window[0][12*k +: 12] + window[1][12*k +: 12] + window[2][12*k +: 12]
-                + window[3][12*k +: 12];
       best <= (sum[0] > sum[1]) ? ((sum[0] > sum[2]) ? sum[0] : sum[2])
                                 : ((sum[1] > sum[2]) ? sum[1] : sum[2]);
     end
+
+    // The sums stay outside the reset branch. The core reset asserts without a clock, so it
+    // must not enable a register that it does not clear.
+    for (int k = 0; k < 3; k++)
+      sum[k] <= window[0][12*k +: 12] + window[1][12*k +: 12] + window[2][12*k +: 12]
+              + window[3][12*k +: 12];
   end
 
   assign jet = {4'd0, best};
