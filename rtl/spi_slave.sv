@@ -127,8 +127,10 @@ module spi_slave #(
   assign access_start = launch && !launch_local && !rst_core_sync && access_idle;
 
   // serve local registers
+  // The registers that take the core's answer keep their names, so that the crossing bounds can
+  // name them. Synthesis otherwise names some of them after the nets that they drive.
   logic [5:0]  reset_control;
-  logic [7:0]  last_status;
+  (* keep *) logic [7:0] last_status;
   logic [31:0] local_value;
 
   logic [3:0] local_index;
@@ -168,12 +170,12 @@ module spi_slave #(
   logic        frame_read = 1'b0;
   logic        frame_core = 1'b0;
   logic        frame_waiting = 1'b0;
-  logic [7:0]  frame_status = STATUS_BAD_COMMAND;
-  logic [31:0] frame_data = '0;
+  (* keep *) logic [7:0]  frame_status = STATUS_BAD_COMMAND;
+  (* keep *) logic [31:0] frame_data = '0;
   logic        decide;
   logic [7:0]  decided_status;
   logic [31:0] decided_data;
-  logic [39:0] outgoing = '0;
+  (* keep *) logic [39:0] outgoing = '0;
 
   assign decide = armed && (frame_read ? bit_count == 7'd39 : bit_count == 7'd71);
 

@@ -428,6 +428,7 @@ class Crossings:
         self.sources = {}
         self.endpoints = []
         self.internal = []
+        self.dedicated = set()
         self.classify()
 
     # name the clock on a clock pin
@@ -484,6 +485,9 @@ class Crossings:
             names.append(self.design.net_name(self.design.bit(cell_name, "Q")))
             if self.netlist:
                 names += self.netlist.get(cell_name, [])
+        elif cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+            names += [self.design.net_name(bit) for port, bits in sorted(cell["connections"].items())
+                      if port.startswith("RXDATA") for bit in bits if isinstance(bit, int)]
         return list(dict.fromkeys(names))
 
     def display(self, cell_name):
@@ -551,7 +555,7 @@ class Crossings:
                     continue
                 domain = self.domain(name, "CLK", parameters.get("CLKIMUX") == "INV")
                 outputs = [p for p in ports if p.startswith("RXDATA") or p == "INFF"]
-                inputs = [(p, "data") for p in ports if p.startswith(("TXDATA", "TSDATA"))]
+                inputs = [(p, "data") for p in ports if p.startswith(("TXDATA", "TSDATA")) or p == "PADDI"]
                 inputs += [(p, "enable" if p == "CE" else "reset") for p in ("CE", "LSR") if p in ports]
                 self.add_register(name, outputs, inputs, lambda port, d=domain: d)
 
@@ -604,6 +608,13 @@ class Crossings:
     def wire(self, bit, sink):
         driver = self.design.driver[bit]
         key = driver + sink
+
+        # the pad reaches its own I/O cell's input register on a fixed path, which nextpnr
+        # leaves out of the SDF when no delay line sits in it
+        if key not in self.wires and sink[1] == "PADDI" and sink[0] == f"{driver[0]}$IOL" \
+                and self.design.cells[driver[0]]["type"] == "TRELLIS_IO":
+            self.dedicated.add(sink[0])
+            return (0.0, 0.0)
         if key not in self.wires:
             raise InputError(f"SDF has no interconnect {driver[0]}.{driver[1]} -> {sink[0]}.{sink[1]}")
         return self.wires[key]
@@ -882,6 +893,8 @@ def main():
     print(f"clock arrival: {arrival['pins']} clock pins on global buffers, {arrival['min']:.2f} to "
           f"{arrival['max']:.2f} ns in the SDF, no delay arcs for {', '.join(arrival['no_arcs']) or 'none'}, "
           "so the bounds use the assumed skew of 0.6 ns early to 1.0 ns late")
+    for name in sorted(crossings.dedicated):
+        print(f"{name}: the pad reaches the I/O cell register on its fixed path, with no routed delay in the SDF")
     total = len(rows) + len(internal)
     print(f"{total} crossings, {failures} failing")
 

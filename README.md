@@ -164,4 +164,3 @@ known weakness and every part not yet built.
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
 | Engines 1 and 2 are apart | The pin plan puts links 1 and 2 on opposite sides, so the halo rows between engines 1 and 2 cross the middle of the die (`doc/floorplan.rst`). |
-| Two tests of the committed crossing bounds fail | `test_committed_bcr_bound_follows_the_budget` and `test_committed_spi_bounds_name_registers` in `tests/flow/test_crossing_report.py` fail, so `make flow-test` stops there. The `pin:bcr` row of `constraints/crossings.csv` bounds the route at 5.3 ns, while External interface timing (Bunch counter reset) gives the lower route figure that the test reads. Three bounded rows between `spi_sck` and `clk_core` (`control.*` in each direction and `*` into `spi_sck`) name no registers. Both tests pass once the bounds follow these rules. |
