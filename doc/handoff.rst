@@ -118,7 +118,7 @@ The bitstream is not kept in the repository. Release 1.3 is built from commit
 Property          Value
 ================  ==========================================================
 USERCODE          0x0103d417 (release 1.3, tree digest 0xd417, bit 31 clear)
-``VERSION``       0x00000103
+``VERSION``       0x00000104
 ``ID``            0x544D4801
 Size              1,444,090 bytes, compressed
 SHA-256           begins ``e82c162ba492fb48``
@@ -197,7 +197,7 @@ Bring the board up in this order:
    bit 31 marks an image built from uncommitted inputs.
 #. Release ``board_rst_n`` and read ``VERSION`` over SPI before any other
    register. It answers without the bunch clock and the PLL, and must read
-   0x00000103 for release 1.3. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
+   0x00000104 for release 1.4. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
    and their records differ in bits 47 to 70.
 #. Apply ``bunch_clk`` and read ``STATUS`` until bit 0 (PLL locked) is set.
 #. Write ``ORBIT_LENGTH`` and start sending BCRs. ``RUN_STATUS.running`` rises
