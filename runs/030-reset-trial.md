@@ -70,3 +70,26 @@ names in synthesis, and the rows name them.
 
 The top-level testbench did not run in this trial, and the bitstream was not
 packed.
+
+## Second trial
+
+A second trial of `909a17c`, which adds the restored bounds and the kept
+register names, with `make -k -j8 timing crossings sdram-pins picture
+bitstream` in a clean clone, passed every stage:
+
+```
+| seed1 | 0 | 132.10 / 120.00 | 185.70 / 160.00 | 371.33 / 120.02 | 114.78 / 20.00 | checked, 0 violations | meets |
+| seed2 | 0 | 122.96 / 120.00 | 202.80 / 160.00 | 360.62 / 120.02 | 111.51 / 20.00 | checked, 0 violations | meets |
+| seed3 | 0 | 129.20 / 120.00 | 190.80 / 160.00 | 292.65 / 120.02 | 119.62 / 20.00 | checked, 0 violations | meets |
+| seed4 | 0 | 131.01 / 120.00 | 184.95 / 160.00 | 305.06 / 120.02 | 118.40 / 20.00 | checked, 0 violations | meets |
+| seed2 | clk_core | bunch.pass_copy_TRELLIS_FF_Q_8.Q | feed.spy_towers_TRELLIS_FF_Q_153.CE | 8.13 | 11% | 89% | 0.20 |
+| bcr$tr_io | bcr_sample | pin:bcr | clk_core | data | 0.00 | 0.05 | 0.05 | - .. 2.0 | bounded | ok |
+| clk_core | spi_sck | bounded | 271 | 0.56 | 4.56 | 0 |
+1822 crossings, 0 failing
+reset assertion: 20 asynchronously asserted registers traced, not traced 81 on spi_sck (the clock runs only inside a frame), 0 failing
+```
+
+Every destination between `spi_sck` and `clk_core` is now matched by a
+named row. Seed 2 kept only 0.20 ns on `clk_core`, on a pass copy's route
+into the enable of the input spy's column register, with 89% of the delay in
+routing.
