@@ -9,7 +9,8 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --case NAME        case from tests/cases (repeat for several, or --all-cases)
   --all-cases        every case in tests/cases, scenario "case"
   --scenario NAME    case, reset_core, reset_tx, reset_capture, relock, tx_phase, bcr_error,
-                     sdram_bringup, arrival, long
+                     sdram_bringup, arrival, align_change, restart_core, restart_relock,
+                     restart_power, playback_silent, board_reset, ring_start, long
   --suite            every case, then every scenario except long
   --first-bunch N    run a copy of the case with settings.first_bunch = N
   --warm-up N        run a copy of the case with N warm-up events (0 keeps the case's)
@@ -63,19 +64,42 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# Build the list of runs as "case scenario first_bunch warm_up repeat". The
+# Build the list of runs as "case scenario first_bunch warm_up repeat changes". The
 # receivers need about 130 us to lock, so the cases get 100 warm-up events
 # instead of 12. The scenarios run random with 95 warm-up events and
 # first_bunch 2540, so that the links start right after the first BCR and 16
 # case events precede the next orbit BCR. A link that retrains needs about 90
 # events again, so relock and reset_capture repeat the events four times.
 # The SDRAM bring-up runs smoke once on a short and once on a long board, and
-# the full-length run takes the generated case long.
+# the full-length run takes the generated case long. The restarts run random
+# at ORBIT_LENGTH 1000, from first_bunch 84 so that the links again start
+# right after the first BCR, and the power-ups with the case's own 12 warm-up
+# events, because the links lock before the first BCR. playback_silent plays
+# smoke events 2 to 4, whose playback memory takes 20 SPI writes, and
+# ring_start moves smoke to first_bunch 2872 so that the links start with the
+# first BCR and records are sent before the SDRAM is ready.
 scenario_run() {
   local r=1
   case "$1" in
     relock*|reset_capture) r=4 ;;
     arrival) r=5 ;;
+    align_change|board_reset) r=4 ;;
+    restart_core)
+      echo "${cases[0]:-random} $1 ${first_bunch:-84} ${warm_up:-95} ${repeat:-4} orbit_length=1000"
+      return ;;
+    restart_relock)
+      echo "${cases[0]:-random} restart_relock_80 ${first_bunch:-84} ${warm_up:-95} ${repeat:-4} orbit_length=1000"
+      echo "${cases[0]:-random} restart_relock_320 ${first_bunch:-84} ${warm_up:-95} ${repeat:-4} orbit_length=1000"
+      return ;;
+    restart_power)
+      echo "${cases[0]:-random} $1 ${first_bunch:-772} ${warm_up:-0} ${repeat:-7} orbit_length=1000"
+      return ;;
+    playback_silent)
+      echo "${cases[0]:-smoke} $1 ${first_bunch:--} ${warm_up:-0} ${repeat:-1} playback=1,events=2:5"
+      return ;;
+    ring_start)
+      echo "${cases[0]:-smoke} $1 ${first_bunch:-2872} ${warm_up:-100} ${repeat:-1}"
+      return ;;
     sdram_bringup)
       echo "${cases[0]:-smoke} sdram_bringup_500 ${first_bunch:--} ${warm_up:-100} ${repeat:-1}"
       echo "${cases[0]:-smoke} sdram_bringup_3000 ${first_bunch:--} ${warm_up:-100} ${repeat:-1}"
@@ -89,7 +113,8 @@ scenario_run() {
 runs=()
 if [ "${suite:-0}" = 1 ]; then
   for f in tests/cases/*.json; do runs+=("$(basename "$f" .json) case - ${warm_up:-100} 1"); done
-  for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival; do
+  for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival \
+           align_change restart_core restart_relock restart_power playback_silent board_reset ring_start; do
     while read -r line; do runs+=("$line"); done < <(scenario_run "$s")
   done
 elif [ "$simulator" = icarus ]; then
@@ -264,9 +289,11 @@ else
 fi
 flock -u 9
 
-# Write the model's files for one run and print their directory
+# Write the model's files for one run and print their directory. The changes
+# are comma-separated settings (key=value), and events=A:B keeps case events
+# A to B - 1.
 prepare_case() {
-  local name=$1 bunch=$2 warm_up=$3 repeat=$4 json=tests/cases/$1.json dir variant=$1
+  local name=$1 bunch=$2 warm_up=$3 repeat=$4 changes=${5:--} json=tests/cases/$1.json dir variant=$1
   exec 8> "$out/cases.lock"
   flock 8
 
@@ -282,10 +309,11 @@ prepare_case() {
   [ "$bunch" != - ] && variant=${variant}_bunch$bunch
   [ "$warm_up" != 0 ] && variant=${variant}_warm$warm_up
   [ "$repeat" != 1 ] && variant=${variant}_repeat$repeat
+  [ "$changes" != - ] && variant=${variant}_$(echo "$changes" | tr ',:' '_-' | tr -d '=')
   dir=$out/cases/$variant
   mkdir -p "$dir"
   if [ "$variant" != "$name" ]; then
-    python3 - "$json" "$dir/case.json" "$bunch" "$warm_up" "$variant" "$repeat" <<'EOF'
+    python3 - "$json" "$dir/case.json" "$bunch" "$warm_up" "$variant" "$repeat" "$changes" <<'EOF'
 import json, sys
 case = json.load(open(sys.argv[1]))
 settings = case.setdefault("settings", {})
@@ -294,6 +322,15 @@ if sys.argv[3] != "-":
 if sys.argv[4] != "0":
     settings["warm_up"] = int(sys.argv[4])
 case["name"] = sys.argv[5]
+for change in sys.argv[7].split(",") if sys.argv[7] != "-" else []:
+    key, _, value = change.partition("=")
+    if key == "events":
+        first, _, last = value.partition(":")
+        case["events"] = case["events"][int(first):int(last)]
+    elif key in ("orbit_length", "playback"):
+        settings[key] = int(value)
+    else:
+        sys.exit(f"run.sh: unknown case change {change}")
 case["events"] = case["events"] * int(sys.argv[6])
 json.dump(case, open(sys.argv[2], "w"), indent=1)
 EOF
@@ -329,14 +366,19 @@ EOF
 
 # Run one simulation and judge it from its exit code and summary line
 run_one() {
-  local name=$1 scenario=$2 bunch=$3 warm_up=$4 repeat=$5 dir log args status summary
-  dir=$(prepare_case "$name" "$bunch" "$warm_up" "$repeat") || return 1
+  local name=$1 scenario=$2 bunch=$3 warm_up=$4 repeat=$5 changes=${6:--} dir log args status summary started
+  dir=$(prepare_case "$name" "$bunch" "$warm_up" "$repeat" "$changes") || return 1
   args=(+case_dir="$dir")
   case "$scenario" in
     relock_slipped) args+=(+scenario=relock +divider_slip=1) ;;
     sdram_bringup_500) args+=(+scenario=sdram_bringup +board_delay_ps=500 +default_capture=fail) ;;
     sdram_bringup_3000) args+=(+scenario=sdram_bringup +board_delay_ps=3000 +default_capture=pass) ;;
     arrival) args+=(+scenario=arrival +align_delay=20) ;;
+    playback_silent) args+=(+scenario=playback_silent +playback_sparse) ;;
+    restart_core) args+=(+scenario=restart_core +restart_holds=168,1200,400 +restart_phases=40,100,500) ;;
+    restart_relock_80) args+=(+scenario=restart_relock +restart_losses=80 +restart_phases=980) ;;
+    restart_relock_320) args+=(+scenario=restart_relock +restart_losses=320 +restart_phases=0) ;;
+    restart_power) args+=(+scenario=restart_power +restart_phases=0,20) ;;
     *) args+=(+scenario="$scenario") ;;
   esac
   [ "$simulator" = icarus ] && args+=(+xcheck +quick +stop_us=150)
@@ -345,6 +387,7 @@ run_one() {
   log=$log.log
   mkdir -p "$out/logs"
   echo "run.sh: $name ($scenario) -> $log"
+  started=$SECONDS
   status=0
   if [ "$simulator" = verilator ]; then
     local coverage_args=()
@@ -356,10 +399,10 @@ run_one() {
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
   if [ "$status" -ne 0 ] || [ -z "$summary" ] || ! [[ "$summary" =~ \ 0\ failed$ ]]; then
     grep -E 'FAIL|Error|error|FATAL|Fatal' "$log" | head -20 || true
-    echo "run.sh: FAILED $name ($scenario): ${summary:-no summary line}, exit code $status"
+    echo "run.sh: FAILED $name ($scenario): ${summary:-no summary line}, exit code $status, $((SECONDS - started)) s"
     return 1
   fi
-  echo "run.sh: passed $name ($scenario): $summary"
+  echo "run.sh: passed $name ($scenario): $summary, $((SECONDS - started)) s"
 }
 
 [ "$coverage" = 1 ] && rm -f "$out"/coverage-*.dat "$out/coverage.dat"
@@ -372,10 +415,10 @@ for run in "${runs[@]}"; do
   set -- $run
   index=$((index + 1))
   if [ "$jobs" -gt 1 ]; then
-    ( status=0; run_one "$1" "$2" "$3" "$4" "$5" || status=$?; echo "$status" > "$statuses/$index" ) &
+    ( status=0; run_one "$1" "$2" "$3" "$4" "$5" "${6:--}" || status=$?; echo "$status" > "$statuses/$index" ) &
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 1; done
   else
-    run_one "$1" "$2" "$3" "$4" "$5" || failures=$((failures + 1))
+    run_one "$1" "$2" "$3" "$4" "$5" "${6:--}" || failures=$((failures + 1))
   fi
 done
 wait

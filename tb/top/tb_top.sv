@@ -158,6 +158,11 @@ module tb_top;
   int    clear_link = 1;
   int    cut_record_bc = 2;
   int    cut_slices_shift = 0;
+  string align_values = "11,9,20,48";
+  string align_write_ps = "13000,21000,5000";
+  string restart_holds = "";
+  string restart_losses = "";
+  string restart_phases = "";
 
   // Divider knob state, written by divider_knob
   logic  divider_slip = 1'b0;
@@ -317,6 +322,17 @@ module tb_top;
     .dq    (board_dq)
   );
 
+  // LOAD MODE REGISTER at the SDRAM pins
+  int  load_modes = 0;
+  real load_mode_ps [$];
+
+  always @(posedge sdram_clk)
+    if (sdram_cke === 1'b1 && {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} === 4'b0000) begin
+      load_modes++;
+      load_mode_ps.push_back($realtime);
+      $display("%0t ns: LOAD MODE REGISTER at the SDRAM pins", longint'($realtime / 1000.0));
+    end
+
 `ifdef VERILATOR
   bind CLKDIVF divider_knob knob (.CLKI(CLKI), .RST(RST), .CDIVX(CDIVX));
 `endif
@@ -324,9 +340,13 @@ module tb_top;
   // Bunch clock and BCR
   longint abs_bc = -1;
   longint abs_zero = -1;
+  longint board_release_bc = -1;
   longint extra_bcr_at = -1;
   logic   bunch_enable = 1'b1;
   logic   orbit_bcrs = 1'b1;
+  // The TTC holds back its BCRs while bcr_holding is set, and sends none before bcr_resume
+  logic   bcr_holding = 1'b0;
+  longint bcr_resume = -1;
 
   function automatic real bc_time(input longint bc);
     return ORIGIN_PS + real'(bc) * BC_PS;
@@ -342,6 +362,8 @@ module tb_top;
     if (bc == extra_bcr_at)
       return 1'b1;
     source = bc + bcr_advance;
+    if (bcr_holding || source < bcr_resume)
+      return 1'b0;
     if (abs_zero < 0 || source < abs_zero)
       return 1'b0;
     if (source == abs_zero)
@@ -433,9 +455,9 @@ module tb_top;
 
   // Start a write so that its launch falls in a given BC
   task automatic write_launch_at(input longint bc, input logic [23:0] address, input logic [31:0] data,
-                                 input logic [7:0] expected, input string what);
+                                 input logic [7:0] expected, input string what, input real into_bc_ps = 5000.0);
     real start;
-    start = bc_time(bc) + 5000.0 - spi.launch_offset_ps();
+    start = bc_time(bc) + into_bc_ps - spi.launch_offset_ps();
     check(start >= $realtime, $sformatf("%s launches %0d BC after the planned BC %0d", what,
                                         bc_at($realtime + spi.launch_offset_ps()) - bc, bc));
     if (start > $realtime)
@@ -524,13 +546,17 @@ module tb_top;
   logic         exp_missed [0:MAX_EVENTS-1];
   int           exp_wire [0:MAX_EVENTS-1];
   logic         exp_by_time [0:MAX_EVENTS-1];
+  logic         exp_matched [0:MAX_EVENTS-1];
   int           exp_cut_slices [0:MAX_EVENTS-1];
   int           exp_new_bunch [0:MAX_EVENTS-1];
 
-  // Records as received, in order
+  // Records as received, in order, with the time of their first bit
   logic [431:0] wire_records [$];
   real          wire_times [$];
+  real          wire_starts [$];
   logic         scoreboard_open = 1'b0;
+  // Keep the records without matching them, for a scenario that checks them itself
+  logic         scoreboard_free = 1'b0;
   longint       tolerate_from = -1;
   longint       tolerate_to = -1;
   int           ignored_records = 0;
@@ -632,6 +658,12 @@ module tb_top;
     nearest_distance = 0;
     wire_records.push_back(got);
     wire_times.push_back($realtime);
+    wire_starts.push_back(monitor_record_ps);
+    if (scoreboard_free) begin
+      $display("%0t ns: record bunch %0d event %0d at BC %0d (+%0.2f ns) kept for the scenario's checks",
+               longint'($realtime / 1000.0), bunch, got[18:12], bc, offset / 1000.0);
+      disable score;
+    end
 
     // Take an entry that is matched by its time alone, since a cut or renumbered record
     // does not carry the bunch number of its event
@@ -858,6 +890,7 @@ module tb_top;
     check_latency(index, measured, offset, good);
     if (got === exp_record[index]) begin
       records_matched++;
+      exp_matched[index] = 1'b1;
       pass_check();
       $display("%0t ns: event %0d bunch %0d matched, latency %0d BC (+%0.2f ns), %s",
                longint'($realtime / 1000.0), exp_index[index], exp_bunch[index], measured, offset / 1000.0,
@@ -1072,6 +1105,41 @@ module tb_top;
     return 1'b1;
   endfunction
 
+  // Count the numbers of a comma-separated list
+  function automatic int list_count(input string text);
+    int count;
+    if (text.len() == 0)
+      return 0;
+    count = 1;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ",")
+        count++;
+    return count;
+  endfunction
+
+  // Return one number of a comma-separated list, stopping the run on anything else
+  function automatic int list_item(input string text, input int index, input string what);
+    int item, first;
+    string word;
+    item = 0;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (item == index) begin
+          word = "";
+          if (i > first)
+            word = text.substr(first, i - 1);
+          if (!digits_only(word, 1'b0))
+            $fatal(1, "+%s=%s: item %0d is not a decimal number", what, text, index + 1);
+          return word.atoi();
+        end
+        item++;
+        first = i + 1;
+      end
+    $fatal(1, "+%s=%s has no item %0d", what, text, index + 1);
+    return 0;
+  endfunction
+
   // Read one write line: the case event, six hex digits of address and a decimal value
   task automatic parse_write(input string line, input int number);
     string key, event_text, address_text, value_text;
@@ -1193,6 +1261,7 @@ module tb_top;
       exp_start[event_count] = -1;
       exp_wire[event_count] = -1;
       exp_by_time[event_count] = 1'b0;
+      exp_matched[event_count] = 1'b0;
       exp_cut_slices[event_count] = 0;
       exp_new_bunch[event_count] = -1;
       value = '0;
@@ -1454,10 +1523,15 @@ module tb_top;
     join_none
   endtask
 
-  // Start the sources and the BCRs
-  task automatic start_sources();
+  // Start the sources and the BCRs. Without links the lines stay at 0, as with no source connected,
+  // and while the TTC holds its BCRs the core cannot run yet.
+  task automatic start_sources(input logic links = 1'b1, input longint release_phase = -1);
     logic [31:0] value;
     abs_zero = abs_bc + 4;
+
+    // Place source count 0 so that the release of board_rst_n lies the given BCs into an orbit
+    if (release_phase >= 0)
+      abs_zero += ((board_release_bc - release_phase - abs_zero) % orbit + orbit) % orbit;
     for (int i = 0; i < event_count; i++) begin
       exp_start[i] = abs_zero + first_send_count + 64 * i;
       exp_latency[i] = latency;
@@ -1470,11 +1544,20 @@ module tb_top;
     drift_rate[1] = -0.7 * drift_rate[0];
     drift_rate[2] = 0.4 * drift_rate[0];
     drift_rate[3] = -drift_rate[0];
-    links_start = 1'b1;
+    links_start = links;
     scoreboard_open = 1'b1;
     mute_around_bcr(abs_zero);
-    $display("%0t ns: first BCR at BC %0d, links start at BC %0d, %0d events (%0d warm-up), latency %0d BC",
-             longint'($realtime / 1000.0), abs_zero, abs_zero + first_send_count, event_count, warm_up, latency);
+    if (!links)
+      $display("%0t ns: first BCR at BC %0d, links held at 0, %0d events (%0d warm-up) for the playback columns, latency %0d BC",
+               longint'($realtime / 1000.0), abs_zero, event_count, warm_up, latency);
+    else if (bcr_holding)
+      $display("%0t ns: source count 0 at BC %0d with the BCRs held back, links start at BC %0d, %0d events (%0d warm-up), latency %0d BC",
+               longint'($realtime / 1000.0), abs_zero, abs_zero + first_send_count, event_count, warm_up, latency);
+    else
+      $display("%0t ns: first BCR at BC %0d, links start at BC %0d, %0d events (%0d warm-up), latency %0d BC",
+               longint'($realtime / 1000.0), abs_zero, abs_zero + first_send_count, event_count, warm_up, latency);
+    if (bcr_holding)
+      return;
     wait_bc(abs_zero + 3);
     read_ok(RUN_STATUS, value, "RUN_STATUS after the first BCR");
     check(value[0] === 1'b1, $sformatf("RUN_STATUS 0x%08x: not running after the BCR", value));
@@ -1810,6 +1893,7 @@ module tb_top;
     write_launch_at(assert_bc, RESET_CONTROL, 32'h1, OK, "RESET_CONTROL core reset");
     read_ok(STATUS, value, "STATUS during the core reset");
     check(value[1] === 1'b1, $sformatf("STATUS 0x%08x: core not in reset", value));
+    check(status_led[1] === 1'b0, $sformatf("status_led %03b during the core reset: running still lit", status_led));
     read_expect(CONTROL, IN_RESET, value, "CONTROL during the core reset");
 
     write_launch_at(release_bc, RESET_CONTROL, 32'h0, OK, "RESET_CONTROL core release");
@@ -1974,6 +2058,19 @@ module tb_top;
       end
     join_none
 
+    // Look at the LEDs 10 us into the loss, or just before the clock returns from a shorter one
+    fork
+      begin
+        longint led_bc;
+        led_bc = loss_bc + 400 < return_bc - 2 ? loss_bc + 400 : return_bc - 2;
+        wait_bc(led_bc);
+        check(status_led[1:0] === 2'b00, $sformatf("status_led %03b %0d BC into the bunch clock loss, expected running and PLL locked dark",
+                                                   status_led, led_bc - loss_bc));
+        $display("%0t ns: status_led %03b %0d BC into the bunch clock loss", longint'($realtime / 1000.0), status_led,
+                 led_bc - loss_bc);
+      end
+    join_none
+
     // Read the local registers with the bunch clock stopped, then STATUS, which must still hold
     // the status of the core access before the loss
     wait_bc(loss_bc + 10);
@@ -2013,6 +2110,7 @@ module tb_top;
     wait_bc(bcr_bc + 3);
     read_ok(RUN_STATUS, value, "RUN_STATUS after the BCR that follows relock");
     check(value[0] === 1'b1, $sformatf("RUN_STATUS 0x%08x: not running after relock and BCR", value));
+    check(status_led[1] === 1'b1, $sformatf("status_led %03b after relock and BCR: running not lit", status_led));
     check_position(position, "after relock");
   endtask
 
@@ -2459,6 +2557,680 @@ module tb_top;
     check_ring_records(entry_of(0), entry_of(case_events - 1), ring_step);
   endtask
 
+  // Restarts
+  // Class the records around a restart at a BCR. Records cut by the disturbance are optional and
+  // records of events read before the BCR must not arrive. Events read after the BCR up to ready_bc
+  // can still find links that are not locked. The first event read after that may flag any link,
+  // and every later event must match exactly. A bcr_bc of -1 stands for a BCR not yet known.
+  task automatic classify_restart(input longint disturb_bc, input longint bcr_bc, input longint ready_bc);
+    longint read_bc;
+    for (int i = 0; i < event_count; i++) begin
+      if (record_done_before(i, disturb_bc))
+        continue;
+      read_bc = exp_start[i] + align_delay;
+      if (bcr_bc >= 0 && read_bc > ready_bc + 64)
+        set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
+      else if (bcr_bc >= 0 && read_bc > ready_bc)
+        set_class(i, LOOSE, 1'b1, 4'hF, 4'h0);
+      else if (bcr_bc >= 0 && read_bc > bcr_bc + 1)
+        set_class(i, LOOSE, 1'b0, 4'hF, 4'h0);
+      else if ((bcr_bc >= 0 && read_bc >= bcr_bc - 1) ||
+               (exp_start[i] + latency + 6 >= disturb_bc - 2 && exp_start[i] + latency - 1 <= disturb_bc + 2))
+        set_class(i, OPTIONAL, 1'b0, 4'h0, 4'h0);
+      else
+        set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+    end
+  endtask
+
+  // Stop the run when the stimulus ends before a planned BC
+  task automatic require_stimulus(input longint bc, input string what);
+    if (bc > last_start())
+      $fatal(1, "%s needs the stimulus up to BC %0d, and %s ends at BC %0d; give more events", what, bc, case_name,
+             last_start());
+  endtask
+
+  // Column that the sources send in a given BC
+  function automatic int source_column(input longint bc);
+    return int'(((bc - exp_start[0]) % 64 + 64) % 64);
+  endfunction
+
+  // First BC at or after a given one that lies 30 BC after the start word of a record at a latency,
+  // in the middle of the idle words between two records
+  function automatic longint quiet_bc(input longint after, input int record_latency);
+    longint phase;
+    phase = ((after - (exp_start[0] + record_latency - 1 + 30)) % 64 + 64) % 64;
+    return phase == 0 ? after : after + 64 - phase;
+  endfunction
+
+  // Poll RUN_STATUS until every link is locked, and give the BC in which the answer came
+  task automatic wait_links_locked(input string what, output longint seen_bc);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      read_ok(RUN_STATUS, value, $sformatf("RUN_STATUS %s", what));
+      polls++;
+    end while (value[9:6] !== 4'hF && polls < 80);
+    seen_bc = abs_bc;
+    check(value[9:6] === 4'hF, $sformatf("%s: links locked %04b after %0d RUN_STATUS reads", what, value[9:6], polls));
+    $display("%0t ns: %s: every link locked, RUN_STATUS 0x%08x after %0d reads", longint'($realtime / 1000.0), what,
+             value, polls);
+  endtask
+
+  // Let the TTC send BCRs again from the next orbit
+  task automatic release_bcrs(output longint bcr_bc);
+    bcr_bc = next_bcr(abs_bc + 2);
+    bcr_resume = bcr_bc;
+    bcr_holding = 1'b0;
+    $display("%0t ns: BCRs sent again from BC %0d, in source column %0d", longint'($realtime / 1000.0), bcr_bc,
+             source_column(bcr_bc));
+  endtask
+
+  // First BC at or after a given one that lies a given number of BCs into an orbit
+  function automatic longint at_phase(input longint after, input longint phase);
+    return after + (((abs_zero + phase - after) % orbit) + orbit) % orbit;
+  endfunction
+
+  // Restart phase of a trial from +restart_phases, checked against the orbit
+  function automatic longint restart_phase(input int trial);
+    longint phase;
+    phase = list_item(restart_phases, trial, "restart_phases");
+    if (phase >= orbit)
+      $fatal(1, "+restart_phases: %0d BC is not inside an orbit of %0d BC", phase, orbit);
+    return phase;
+  endfunction
+
+  // After a restart the core must run with every link locked and none zeroed
+  task automatic check_restart_state(input string what);
+    logic [31:0] value;
+    read_ok(RUN_STATUS, value, $sformatf("RUN_STATUS %s", what));
+    $display("%0t ns: RUN_STATUS 0x%08x %s", longint'($realtime / 1000.0), value, what);
+    check(value[0] === 1'b1, $sformatf("RUN_STATUS 0x%08x %s: not running", value, what));
+    check(value[9:6] === 4'hF && value[5:2] === 4'h0,
+          $sformatf("RUN_STATUS 0x%08x %s: links locked %04b and zeroed %04b, expected all locked and none zeroed",
+                    value, what, value[9:6], value[5:2]));
+    check(status_led[1] === 1'b1, $sformatf("status_led %03b %s: running not lit", status_led, what));
+  endtask
+
+  // Write the settings again after a board reset, which returns every register to its reset value
+  task automatic restore_settings();
+    write_ok(ORBIT_LENGTH, orbit, "ORBIT_LENGTH after the board reset");
+    write_ok(ALIGN_DELAY, align_delay, "ALIGN_DELAY after the board reset");
+    write_ok(SEED_THRESHOLD, seed_threshold, "SEED_THRESHOLD after the board reset");
+    write_ok(HT_THRESHOLD, ht_threshold, "HT_THRESHOLD after the board reset");
+    write_ok(CENTRAL_BAND, central_band, "CENTRAL_BAND after the board reset");
+    write_ok(CENTRAL_THRESHOLD, central_threshold, "CENTRAL_THRESHOLD after the board reset");
+    write_calibration();
+    write_ok(CONTROL, RECORDER_BIT | OUTPUT_BIT, "CONTROL after the board reset");
+  endtask
+
+  // Pulse board_rst_n for 1 us at a planned BC and wait for the PLL. The TTC holds its BCRs when asked.
+  task automatic board_reset(input longint reset_bc, input logic hold_bcrs);
+    fork
+      begin
+        wait_bc(reset_bc - 2);
+        monitor_mute = 1'b1;
+      end
+    join_none
+    wait_bc(reset_bc);
+    xcheck_on = 1'b0;
+    if (hold_bcrs)
+      bcr_holding = 1'b1;
+    board_rst_n = 1'b0;
+    $display("%0t ns: board reset at BC %0d for 1 us", longint'($realtime / 1000.0), reset_bc);
+    wait_bc(reset_bc + 40);
+    board_rst_n = 1'b1;
+    board_release_bc = bc_at($realtime);
+    #(100000);
+    write_ok(RESET_CONTROL, 32'h0, "RESET_CONTROL after the board reset");
+    wait_for_lock("after the board reset");
+    xcheck_on = 1'b1;
+  endtask
+
+  // Core resets held for the lengths of +restart_holds and released at the orbit phases of +restart_phases
+  task automatic run_restart_core();
+    longint assert_bc, release_bc, bcr_bc, hold, phase;
+    int trials;
+    trials = list_count(restart_holds);
+    if (trials == 0 || list_count(restart_phases) != trials)
+      $fatal(1, "restart_core needs as many +restart_phases as +restart_holds, and at least one");
+    check_running_state(1'b1);
+    for (int t = 0; t < trials; t++) begin
+      hold = list_item(restart_holds, t, "restart_holds");
+      phase = restart_phase(t);
+      if (hold < frame_bcs())
+        $fatal(1, "+restart_holds: %0d BC is shorter than one SPI frame of %0d BC", hold, frame_bcs());
+      if (phase < 40 || phase > orbit - 40)
+        $fatal(1, "+restart_phases: a release %0d BC into the orbit is within 40 BC of a BCR", phase);
+      release_bc = at_phase(abs_bc + 140 + hold, phase);
+      assert_bc = release_bc - hold;
+      bcr_bc = next_bcr(release_bc + 1);
+      require_stimulus(bcr_bc + 64 * 8, "restart_core");
+      classify_restart(assert_bc, bcr_bc, bcr_bc + 1);
+      mute_around_bcr(bcr_bc);
+      $display("%0t ns: restart %0d: core reset at BC %0d held %0d BC (%0.1f us), released %0d BC into the orbit, BCR at BC %0d in source column %0d",
+               longint'($realtime / 1000.0), t + 1, assert_bc, hold, real'(hold) * BC_PS / 1.0e6, phase, bcr_bc,
+               source_column(bcr_bc));
+      write_launch_at(assert_bc, RESET_CONTROL, 32'h1, OK, "RESET_CONTROL core reset");
+      check(status_led[1] === 1'b0, $sformatf("status_led %03b with the core reset held: running still lit", status_led));
+      write_launch_at(release_bc, RESET_CONTROL, 32'h0, OK, "RESET_CONTROL core release");
+      wait_bc(bcr_bc + 64 * 3);
+      check_restart_state($sformatf("three events after restart %0d", t + 1));
+    end
+  endtask
+
+  // Bunch clock losses of +restart_losses, ending at the orbit phases of +restart_phases, with the
+  // BCRs held until the links have locked again
+  task automatic run_restart_relock();
+    longint loss_bc, return_bc, bcr_bc, locked_bc, phase;
+    int trials;
+    trials = list_count(restart_losses);
+    if (trials == 0 || list_count(restart_phases) != trials)
+      $fatal(1, "restart_relock needs as many +restart_phases as +restart_losses, and at least one");
+    check_running_state(1'b1);
+    for (int t = 0; t < trials; t++) begin
+      phase = restart_phase(t);
+      return_bc = at_phase(abs_bc + 40 + list_item(restart_losses, t, "restart_losses"), phase);
+      loss_bc = return_bc - list_item(restart_losses, t, "restart_losses");
+      classify_restart(loss_bc, -1, -1);
+      $display("%0t ns: restart %0d: bunch clock stops at BC %0d for %0d BC (%0.1f us) and returns %0d BC into the orbit, BCRs held back",
+               longint'($realtime / 1000.0), t + 1, loss_bc, return_bc - loss_bc,
+               real'(return_bc - loss_bc) * BC_PS / 1.0e6, phase);
+      fork
+        begin
+          wait_bc(loss_bc - 2);
+          monitor_mute = 1'b1;
+        end
+      join_none
+      wait_bc(loss_bc);
+      bcr_holding = 1'b1;
+      bunch_enable = 1'b0;
+      xcheck_on = 1'b0;
+      wait_bc(return_bc);
+      bunch_enable = 1'b1;
+      wait_for_lock($sformatf("restart %0d", t + 1));
+      xcheck_on = 1'b1;
+      wait_links_locked($sformatf("after restart %0d", t + 1), locked_bc);
+      release_bcrs(bcr_bc);
+      require_stimulus(bcr_bc + 64 * 8, "restart_relock");
+      classify_restart(loss_bc, bcr_bc, bcr_bc + 1);
+      mute_around_bcr(bcr_bc);
+      wait_bc(bcr_bc + 64 * 3);
+      check_restart_state($sformatf("three events after restart %0d", t + 1));
+    end
+  endtask
+
+  // Power-ups in which the links lock before the first BCR, one for each orbit phase of +restart_phases
+  // at which board_rst_n is released. The first is the power-up of the run, for which start_sources
+  // places source count 0, and the others follow a board reset.
+  task automatic run_restart_power();
+    longint reset_bc, bcr_bc, locked_bc;
+    reset_bc = 0;
+    classify_restart(reset_bc, -1, -1);
+    for (int t = 0; t < list_count(restart_phases); t++) begin
+      if (t > 0) begin
+        reset_bc = at_phase(abs_bc + 80, restart_phase(t)) - 40;
+        classify_restart(reset_bc, -1, -1);
+        board_reset(reset_bc, 1'b1);
+        restore_settings();
+      end
+      wait_links_locked($sformatf("power-up %0d", t + 1), locked_bc);
+      release_bcrs(bcr_bc);
+      require_stimulus(bcr_bc + 64 * 8, "restart_power");
+      classify_restart(reset_bc, bcr_bc, bcr_bc + 1);
+      mute_around_bcr(bcr_bc);
+      wait_bc(bcr_bc + 64 * 3);
+      check_restart_state($sformatf("three events after power-up %0d", t + 1));
+    end
+  endtask
+
+  // ALIGN_DELAY changes
+  // Change ALIGN_DELAY while the links run. With the outputs off this is the last step of the ALIGN_DELAY
+  // procedure. With the outputs on, the write lands in column 2 of an event at the old read point, so
+  // that the old and the new read point are in the same event for the 17 BC that the write can take.
+  task automatic change_align_delay(input int new_delay, input logic outputs_on, input int write_ps);
+    logic [31:0] value, control;
+    longint disable_bc, write_bc, enable_bc, start_word, after_bc;
+    int old_delay, old_latency, whole, first_exact, entry, column, shift, due, exact;
+    string outputs;
+    if (new_delay < 7 || new_delay > 48)
+      $fatal(1, "ALIGN_DELAY %0d is outside 7 to 48", new_delay);
+    old_delay = align_delay;
+    old_latency = latency;
+    read_ok(CONTROL, control, "CONTROL before the ALIGN_DELAY change");
+    align_delay = new_delay;
+    latency = 63 + align_delay + 22;
+    first_exact = -1;
+    whole = 0;
+    if (!outputs_on) begin
+      disable_bc = quiet_bc(abs_bc + 140, old_latency);
+      write_bc = disable_bc + 180;
+      enable_bc = quiet_bc(write_bc + 180, latency);
+      after_bc = enable_bc;
+      for (int i = 0; i < event_count; i++) begin
+        start_word = exp_start[i] + old_latency - 1;
+        if (start_word + 7 < disable_bc - 1)
+          continue;
+
+        // Read whole at the old point, so its record leaves while the outputs are off
+        if (exp_start[i] + old_delay + 63 < write_bc) begin
+          set_class(i, start_word >= disable_bc + 2 ? FORBIDDEN : OPTIONAL, 1'b0, 4'h0, 4'h0);
+          continue;
+        end
+
+        // Being read at the change, so never sent
+        if (exp_start[i] + align_delay <= write_bc + 20) begin
+          set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+          continue;
+        end
+
+        // Read whole at the new point
+        exp_latency[i] = latency;
+        start_word = exp_start[i] + latency - 1;
+        if (start_word + 7 < enable_bc - 2)
+          set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+        else if (whole == 0)
+          set_class(i, LOOSE, 1'b1, 4'hF, 4'h0);
+        else begin
+          set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
+          if (first_exact < 0 && exp_index[i] >= 0)
+            first_exact = i;
+        end
+        whole++;
+      end
+    end else begin
+      shift = old_delay - new_delay;
+      if (shift > 43 || shift < -43)
+        $fatal(1, "ALIGN_DELAY %0d to %0d with the outputs on moves the read point out of the event", old_delay,
+               new_delay);
+      column = shift >= 0 ? 2 : 2 - shift;
+      entry = 0;
+      while (entry < event_count && exp_start[entry] + old_delay + column < abs_bc + 140)
+        entry++;
+      require_stimulus(exp_start[entry] + 64 * 8, "align_change");
+      write_bc = exp_start[entry] + old_delay + column;
+      after_bc = write_bc;
+      for (int i = 0; i < event_count; i++) begin
+        if (exp_start[i] + old_latency + 6 < write_bc - 1)
+          continue;
+        if (i < entry)
+          set_class(i, OPTIONAL, 1'b0, 4'h0, 4'h0);
+        else if (i == entry)
+          set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+        else begin
+          exp_latency[i] = latency;
+          if (i == entry + 1)
+            set_class(i, LOOSE, 1'b1, 4'hF, 4'h0);
+          else begin
+            set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
+            if (first_exact < 0 && exp_index[i] >= 0)
+              first_exact = i;
+          end
+        end
+      end
+    end
+    require_stimulus(after_bc + 64 * 8, "align_change");
+    outputs = outputs_on ? "on" : "off";
+    $display("%0t ns: ALIGN_DELAY %0d to %0d with the outputs %s, written %0.1f ns into BC %0d, latency %0d BC from the record of event %0d",
+             longint'($realtime / 1000.0), old_delay, align_delay, outputs, write_ps / 1000.0, write_bc, latency,
+             first_exact >= 0 ? exp_index[first_exact] : -1);
+
+    // Make the change
+    if (!outputs_on)
+      write_launch_at(disable_bc, CONTROL, control & ~OUTPUT_BIT, OK, "CONTROL outputs off");
+    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
+    if (!outputs_on)
+      write_launch_at(enable_bc, CONTROL, control, OK, "CONTROL outputs on");
+    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
+    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
+
+    // No link may stay zeroed, and the records must match at the new latency
+    wait_bc(after_bc + 64 * 5 + latency);
+    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
+    due = 0;
+    exact = 0;
+    for (int i = first_exact; i >= 0 && i < event_count; i++)
+      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
+        due++;
+        if (exp_matched[i])
+          exact++;
+      end
+    check(first_exact >= 0 && due >= 3 && exact == due,
+          $sformatf("ALIGN_DELAY %0d: %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
+                    align_delay, exact, due, latency));
+    $display("%0t ns: ALIGN_DELAY %0d: %0d records matched at the new latency of %0d BC", longint'($realtime / 1000.0),
+             align_delay, exact, latency);
+  endtask
+
+  // The ALIGN_DELAY procedure for each value of +align_values, then back to the bring-up value with the
+  // outputs on. The writes are launched at the times of +align_write_ps into their BC, in turn.
+  task automatic run_align_change();
+    int start_delay, changes, offsets;
+    changes = list_count(align_values);
+    offsets = list_count(align_write_ps);
+    if (changes == 0 || offsets == 0)
+      $fatal(1, "align_change needs +align_values and +align_write_ps with at least one value each");
+    for (int k = 0; k < offsets; k++)
+      if (list_item(align_write_ps, k, "align_write_ps") >= BC_PS)
+        $fatal(1, "+align_write_ps: %0d ps is not inside a BC", list_item(align_write_ps, k, "align_write_ps"));
+    start_delay = align_delay;
+    check_running_state(1'b1);
+    for (int k = 0; k < changes; k++)
+      change_align_delay(list_item(align_values, k, "align_values"), 1'b0,
+                         list_item(align_write_ps, k % offsets, "align_write_ps"));
+    change_align_delay(start_delay, 1'b1, list_item(align_write_ps, changes % offsets, "align_write_ps"));
+    close_scoreboard();
+  endtask
+
+  // Playback on a board whose links have never delivered a column
+  localparam int PLAYBACK_RECORDS = 10;
+
+  task automatic run_playback_silent();
+    logic [31:0] value;
+    logic [431:0] got, template, fields;
+    longint launch_bc, bc, read_bc;
+    real offset;
+    int count, sent, skipped, first_event_number;
+    string problem;
+    scoreboard_free = 1'b1;
+    scoreboard_open = 1'b0;
+
+    // Playback and outputs on
+    launch_bc = abs_bc + 140;
+    write_launch_at(launch_bc, CONTROL, PLAYBACK_BIT | RECORDER_BIT | OUTPUT_BIT, OK, "CONTROL playback and outputs on");
+    read_ok(CONTROL, value, "CONTROL read back");
+    check(value[4:0] === 5'b10011, $sformatf("CONTROL reads 0x%02x, expected 0x13", value));
+    wait_bc(launch_bc + 64 * (PLAYBACK_RECORDS + 2) + latency);
+    read_ok(RUN_STATUS, value, "RUN_STATUS during playback");
+    $display("%0t ns: RUN_STATUS 0x%08x, %0d records after CONTROL 0x13", longint'($realtime / 1000.0), value,
+             wire_records.size());
+    read_ok(RECORD_COUNT, value, "RECORD_COUNT during playback");
+    sent = records_before(spi.last_launch_ps);
+    check(value === sent || value === sent + 1, $sformatf("RECORD_COUNT %0d, %0d records seen on the wire", value, sent));
+
+    // A record of the event read when the write arrived is not from playback, and is left alone
+    count = wire_records.size();
+    skipped = 0;
+    if (count > 0) begin
+      got = wire_records[0];
+      if (got[378] === 1'b0 && bc_at(wire_starts[0]) - latency + align_delay <= launch_bc + 20) begin
+        skipped = 1;
+        $display("%0t ns: record of bunch %0d read before the write, not from playback, not checked",
+                 longint'($realtime / 1000.0), got[11:0]);
+      end
+    end
+    check(count - skipped >= PLAYBACK_RECORDS, $sformatf("%0d records in the %0d events after CONTROL 0x13 with silent links, expected one per event from the first column 0",
+                                                          count - skipped, PLAYBACK_RECORDS + 1));
+
+    // Every field but the bunch and event numbers and the CRC-16 comes from the playback columns
+    fields = '1;
+    fields[18:0] = '0;
+    fields[431:416] = '0;
+    for (int n = 0; n < count - skipped; n++) begin
+      got = wire_records[skipped + n];
+      bc = bc_at(wire_starts[skipped + n]);
+      offset = wire_starts[skipped + n] - bc_time(bc);
+      read_bc = bc - latency + align_delay;
+      template = exp_record[entry_of(n % case_events)];
+      if (n == 0)
+        first_event_number = got[18:12];
+      problem = "";
+      if (n == 0 && (read_bc < launch_bc || read_bc > launch_bc + 64 + 20))
+        problem = {problem, $sformatf(" column 0 read at BC %0d, the write launched at BC %0d", read_bc, launch_bc)};
+      if (n > 0 && bc != bc_at(wire_starts[skipped]) + 64 * n)
+        problem = {problem, $sformatf(" %0d BC after the first record, expected %0d", bc - bc_at(wire_starts[skipped]),
+                                      64 * n)};
+      if (offset < FIRST_BIT_CYCLES * TX_CYCLE_PS - TX_CYCLE_PS / 8.0 ||
+          offset > FIRST_BIT_CYCLES * TX_CYCLE_PS + TX_CYCLE_PS / 8.0)
+        problem = {problem, $sformatf(" first bit %0.2f ns into the BC", offset / 1000.0)};
+      if (got[11:0] !== 12'(((bc - latency - abs_zero) % orbit + orbit) % orbit))
+        problem = {problem, $sformatf(" bunch %0d, its time gives %0d", got[11:0],
+                                      ((bc - latency - abs_zero) % orbit + orbit) % orbit)};
+      if (got[18:12] !== 7'(first_event_number + n))
+        problem = {problem, $sformatf(" event number %0d, expected %0d", got[18:12], (first_event_number + n) % 128)};
+      if (record_crc(got) !== got[431:416])
+        problem = {problem, " bad CRC-16"};
+      if ((got & fields) !== (template & fields))
+        problem = {problem, $sformatf(" fields differ from playback event %0d", n % case_events)};
+      if (problem == "") begin
+        records_matched++;
+        pass_check();
+        $display("%0t ns: record %0d (bunch %0d, event %0d) holds playback event %0d, latency %0d BC (+%0.2f ns)",
+                 longint'($realtime / 1000.0), n, got[11:0], got[18:12], n % case_events, latency, offset / 1000.0);
+      end else begin
+        records_failed++;
+        fail($sformatf("record %0d of playback from silent links:%s", n, problem));
+        report_difference(got & fields, template & fields);
+      end
+    end
+  endtask
+
+  // Board reset after a calibration entry is written
+  localparam int          CALIBRATION_ENTRY = 17;
+  localparam logic [31:0] CALIBRATION_WORD0 = 32'h003E8005;
+  localparam logic [31:0] CALIBRATION_WORD1 = 32'h00000001;
+
+  // Calibrated energy of a raw sum with the default table
+  function automatic int default_calibrated(input int row, input int raw);
+    int range, c1;
+    longint t;
+    range = raw < 64 ? 0 : raw < 256 ? 1 : raw < 1024 ? 2 : 3;
+    c1 = 1024 + 4 * (2 * row > 43 ? 2 * row - 43 : 43 - 2 * row);
+    t = longint'(1024 * range) + longint'(c1) * raw - longint'(range) * ((longint'(raw) * raw) >>> 10);
+    t = t >>> 10;
+    return t < 0 ? 0 : t > 4095 ? 4095 : int'(t);
+  endfunction
+
+  // Calibration entry that the default table used for a jet, found from its calibrated energy
+  function automatic int jet_entry(input int row, input int energy);
+    int range;
+    range = 3;
+    if (energy <= default_calibrated(row, 1023))
+      range = 2;
+    if (energy <= default_calibrated(row, 255))
+      range = 1;
+    if (energy <= default_calibrated(row, 63))
+      range = 0;
+    return 4 * row + range;
+  endfunction
+
+  function automatic logic [63:0] default_entry(input int entry);
+    int row, range, c1;
+    row = entry / 4;
+    range = entry % 4;
+    c1 = 1024 + 4 * (2 * row > 43 ? 2 * row - 43 : 43 - 2 * row);
+    return {20'h0, 12'(-range), 8'h0, 12'(c1), 12'(4 * range)};
+  endfunction
+
+  function automatic logic record_uses_entry(input logic [431:0] bits, input int entry);
+    for (int n = 0; n < 12; n++)
+      if (bits[78 + 25 * n +: 12] != 0 && jet_entry(bits[90 + 25 * n +: 6], bits[78 + 25 * n +: 12]) == entry)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic read_calibration(input int entry, input logic [63:0] expected, input string what);
+    logic [31:0] low, high;
+    read_ok(CALIBRATION + 24'(2 * entry), low, $sformatf("CALIBRATION entry %0d word 0 %s", entry, what));
+    read_ok(CALIBRATION + 24'(2 * entry + 1), high, $sformatf("CALIBRATION entry %0d word 1 %s", entry, what));
+    check({high, low} === expected, $sformatf("CALIBRATION entry %0d reads 0x%08x and 0x%08x %s, expected 0x%08x and 0x%08x",
+                                              entry, low, high, what, expected[31:0], expected[63:32]));
+  endtask
+
+  task automatic run_board_reset();
+    logic [31:0] value, control;
+    longint disable_bc, reset_bc, bcr_bc, ready_bc, locked_bc;
+    int entry, uses [0:255], used, shown;
+    check_running_state(1'b1);
+
+    // Also change the entry that most of the later events use, because no case event has a jet of entry 17
+    for (int n = 0; n < 256; n++)
+      uses[n] = 0;
+    for (int i = 0; i < event_count; i++)
+      if (exp_index[i] >= 0 && exp_start[i] > abs_bc + 6400)
+        for (int n = 0; n < 256; n++)
+          if (record_uses_entry(exp_record[i], n))
+            uses[n]++;
+    entry = 0;
+    for (int n = 0; n < 256; n++)
+      if (uses[n] > uses[entry])
+        entry = n;
+    if (uses[entry] == 0)
+      $fatal(1, "board_reset: no event of %s after the reset has a jet", case_name);
+    $display("%0t ns: calibration entries %0d and %0d written before the board reset, entry %0d used by %0d later events",
+             longint'($realtime / 1000.0), CALIBRATION_ENTRY, entry, entry, uses[entry]);
+
+    // Load the entries with the outputs off
+    read_ok(CONTROL, control, "CONTROL before the calibration writes");
+    disable_bc = quiet_bc(abs_bc + 140, latency);
+    classify_restart(disable_bc, -1, -1);
+    write_launch_at(disable_bc, CONTROL, control & ~OUTPUT_BIT, OK, "CONTROL outputs off");
+    write_ok(CALIBRATION + 24'(2 * CALIBRATION_ENTRY), CALIBRATION_WORD0, "CALIBRATION entry 17 word 0");
+    write_ok(CALIBRATION + 24'(2 * CALIBRATION_ENTRY + 1), CALIBRATION_WORD1, "CALIBRATION entry 17 word 1");
+    write_ok(CALIBRATION + 24'(2 * entry), CALIBRATION_WORD0, $sformatf("CALIBRATION entry %0d word 0", entry));
+    write_ok(CALIBRATION + 24'(2 * entry + 1), CALIBRATION_WORD1, $sformatf("CALIBRATION entry %0d word 1", entry));
+    read_calibration(CALIBRATION_ENTRY, {CALIBRATION_WORD1, CALIBRATION_WORD0}, "after the write");
+
+    // Reset the board so that the next orbit BCR comes 20 us or more after the release, when the PLL has locked
+    reset_bc = abs_bc + 8;
+    if (next_bcr(reset_bc + 40) - (reset_bc + 40) < 800)
+      reset_bc = next_bcr(reset_bc + 40) + 8;
+    bcr_bc = next_bcr(reset_bc + 40);
+    require_stimulus(bcr_bc + 64 * 10, "board_reset");
+    classify_restart(disable_bc, bcr_bc, last_start());
+    mute_around_bcr(bcr_bc);
+    board_reset(reset_bc, 1'b0);
+
+    // Every configuration register is back at its reset value
+    read_ok(CONTROL, value, "CONTROL after the board reset");
+    check(value[4:0] === 5'b10010, $sformatf("CONTROL reads 0x%02x after the board reset, expected 0x12", value));
+    read_ok(CENTRAL_BAND, value, "CENTRAL_BAND after the board reset");
+    check(value === 32'd22, $sformatf("CENTRAL_BAND reads %0d after the board reset, expected 22", value));
+    read_ok(CENTRAL_THRESHOLD, value, "CENTRAL_THRESHOLD after the board reset");
+    check(value === 32'd30, $sformatf("CENTRAL_THRESHOLD reads %0d after the board reset, expected 30", value));
+    read_calibration(CALIBRATION_ENTRY, default_entry(CALIBRATION_ENTRY), "after the board reset");
+    read_calibration(entry, default_entry(entry), "after the board reset");
+    restore_settings();
+
+    // The records after the links have locked again must match the model with the default table
+    wait_links_locked("after the board reset", locked_bc);
+    ready_bc = locked_bc > bcr_bc + 1 ? locked_bc : bcr_bc + 1;
+    require_stimulus(ready_bc + 64 * 12, "board_reset");
+    classify_restart(disable_bc, bcr_bc, ready_bc);
+    close_scoreboard();
+    used = 0;
+    shown = 0;
+    for (int i = 0; i < event_count; i++)
+      if (exp_class[i] == REQUIRED && exp_start[i] + align_delay > ready_bc && exp_matched[i] &&
+          record_uses_entry(exp_record[i], entry))
+        used++;
+    check(used > 0, $sformatf("no record matched after the board reset has a jet of calibration entry %0d", entry));
+    $display("%0t ns: %0d records matched after the board reset have a jet of calibration entry %0d",
+             longint'($realtime / 1000.0), used, entry);
+  endtask
+
+  // Records sent before the SDRAM has finished its power-up sequence
+  task automatic bring_up_early();
+    logic [31:0] value;
+    if (orbit != 3564 || align_delay != 10 || seed_threshold != 4 || ht_threshold != 30 || central_band != 22 ||
+        central_threshold != 30 || calibration_file != "default" || playback_case)
+      $fatal(1, "ring_start runs with the reset values of the registers, and %s sets others", case_name);
+    write_ok(RESET_CONTROL, 32'h0, "release resets");
+    wait_for_lock("bring-up");
+    xcheck_on = 1'b1;
+    read_ok(VERSION, value, "VERSION");
+    check(value === RELEASE_VERSION, $sformatf("VERSION reads 0x%08x, expected 0x%08x", value, RELEASE_VERSION));
+  endtask
+
+  // Number of records whose first bit left after a given time
+  function automatic int records_sent_after(input real time_ps);
+    int count;
+    count = 0;
+    foreach (wire_starts[i])
+      if (wire_starts[i] > time_ps)
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_ring_start();
+    logic [31:0] control, pointer, wraps;
+    logic [383:0] ring;
+    logic [431:0] sent, other;
+    real sequence_end, gap;
+    longint freeze_bc;
+    int first, early, recorded, holder;
+    string order;
+
+    // Close the scoreboard when the stimulus ends, while the ring is still being read
+    fork
+      close_scoreboard();
+    join_none
+
+    // The power-up sequence ends with the first LOAD MODE REGISTER at the pins
+    wait (load_modes > 0);
+    sequence_end = load_mode_ps[0];
+    while (records_sent_after(sequence_end) < 3)
+      #(16.0 * BC_PS);
+    first = wire_starts.size() - records_sent_after(sequence_end);
+    early = first;
+    $display("%0t ns: %0d records sent before the LOAD MODE REGISTER at %0.3f us, the first after it %0.0f ns later",
+             longint'($realtime / 1000.0), early, sequence_end / 1.0e6, (wire_starts[first] - sequence_end) / 1000.0);
+    check(early > 0, $sformatf("no record was sent before the SDRAM's power-up sequence ended at %0.3f us, so the ring start is not tested",
+                                sequence_end / 1.0e6));
+
+    // A record that starts close to the LOAD MODE REGISTER would leave the expected first record in doubt
+    gap = wire_starts[first] - sequence_end;
+    if (early > 0 && sequence_end - wire_starts[first - 1] < gap)
+      gap = sequence_end - wire_starts[first - 1];
+    check(gap >= 10.0 * BC_PS, $sformatf("a record starts %0.0f ns from the LOAD MODE REGISTER, closer than 10 BC, so move first_bunch",
+                                         gap / 1000.0));
+
+    // Freeze between two records and count those recorded
+    read_ok(CONTROL, control, "CONTROL before the freeze");
+    freeze_bc = abs_bc + 140;
+    freeze_bc += ((bc_at(wire_starts[first]) + 30 - freeze_bc) % 64 + 64) % 64;
+    write_launch_at(freeze_bc, CONTROL, control | FREEZE_BIT, OK, "CONTROL recorder freeze");
+    recorded = 0;
+    foreach (wire_starts[i])
+      if (wire_starts[i] > sequence_end && wire_starts[i] < bc_time(freeze_bc))
+        recorded++;
+    read_ok(RECORDER_POINTER, pointer, "RECORDER_POINTER");
+    read_ok(RECORDER_WRAPS, wraps, "RECORDER_WRAPS");
+    check(pointer === recorded && wraps === 0, $sformatf("RECORDER_POINTER %0d wraps %0d, %0d records were sent after the power-up sequence and before the freeze, %0d before it",
+                                                         pointer, wraps, recorded, early));
+
+    // Ring records 0 and 1 are the first two records sent after the sequence
+    for (int k = 0; k < 2; k++) begin
+      read_ring(k, ring);
+      order = k == 0 ? "first" : "second";
+      sent = wire_records[first + k];
+      if (ring === sent[383:0]) begin
+        pass_check();
+        $display("%0t ns: SDRAM record %0d holds the record sent at %0.3f us (bunch %0d, event %0d)",
+                 longint'($realtime / 1000.0), k, wire_starts[first + k] / 1.0e6, ring[11:0], ring[18:12]);
+      end else begin
+        holder = -1;
+        foreach (wire_records[i]) begin
+          other = wire_records[i];
+          if (holder < 0 && other[383:0] === ring)
+            holder = i;
+        end
+        if (holder >= 0)
+          fail($sformatf("SDRAM record %0d holds the record sent at %0.3f us (bunch %0d, event %0d), expected the one sent at %0.3f us (bunch %0d, event %0d), the %s sent after the SDRAM's power-up sequence ended at %0.3f us",
+                         k, wire_starts[holder] / 1.0e6, ring[11:0], ring[18:12], wire_starts[first + k] / 1.0e6,
+                         sent[11:0], sent[18:12], order,
+                         sequence_end / 1.0e6));
+        else
+          fail($sformatf("SDRAM record %0d equals no record sent, expected the one sent at %0.3f us", k,
+                         wire_starts[first + k] / 1.0e6));
+        report_difference({48'h0, ring}, {48'h0, sent[383:0]});
+      end
+    end
+    write_ok(CONTROL, control, "CONTROL recorder resume");
+    check(load_modes == 1, $sformatf("%0d LOAD MODE REGISTER commands at the SDRAM pins, expected one", load_modes));
+    wait (!scoreboard_open);
+  endtask
+
   // Main sequence
   initial begin : main
     if (!$value$plusargs("case_dir=%s", case_dir))
@@ -2487,6 +3259,11 @@ module tb_top;
     void'($value$plusargs("clear_link=%d", clear_link));
     void'($value$plusargs("cut_record_bc=%d", cut_record_bc));
     void'($value$plusargs("cut_slices_shift=%d", cut_slices_shift));
+    void'($value$plusargs("align_values=%s", align_values));
+    void'($value$plusargs("align_write_ps=%s", align_write_ps));
+    void'($value$plusargs("restart_holds=%s", restart_holds));
+    void'($value$plusargs("restart_losses=%s", restart_losses));
+    void'($value$plusargs("restart_phases=%s", restart_phases));
 
     load_settings();
     load_expected();
@@ -2505,16 +3282,27 @@ module tb_top;
     // Reset and bring-up
     #(ORIGIN_PS + 8.0 * BC_PS);
     board_rst_n = 1'b1;
+    board_release_bc = bc_at($realtime);
 
     // A host leaves chip select high for a while after the board reset ends, so the first
     // frame does not race the reset release at the slave's frame start flag.
     #(100000);
-    configure();
+    if (scenario == "ring_start")
+      bring_up_early();
+    else
+      configure();
     if (scenario == "sdram_bringup")
       sdram_bringup();
     if (scenario == "arrival")
       check_arrival_cleared(4'hF, "before any traffic");
-    start_sources();
+    if (scenario == "playback_silent" && !playback_case)
+      $fatal(1, "playback_silent needs a playback case, and %s is not one", case_name);
+    if (scenario == "restart_power") begin
+      if (list_count(restart_phases) == 0)
+        $fatal(1, "restart_power needs +restart_phases with at least one phase");
+      bcr_holding = 1'b1;
+    end
+    start_sources(scenario != "playback_silent", scenario == "restart_power" ? list_item(restart_phases, 0, "restart_phases") : -1);
 
     // Check that the case is long enough for the scenario
     if (disturbed() && case_events < trigger_event + 24)
@@ -2546,6 +3334,20 @@ module tb_top;
       run_long();
     else if (scenario == "arrival")
       run_arrival();
+    else if (scenario == "align_change")
+      run_align_change();
+    else if (scenario == "restart_core")
+      run_restart_core();
+    else if (scenario == "restart_relock")
+      run_restart_relock();
+    else if (scenario == "restart_power")
+      run_restart_power();
+    else if (scenario == "playback_silent")
+      run_playback_silent();
+    else if (scenario == "board_reset")
+      run_board_reset();
+    else if (scenario == "ring_start")
+      run_ring_start();
     else
       $fatal(1, "unknown scenario %s", scenario);
     if (disturbed()) begin
@@ -2557,7 +3359,8 @@ module tb_top;
 
   // Scenarios that disturb the board and class the records around it
   function automatic logic disturbed();
-    return scenario != "case" && scenario != "sdram_bringup" && scenario != "long" && scenario != "arrival";
+    return scenario != "case" && scenario != "sdram_bringup" && scenario != "long" && scenario != "arrival" &&
+           scenario != "align_change" && scenario != "playback_silent" && scenario != "ring_start";
   endfunction
 
   task automatic check_records_required();

@@ -57,21 +57,38 @@ The disturbance scenarios and `arrival` run `random` moved to `first_bunch`
 and 16 case events are sent before the next orbit BCR. A link that retrains
 needs about 90 events again, so `relock` and `reset_capture` repeat the events
 four times. `arrival` repeats them five times, because the links must lock and
-then be measured for 100 us before `ALIGN_DELAY` changes. `sdram_bringup` runs
-`smoke` and `long` runs its own generated case, both with 100 warm-up events.
+then be measured for 100 us before `ALIGN_DELAY` changes. `align_change` and
+`board_reset` repeat them four times. `sdram_bringup` runs `smoke` and `long`
+runs its own generated case, both with 100 warm-up events.
+
+The restart scenarios run `random` at `ORBIT_LENGTH` 1000, which `run.sh`
+sets in the copy of the case. `restart_core` and `restart_relock` start from
+`first_bunch` 84 with 95 warm-up events and four repeats, so that the links
+again start right after the first BCR. `restart_power` starts from
+`first_bunch` 772 with the case's own 12 warm-up events and seven repeats,
+because its links lock before the first BCR. `playback_silent` plays `smoke`
+events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
+`ring_start` runs `smoke` from `first_bunch` 2872 with 100 warm-up events.
 
 | Scenario | What happens | What is checked |
 |---|---|---|
 | `case` | The case runs through the links, or from `PLAYBACK` when the case sets `playback`, with the register writes that the case lists | Every record, latency, `RUN_STATUS`, output spy, SDRAM ring, input spy for playback, the written registers read back |
-| `reset_core` | `RESET_CONTROL` bit 0 in mid-traffic | `IN_RESET` while held, first access after release, quiet outputs until the BCR, later records, write pointer kept |
+| `reset_core` | `RESET_CONTROL` bit 0 in mid-traffic | `IN_RESET` while held, `status_led` bit 1 dark while held, first access after release, quiet outputs until the BCR, later records, write pointer kept |
 | `reset_tx` | `RESET_CONTROL` bit 1 | No record while held, later records, `TX_PHASE` |
 | `reset_capture` | `RESET_CONTROL` bit 2 + `capture_link` | Link flagged while held, other links untouched, exact records after `recover_events` events |
-| `relock` | The bunch clock stops for `loss_bcs` BCs | `VERSION`, `ID` and `STATUS` read while lost, `STATUS` still holding the status of the core access made before the loss, `RUN_STATUS` refused with IN_RESET, first access after relock, `PLL_LOSSES` 0 before and 1 after, quiet outputs, later records, output bit position |
+| `relock` | The bunch clock stops for `loss_bcs` BCs | `VERSION`, `ID` and `STATUS` read while lost, `STATUS` still holding the status of the core access made before the loss, `RUN_STATUS` refused with IN_RESET, `status_led` bits 0 and 1 dark 10 us into the loss, first access after relock, `PLL_LOSSES` 0 before and 1 after, quiet outputs, later records, `status_led` bit 1 lit after the BCR, output bit position |
 | `relock_slipped` | `relock` with `+divider_slip=1` (`run.sh` only) | The same, with the divider started in the other phase |
 | `tx_phase` | Two transmitter resets, the second with the divider start slipped by one edge clock cycle | Output bit position and latency unchanged, the two divider starts differ |
 | `bcr_error` | An off-schedule BCR while record BC 2 of case event 4 is sent | `RUN_STATUS` BCR error, `BCR_ERRORS` 0 before, 1 after it and 2 after the shifted orbit BCR, the slices of the cut record at the pins, suppressed records, the first record sent whole after the BCR, exact records after the next orbit BCR |
 | `sdram_bringup` | The SDRAM read capture procedure of the interface description, before the links start, once with 0.5 ns and once with 3.0 ns of board delay each way (`run.sh` makes the two runs) | The reset setting fails at 0.5 ns and reads the pattern at 3.0 ns, the passing settings form one run that touches neither end, its length and centre agree with the SDRAM model, the centre reads the pattern, and every case record read back from the ring equals the model's |
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
+| `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
+| `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
+| `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
+| `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
+| `playback_silent` | Every line of every link held at 0 from power-up, three events loaded into `PLAYBACK`, then `CONTROL` 0x13 (see Playback from silent links) | One record per event from the first column 0 after the write, each equal to the model's record of its played event but for the bunch and event numbers and the CRC-16, bunch numbers from the record times, event numbers counting up, good CRC-16, `RECORD_COUNT` |
+| `board_reset` | `CALIBRATION` entries written with the outputs off, then `board_rst_n` low for 1 us (see Board reset) | Entries read back as written before the reset and as the default table after it, `CONTROL`, `CENTRAL_BAND` and `CENTRAL_THRESHOLD` at their reset values, exact records with the default table after the links have locked again, at least one of them with a jet of a changed entry |
+| `ring_start` | Records sent from before the SDRAM has finished its power-up sequence (see First ring records) | `RECORDER_POINTER` after a freeze, ring records 0 and 1 equal to the first two records sent after the sequence, a single LOAD MODE REGISTER |
 | `long` | 1,000 random events back to back, drawn at run time by `tests/cases/generate.py --long` (seed 1010) and not kept in `tests/cases`, with central band 12 and central threshold 45 so that the central fields differ from the full-grid ones in most events | Every record, one latency for all of them, `BCR_ERRORS` 0 over the 20 orbit BCRs, every 50th case record read back from the ring equal to the model's |
 
 Records around a disturbance are classed from the planned BCs. Records that
@@ -154,6 +171,11 @@ and the other scenarios stop with an error on a case that has any.
 | `+tx_shift_bits=N` | 0 | The same by N bits of 2.08 ns (the run must fail for N of 1 or more) |
 | `+cut_record_bc=J` | 2 | Record BC, 0 to 5, in which `bcr_error` cuts the record of the trigger event |
 | `+cut_slices_shift=N` | 0 | Add N to the expected number of slices of the cut record (the run must fail) |
+| `+align_values=LIST` | 11,9,20,48 | `ALIGN_DELAY` values that `align_change` sets in turn, comma-separated |
+| `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn |
+| `+restart_holds=LIST` | set by `run.sh` | Lengths in BC of the core resets of `restart_core`, each at least one SPI frame (168 BC) |
+| `+restart_losses=LIST` | set by `run.sh` | Lengths in BC of the bunch clock losses of `restart_relock` |
+| `+restart_phases=LIST` | set by `run.sh` | BCs after an orbit BCR at which each restart releases the core reset, returns the bunch clock or releases `board_rst_n`, one for each restart |
 
 ## Stimulus and timing
 
@@ -278,6 +300,116 @@ event read whole after the change to match exactly, because a link zeroed by
 the change stays zeroed through it. Records that would leave while the
 outputs are off must not arrive. Every later record must match exactly at the
 new latency.
+
+## ALIGN_DELAY changes
+
+`align_change` takes the last step of the `ALIGN_DELAY` procedure of the
+interface description for 11, 9, 20 and 48 in turn. Each step clears
+`CONTROL.output_enable` 30 BC after the start word of a record, in the idle
+words between two records. It writes `ALIGN_DELAY` 180 BC later and sets the
+bit again at least 180 BC after that, again between two records at the new
+latency. The records of events read whole before the write would leave while
+the outputs are off and must not arrive, and neither may a record of the
+event being read at the write. The first event read whole at the new read point
+may flag any link. Every later record must match the model at
+`63 + ALIGN_DELAY + 22` BC, which is 96, 94, 105 and 133 BC for the four
+values.
+
+A last change returns to 10 with the outputs on. The write lands in column 2
+of an event at the old read point, and the new read point is 38 columns
+further into the same event. The write can take 17 BC to reach the core, and
+2 + 17 + 38 = 57 keeps both points inside the event, which is therefore not
+sent. The event before it may still send its record at 133 BC, the event
+after it may flag any link, and the later ones must match at 95 BC.
+
+The core takes a write in one of the three `clk_core` cycles of a BC,
+depending on how far into the BC the host launches it. The writes are
+launched 13.0, 21.0 and 5.0 ns into their BC in turn (`+align_write_ps`),
+about one `clk_core` period apart, so that each cycle is used. Release 1.3
+kept a wrong column index after a write launched 10 ns or more into its BC,
+and every later record then flagged all four links.
+
+## Restarts
+
+After a core reset, a relock or a board reset the core runs again from the
+next BCR, and its column index follows the first entry that it accepts after
+that (the specification's Alignment section). Records of events read before
+the BCR must not arrive. The first event read whole after the BCR may flag
+any link, and every later record must match the model at the latency of the
+specification's Latency section. Three events after the BCR, `RUN_STATUS`
+must show the core running with every link locked and none zeroed.
+
+The outcome of release 1.3 depends on the orbit phase at which the core
+leaves reset, so each restart is placed a given number of BCs after an orbit
+BCR (`+restart_phases`). Release 1.3 lost the column index after the core
+resets released 40, 100 and 118 BC into the orbit, and kept it after those
+released 130 to 900 BC into it. It lost it when the bunch clock returned 940
+to 40 BC into the orbit or when `board_rst_n` was released 960 to 60 BC into
+it, in steps of 20 BC, and kept it at every other multiple of 100 BC. The
+runs use these phases:
+
+| Run | Restarts | Phases (BC) |
+|---|---|---|
+| `restart_core` | Core reset held 168, 1,200 and 400 BC (4.2, 30 and 10 us) | 40, 100, 500 |
+| `restart_relock_80` | Bunch clock stopped for 80 BC (2 us) | 980 |
+| `restart_relock_320` | Bunch clock stopped for 320 BC (8 us) | 0 |
+| `restart_power` | The run's own power-up, then a board reset of 1 us | 0, 20 |
+
+A core reset lasts at least one SPI frame, 168 BC (4.2 us), because its
+release is the next frame. In `restart_relock` and `restart_power` the TTC
+sends no BCR from the loss or the reset until `RUN_STATUS` shows every link
+locked, about 130 us later, and then sends the next BCR of its orbit. For
+the run's own power-up the testbench places source count 0 so that the
+release of `board_rst_n` in BC 8 lies at the first phase.
+
+## Playback from silent links
+
+`playback_silent` never starts the sources, so every line of every link
+stays at 0. After the bring-up and the first BCR, with `smoke` events 2 to 4
+in `PLAYBACK` and `PLAYBACK_EVENTS` 3, it writes `CONTROL` 0x13 (playback,
+recorder and outputs). No link gives the records their bunch and event
+numbers, so these fields and the CRC-16 are not compared with the model.
+Instead, a record whose first bit leaves in BC `t`, counted from source count
+0, must carry bunch number `(t - 63 - ALIGN_DELAY - 22) mod ORBIT_LENGTH`,
+with the first bit 20.83 ns into the BC. The event numbers must count up by
+one per record and the CRC-16 must be good. Every other field must equal the
+model's record of the played event, with the playback bit set and no link
+flagged. The first record's column 0 must be read after the write's launch
+and at most 84 BC later, one event plus the 20 BC that the write can take,
+and the records must follow each other 64 BC apart, at least 10 of them in
+the 11 events after the write. A record of the event that was being read when
+the write arrived does not come from playback and is not checked.
+
+## Board reset
+
+`board_reset` turns the outputs off and writes `CALIBRATION` entry 17 with
+0x003E8005 and 0x00000001 (c0 5, c1 1000 and c2 1). No case event has a jet
+of entry 17, so the same values also go into the entry that most of the
+events after the reset use. It then holds `board_rst_n` low for 1 us, placed
+so that the next orbit BCR comes 20 us or more after the release, when the
+PLL has locked again. The default table gives entry `n = 4 r + g` the
+coefficients `c0 = 4 g`, `c1 = 1024 + 4 |2 r - 43|` and `c2 = -g` (the
+specification's Calibration section), so entry 17 (row 4, range 1) must read
+0x0048C004 and 0x00000FFF after the reset. The calibrated energy rises with
+the raw sum, so the range of a jet in a record follows from its calibrated
+energy against those of raw sums 63, 255 and 1,023 in its row. After the
+reset the testbench writes the case settings again and waits until
+`RUN_STATUS` shows every link locked. Records from the second event read
+after both that and the BCR must match the model, and at least one of them
+must hold a jet of the changed entry.
+
+## First ring records
+
+`ring_start` starts the sources and the BCRs as soon as the PLL has locked,
+without the usual configuration, because the case keeps every register at
+its reset value. The SDRAM's power-up sequence ends with its LOAD MODE
+REGISTER, which the testbench sees at the FPGA's SDRAM pins on a rising
+`sdram_clk`, at 105.03 us. About 15 records leave before it. No record may
+start within 10 BC of it, so that the first record after the sequence is not
+in doubt. The testbench freezes the ring 30 BC after the first bit of a
+record, and requires `RECORDER_POINTER` to equal the number of records sent
+after the LOAD MODE REGISTER and before the freeze, and ring records 0 and 1
+to hold the first two of those records, 384 bits each.
 
 ## Full-length run
 
