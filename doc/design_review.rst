@@ -245,3 +245,38 @@ was worked through against the specification and the RTL as they stand.
      - low
      - ``make release`` runs the check as ``clean-tree`` before it starts the stages, and again at the end.
      - ``tests/flow/test_pack.py`` (``make clean-tree`` on a dirty and a clean scratch repository, and the order of ``make -n release``) and the dirty-clone run in the release 1.3 run record.
+   * - LR-26
+     - The core took its column index from the first accepted entry after a change of ``ALIGN_DELAY`` or after it started at a BCR while the links already delivered entries (core reset, relock, power-up with locked links). That entry had been read on the schedule from before the change, so every later entry disagreed with the index and every link stayed zeroed until a core reset.
+     - high
+     - Each stage of the send count carries a flag, cleared in every stage at once while the core is stopped and when ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` changes. Only an entry whose flag reaches the check can set the index or be accepted.
+     - The top-level scenarios ``align_change`` (11, 9, 20 and 48 with the write in each ``clk_core`` cycle of a BC), ``restart_core``, ``restart_relock`` and ``restart_power`` (at orbit phases where release 1.3 failed), each failing on release 1.3 and passing in the release 1.4 run.
+   * - LR-27
+     - Playback sent no record on a board whose links had never delivered a column, because an event counted as whole only once a link entry had set the column index (the fix of LR-6).
+     - high
+     - A playback event counts as whole without a link.
+     - The top-level scenario ``playback_silent`` (every link line at 0), failing on release 1.3.
+   * - LR-28
+     - A board reset left the calibration table as written, although ``CALIBRATION`` resets to the default, so firmware that loads only a menu's non-default table calibrated with the previous menu.
+     - medium
+     - After a board reset the register block writes every default entry into its shadow and all lanes, and holds the core in reset for the 256 writes.
+     - The top-level scenario ``board_reset`` (entry 17 and the entry most used by the case read back and the records after the reset with the default table), failing on release 1.3.
+   * - LR-29
+     - The first ring slot held a record sent before the SDRAM had finished its power-up sequence, and the records sent between it and the end of the sequence were missing.
+     - medium
+     - The recorder takes a record only once the controller has finished the sequence.
+     - The top-level scenario ``ring_start`` (ring records 0 and 1 against the first records sent after LOAD MODE), failing on release 1.3.
+   * - LR-30
+     - ``status_led`` bit 1 (running) stayed lit while the bunch clock was lost, because the flag clears only on a ``clk_core`` edge.
+     - low
+     - Bits 1 and 2 are blanked by the core reset level that asserts without a clock.
+     - The LED check 10 us into the loss in the top-level ``relock`` scenario, failing on release 1.3, and the check under ``RESET_CONTROL`` bit 0 in ``reset_core``.
+   * - LR-31
+     - The register block used the control unit's core reset copy, which asserted without a clock edge, as data in the commit of every setting and calibration write, in the memory pulses and in the handshake answer. A reset inside the setup window of the finishing edge could leave a write half done or answer ABORTED for a performed write.
+     - high
+     - Every domain reset that logic uses as data or as an enable asserts on the clock as well, through two more flops, and the reset copies are plain registers. The crossing report traces every asynchronously asserted flip-flop of the synthesized netlist and fails where one reaches the data or enable of a register that it does not clear.
+     - The reset check of ``make crossings`` (2,655 failing inputs on the release 1.3 netlist, none in release 1.4, ``runs/030-reset-trial.md``), and ``tests/flow/test_crossing_report.py`` in CI (a held enable, a data input that is not cleared and an EBR write enable fail, a clocked reset and a clear through the data input pass, a netlist without modes or LUTs is refused).
+   * - LR-32
+     - The crossing bound of the ``bcr`` route was 5.3 ns, which arrives after the sampling edge that the budget protects, and it matched nothing, because the report did not trace an I/O cell's pad input. Two rows took every path between ``spi_sck`` and ``clk_core``, so an unsynchronized path there would have passed.
+     - medium
+     - The bound is the budget's 2.0 ns, given once in :doc:`timing_budget`, the report traces the pad input of the IDDRX1F, and the rows name the handshake payload, answer and status registers, which keep their names in synthesis.
+     - ``tests/flow/test_crossing_report.py`` (the committed BCR bound against the budget row, named destinations between ``spi_sck`` and ``clk_core``), and the BCR route of 0.05 ns with every crossing covered in ``runs/030-reset-trial.md`` and the release 1.4 run.

@@ -159,7 +159,6 @@ known weakness and every part not yet built.
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | The register block keeps the core reset in its commit | The decode and the read select are free of the reset, but the commit is still the AND of a registered finish flag, a registered select and the reset, because a reset copy asserts without a clock edge and a write in its first cycle would otherwise be acknowledged while its command pulse is lost (`tb/unit/control`). |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
-| Release 1.3 fails seven top-level scenarios | `align_change`, `restart_core`, `restart_relock`, `restart_power`, `playback_silent`, `board_reset` and `ring_start`, and the running LED check of `relock`, fail on the RTL of release 1.3, so `make release-sim` fails until the RTL follows the specification in these cases, as the top-level testbench's README describes. The column index is lost after an `ALIGN_DELAY` write or a restart at some phases, playback needs a link that has delivered a column, a board reset keeps the calibration table, the ring records one record sent before the SDRAM was ready, and `status_led` bit 1 stays lit while the bunch clock is lost. |
 | CI is close to 20 minutes | The aim is 20 minutes. CI took 11 minutes at release 1.3 beside a rebuild or four place and route jobs (run 029), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
