@@ -143,7 +143,7 @@ four blocks of one memory were scattered over the region (run 011).
 Placement
 ---------
 
-The picture is seed 1 of the release 1.3 run (``runs/028-release.md``), drawn by
+The picture is seed 1 of the release 1.4 run (``runs/031-release.md``), drawn by
 ``scripts/placement_png.py`` from its ``placed.json``.
 
 .. image:: floorplan.png

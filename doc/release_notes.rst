@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 repairs the column index after a schedule change or a restart,
+playback from silent links, the calibration table over a board reset, the
+first ring record, the running light and the assertion of the core resets,
+and restores two crossing bounds. The record, the register map, the latency,
+the output link and the boot settings are those of release 1.3, and
+``VERSION`` reads 0x00000104. It is made from commit ``ecc99fc``, whose
+release run from a clean checkout (``runs/031-release.md``) passed every
+stage. Every clock is met on all four
+seeds with hold checked, every record of the 39 test runs and of the
+1,000-event run equals the model at its ``clk_tx`` cycle, and the boot
+settings and the USERCODE 0x0104a945 were read back from the release
+bitstream.
+
+Behaviour
+~~~~~~~~~
+
+- The core follows the link column index only from an entry read on the
+  count that it runs. Release 1.3 could take the index from an entry read
+  before an ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` change, or before the BCR
+  that started the core while the links already delivered entries, and then
+  zeroed every link until a core reset.
+- Playback runs on a board whose links have never delivered a column.
+- A board reset writes the default calibration table again, holding the
+  core in reset for 2.1 us, so ``CALIBRATION`` returns to its reset value as
+  the register table says.
+- The ring's first slot holds the first record sent after the SDRAM's
+  power-up sequence. Release 1.3 kept one record from before it and lost
+  the records in between.
+- ``status_led`` bits 1 and 2 are dark while the core is in reset, also
+  while the bunch clock is lost.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+- Every domain reset that logic uses as data or as an enable now asserts on
+  the clock as well, so the register commit, the memory pulses and the
+  handshake answer see a core reset in the same cycle. The crossing report
+  traces every asynchronously asserted register and fails where one reaches
+  the data or enable of a register that it does not clear. It found 2,655
+  such inputs in release 1.3 and finds none now.
+- The ``bcr`` route is bounded by the budget's 2.0 ns again. The report had
+  not traced the pad input of the IDDRX1F, so the bound had matched nothing.
+  The route reads 0.05 ns.
+- The crossing rows between ``spi_sck`` and ``clk_core`` name the handshake
+  payload, answer and status registers instead of taking every path.
+
+Documents
+~~~~~~~~~
+
+The specification and the interface description are corrected where they
+were false (the BCR sampling edge, ``SDRAM_DATA`` reads, accesses while
+``clk_core`` is stopped, the SDRAM power-up after a core reset) and give the
+rules that they lacked, among them the legal ``ORBIT_LENGTH`` values and the
+records around an off-schedule BCR.
+
 Release 1.3
 -----------
 

@@ -62,8 +62,8 @@ placement picture, the bitstream with its boot settings and USERCODE read
 back (`scripts/check_bitstream.py`), every test case and scenario in the
 top-level testbench, the 1,000-event run at full rate (`make release-long`),
 line coverage, the netlist smoke test and the four-state run in Icarus. The
-release run of 1.3 took
-69 minutes from a clean clone (`runs/028-release.md`). `make tb-plants` plants the abort and the SPI
+release run of 1.4 took
+43 minutes from a clean clone (`runs/031-release.md`). `make tb-plants` plants the abort and the SPI
 local decode of release 1.1 back into copies of the RTL and fails unless a
 top-level check catches each.
 
@@ -83,45 +83,48 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 is made from commit `69bb7cd`. Its release run from a clean
-checkout (`make -k -j8 release`, `runs/028-release.md`) passed every stage,
+Release 1.4 is made from commit `ecc99fc`. Its release run from a clean
+checkout (`make -k -j8 release`, `runs/031-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-commits after `69bb7cd` change documents and run records only, so the
-USERCODE and the bitstream stay those of the release (`runs/028-release.md`,
+commits after `ecc99fc` change documents, run records and tests only, so the
+USERCODE and the bitstream stay those of the release (`runs/031-release.md`,
 Rebuild).
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 133.69, 131.06, 128.63 and 134.92 MHz against 120; clk_capture 181.92, 179.82, 188.68 and 180.38 MHz against 160; clk_tx 312.40 to 344.83 MHz against 120; spi_sck 116.43 to 127.45 MHz against 20. Seed 1 is committed. No allow option is used | run 028 |
-| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 028, `tests/flow/test_hold.py` |
-| Every crossing within its routed bound | 1,821 crossings on seed 1, none failing; the output word 0.31 to 0.73 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns | run 028 |
-| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 10 scenarios (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor), 31 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 028 |
-| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 028 |
-| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 028 |
-| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 028, run 025 |
-| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 028, `tests/model/test_release_records.py` |
-| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 028, `arrival` scenario |
-| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 028, `sdram_bringup` scenario |
-| SDRAM read capture spread within the budget on every seed | read data 0.62 to 0.78 ns from pad to capture register on all four seeds, a spread of 0.15 ns against the largest spread of 2.7 ns that `doc/timing_budget.rst` derives (2.38, 2.49, 1.94 and 1.76 ns in release 1.2); the check fails on its bad inputs in CI | run 028, run 027, `tests/flow/test_sdram_pins.py` |
-| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad on every seed | run 028 |
-| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 028, run 025 |
-| Boot settings and USERCODE read back | release bitstream: USERCODE 0x0103d417, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 028, `make pack-check` |
-| Configuration time under 0.5 s | 1,444,090 bytes at 62.0 MHz, one bit per clock: 0.186 s (0.298 s at 38.8 MHz) | run 028 |
-| `VERSION` register | reads 0x00000103 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 028, `make ci` |
+| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 132.94, 126.37, 130.21 and 130.40 MHz against 120; clk_capture 166.83, 182.92, 160.15 and 182.75 MHz against 160 (0.26 ns of slack on seed 1 and 0.01 ns on seed 3, Known issues); clk_tx 298.86 to 370.23 MHz against 120; spi_sck 111.76 to 122.32 MHz against 20. Seed 1 is committed. No allow option is used | run 031 |
+| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 031, `tests/flow/test_hold.py` |
+| Every crossing within its routed bound | 1,822 crossings on seed 1, none failing; the `bcr` route 0.05 ns against the budget's 2.0 ns; the output word 0.31 to 0.77 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns; every path between `spi_sck` and `clk_core` ends at a named handshake register | run 031, run 030 |
+| Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear (2,655 such inputs in release 1.3); the check fails on its bad inputs in CI | run 031, run 030, `tests/flow/test_crossing_report.py` |
+| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 18 scenario runs (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor, `ALIGN_DELAY` changes, restarts after a core reset, a relock and a power-up, playback from silent links, board reset, first ring records), 39 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 031 |
+| Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets, relocks and power-ups with locked links at the orbit phases where release 1.3 zeroed every link | run 031 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
+| Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost. Each check failed on release 1.3 | run 031 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
+| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 031 |
+| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 031 |
+| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 031, run 025 |
+| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 031, `tests/model/test_release_records.py` |
+| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 031, `arrival` scenario |
+| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 031, `sdram_bringup` scenario |
+| SDRAM read capture spread within the budget on every seed | read data 0.62 to 0.78 ns from pad to capture register on seeds 1, 2 and 4 and 0.62 to 0.83 ns on seed 3, spreads of 0.15 and 0.21 ns against the largest spread of 2.7 ns that `doc/timing_budget.rst` derives (2.38, 2.49, 1.94 and 1.76 ns in release 1.2); the check fails on its bad inputs in CI | run 031, run 027, `tests/flow/test_sdram_pins.py` |
+| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad on every seed | run 031 |
+| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 031, run 025 |
+| Boot settings and USERCODE read back | release bitstream: USERCODE 0x0104a945, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 031, `make pack-check` |
+| Configuration time under 0.5 s | 1,446,946 bytes at 62.0 MHz, one bit per clock: 0.187 s (0.298 s at 38.8 MHz) | run 031 |
+| `VERSION` register | reads 0x00000104 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 031, `make ci` |
 | A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of `0281973`, the document commit after the release, gave USERCODE 0x0103d417 and the release bitstream byte for byte | run 028 |
 | A release refuses a dirty tree first | `make -k -j8 release` in a clean clone of `69bb7cd` with one uncommitted RTL line stopped in `clean-tree` after 0.3 s, before any stage | run 028 |
-| Line coverage of 90% | 97.0% (2,368 of 2,441 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4%, `bunch_counter.sv` 100% | run 028 |
-| Smoke test on the synthesized netlist | every record matches, 171 checks | run 028 |
-| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 028 |
-| Bitstream packs | seed 1, 1,444,090 bytes, SHA-256 beginning `e82c162ba492fb48` | run 028 |
-| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 028, `doc/floorplan.rst` |
-| Out-of-context margin of a third | every unit on both seeds; for release 1.3 no unit that `make ooc` times changed beyond the `VERSION` constant of the SPI slave (the bunch counter has no row of its own); of the units changed for release 1.2, the record builder 187.1 and 168.5 MHz against 160, the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture`, the register block 188.7 and 191.6 MHz against 160, the SPI slave 141.5 and 128.6 MHz against 27 | runs 018, 022 and 026 |
+| Line coverage of 90% | 97.2% (2,405 of 2,474 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4%, `column_feed.sv`, `register_block.sv` and `bunch_counter.sv` 100% | run 031 |
+| Smoke test on the synthesized netlist | every record matches, 171 checks | run 031 |
+| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 031 |
+| Bitstream packs | seed 1, 1,446,946 bytes, SHA-256 beginning `2fd6ef6268e3aab5` | run 031 |
+| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 031, `doc/floorplan.rst` |
+| Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.4: the column feed 182.7 and 176.9 MHz, the register block 194.9 and 195.2 MHz and the SDRAM recorder 202.1 and 197.7 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 (the bunch counter and reset synchronizer have no row of their own); the others are unchanged since their runs, the record builder 187.1 and 168.5 MHz and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026 and 031 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
 | Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants`; 10 of 10 in `tb/unit/control/mutation.sh` | `make ci`, run 025 |
 | CI from a clean clone with an empty HOME | every stage passed at `0281973` in 11 minutes beside a rebuild, and at `3f5922e` in 11 minutes beside four place and route jobs | run 029 |
-| Design review findings covered | DR-1 to DR-8, LR-1 to LR-25, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
+| Design review findings covered | DR-1 to DR-8, LR-1 to LR-32, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
 
@@ -136,7 +139,8 @@ known weakness and every part not yet built.
 
 | Item | Reason |
 |---|---|
-| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side, and the copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. It was the worst clk_core path of every release up to 1.2 and of seed 1 of run 027 (0.39 ns of slack), where it ended in two gates and a set/reset route. Each copy now counts with a gated next state, so the route ends in one LUT in the copy's slice. In run 028 the longest BCR route is 5.65 to 5.84 ns on the four seeds (6.08 to 6.56 ns to the first of the two gates in run 026), and it is the worst path of no seed. The route itself still crosses the die, because the pin plan puts `bcr` on the left side. |
+| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side, and the copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. It was the worst clk_core path of every release up to 1.2 and of seed 1 of run 027 (0.39 ns of slack), where it ended in two gates and a set/reset route. Each copy now counts with a gated next state, so the route ends in one LUT in the copy's slice. In run 031 the longest BCR route is 5.68 to 6.05 ns on the four seeds, read from their SDFs (6.08 to 6.56 ns to the first of the two gates in run 026), and it is the worst path of no seed. The route itself still crosses the die, because the pin plan puts `bcr` on the left side. |
+| `clk_capture` margin depends on the placement | In run 031 `clk_capture` keeps 0.26 ns of slack on seed 1 and 0.01 ns on seed 3, on the receivers' phase loops, whose logic did not change. The second trial of run 030, which differs only in the release number constant, reached 184.95 to 202.80 MHz, and release 1.3 179.82 to 188.68 MHz, so the static placer's draw moves these paths by up to 1.3 ns. The receiver meets 213 MHz out of context (runs 022, 026). The regions bound the receivers to their side of the die but not to a small box (next row). |
 | Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold rests on nextpnr's model | nextpnr checks hold after routing within each clock edge and between related clocks, but gives every global clock net zero delay, so there is no clock skew inside a domain, and since the smallest clock-to-output of the database (328 ps) exceeds its largest hold time (323 ps), no path on one global clock can fail. The I/O cell registers have fixed figures in nextpnr (hold 0), routes use their maximum delay in the early analysis too, and one corner is analysed. A clock taken through a LUT onto a global buffer is timed without its route into the buffer (`tests/cases/flow/hold`, `global`). Hold inside a domain against real clock skew is therefore not verified by any run, and no hold tolerance is derived from the shortest paths, because nextpnr's single slow corner and maximum route delays would overstate it (BR-5). The timing summary takes the version of the installed nextpnr as that of the logs, because the logs do not name it. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |
@@ -154,13 +158,18 @@ known weakness and every part not yet built.
 | Arrival offset partly measured | The 168 to 175 ns from a link pin to the buffer write in the arrival definition (`doc/interface.rst`) comes from six measurements in the link testbench and a reading of the delay line and sample phase, not from a complete derivation. |
 | `PLL_LOSSES` lags during a loss | The count is made on `clk_core`, so it rises only after the PLL's outputs run again. |
 | SDRAM history 1.118 s | The requirements estimate 1.2 s. 1.2 s in 2^24 words of 16 bits allows at most 357 bits per record, and the record's fields take 379 bits, so no fixed-size layout that keeps every field reaches it. Packed without padding the fields give 1.133 s, and the 24-word layout, which the host reads without unpacking, gives 1.118 s (`doc/spec.rst`, Memories). |
-| First records are not recorded | Records sent before the SDRAM has finished its power-up sequence (about 104 us after the core leaves reset) are not written into the ring. |
+| First records are not recorded | Records sent before the SDRAM has finished its power-up sequence (about 104 us after configuration or a board reset) are not written into the ring. The first slot holds the first record sent after it. |
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
-| The register block keeps the core reset in its commit | The decode and the read select are free of the reset, but the commit is still the AND of a registered finish flag, a registered select and the reset, because a reset copy asserts without a clock edge and a write in its first cycle would otherwise be acknowledged while its command pulse is lost (`tb/unit/control`). |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
 | CI is close to 20 minutes | The aim is 20 minutes. CI took 11 minutes at release 1.3 beside a rebuild or four place and route jobs (run 029), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
+| The reset check leaves `spi_sck` out | The crossing report does not trace the 81 asynchronously set registers on `spi_sck`, because that clock runs only inside a frame and chip select and the board reset change them between frames by the host's protocol. A board reset in the middle of a frame is therefore not covered by the check. |
+| The BCR pad path carries no buffer delay | The routed figure of the `bcr` route is the SDF's delay from the pad cell to the IDDRX1F in its I/O cell. The input buffer delay is inside the budget's assumed 0.5 to 1.5 ns for the board and buffer (`doc/timing_budget.rst`). |
+| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases where release 1.3 failed and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the last change, which is made with the outputs on. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
+| Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
+| Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |
+| `ORBIT_LENGTH` is not checked | The register stores the value as written. A value with `ORBIT_LENGTH mod 128` between 1 and `ALIGN_DELAY - 1` makes the core read overwritten entries at every orbit wrap and zero every link, and the specification forbids it. |
 | Engines 1 and 2 are apart | The pin plan puts links 1 and 2 on opposite sides, so the halo rows between engines 1 and 2 cross the middle of the die (`doc/floorplan.rst`). |
