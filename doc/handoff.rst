@@ -134,7 +134,9 @@ USERCODE:
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
-The tool versions of the release run are:
+This command, run from a clean clone of ``5dadc1c``, whose build inputs
+equal those of ``ecc99fc``, gave the release bitstream byte for byte on the
+same machine and tools. The tool versions of the release run are:
 
 ==================  ==========================================
 Tool                Version

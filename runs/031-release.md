@@ -126,3 +126,21 @@ other units did not change and were not run again.
 The dirty-tree refusal was not repeated (run 028 shows it). Hold against real
 clock skew and the assumed figures of the budgets remain as the README's
 known issues give them.
+
+## Rebuild and CI
+
+`make bitstream COMMITTED_SEED=1 SEEDS=1` in a clean clone of `5dadc1c`, the
+document commit after the release, whose build inputs equal those of
+`ecc99fc`, took 20 minutes and gave the release bitstream byte for byte:
+
+```
+pack: USERCODE 0x0104a945 (from the build inputs in git)
+pack: wrote build/pnr/mht_top.bit (1446946 bytes)
+2fd6ef6268e3aab5bc543d1d1360d0ad73a0276c89c56b807b8279590a9b7be8  build/pnr/mht_top.bit
+```
+
+`.ci/run` with an empty HOME passed in a clean clone of `5dadc1c` in 7
+minutes beside that rebuild, and in a clean clone of `56ce40c` in 9 minutes
+beside the release run. A first CI run at `ecc99fc` was stopped after its
+flow tests failed on the USERCODE test, which still expected release number
+0x0103; `56ce40c` changed the test, not a build input.
