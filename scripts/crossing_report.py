@@ -155,6 +155,17 @@ def glob_regex(pattern):
     return re.compile("^" + "".join(parts) + "$")
 
 
+def names_by_bit(module):
+    # every name of each net bit
+    names = defaultdict(list)
+    for name, net in module.get("netnames", {}).items():
+        bits = net.get("bits", [])
+        for index, bit in enumerate(bits):
+            if isinstance(bit, int):
+                names[bit].append(name if len(bits) == 1 else f"{name}[{index}]")
+    return names
+
+
 class Design:
     def __init__(self, path):
         if not path.is_file():
@@ -177,12 +188,7 @@ class Design:
             raise InputError(f"{path}: {len(unplaced)} cells without a placement, for example {unplaced[0]}")
 
         # nets by bit
-        self.names = defaultdict(list)
-        for name, net in module.get("netnames", {}).items():
-            bits = net.get("bits", [])
-            for index, bit in enumerate(bits):
-                if isinstance(bit, int):
-                    self.names[bit].append(name if len(bits) == 1 else f"{name}[{index}]")
+        self.names = names_by_bit(module)
         self.driver = {}
         self.sinks = defaultdict(list)
         for name, cell in self.cells.items():
@@ -206,8 +212,8 @@ class Design:
         return min(public or names or [f"net{bit}"], key=len)
 
 
-def read_netlist(path, design):
-    # every name of each flip-flop output in the synthesized netlist
+def top_module(path):
+    # the top module of a synthesized netlist
     if not path.is_file():
         raise InputError(f"{path}: missing")
     try:
@@ -218,6 +224,12 @@ def read_netlist(path, design):
     module = next((m for m in modules if m.get("attributes", {}).get("top")), None)
     if module is None:
         raise InputError(f"{path}: no top module")
+    return module
+
+
+def read_netlist(path, design):
+    # every name of each flip-flop output in the synthesized netlist
+    module = top_module(path)
     names = defaultdict(list)
     for name, net in module.get("netnames", {}).items():
         if net.get("hide_name"):
@@ -241,16 +253,7 @@ class ResetNetlist:
     """The synthesized netlist, for the reset assertion check."""
 
     def __init__(self, path):
-        if not path.is_file():
-            raise InputError(f"{path}: missing")
-        try:
-            data = json.loads(path.read_text())
-        except json.JSONDecodeError as error:
-            raise InputError(f"{path}: not JSON ({error})")
-        modules = [m for m in data.get("modules", {}).values() if not m.get("attributes", {}).get("blackbox")]
-        module = next((m for m in modules if m.get("attributes", {}).get("top")), None)
-        if module is None:
-            raise InputError(f"{path}: no top module")
+        module = top_module(path)
         self.cells = module.get("cells", {})
         # A flip-flop without REGSET marks a cut-down netlist. SRMODE cannot serve, because yosys
         # leaves it out on every flip-flop without a reset (its default is LSR_OVER_CE).
@@ -262,12 +265,7 @@ class ResetNetlist:
         if bare or not any(cell.get("type") == "LUT4" for cell in self.cells.values()):
             raise InputError(f"{path}: the reset check needs the whole synthesized netlist, with the flip-flop "
                              f"modes and the LUTs{f' ({bare[0]} has no mode)' if bare else ''}")
-        self.names = defaultdict(list)
-        for name, net in module.get("netnames", {}).items():
-            bits = net.get("bits", [])
-            for index, bit in enumerate(bits):
-                if isinstance(bit, int):
-                    self.names[bit].append(name if len(bits) == 1 else f"{name}[{index}]")
+        self.names = names_by_bit(module)
         self.sinks = defaultdict(list)
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
