@@ -144,3 +144,7 @@ minutes beside that rebuild, and in a clean clone of `56ce40c` in 9 minutes
 beside the release run. A first CI run at `ecc99fc` was stopped after its
 flow tests failed on the USERCODE test, which still expected release number
 0x0103; `56ce40c` changed the test, not a build input.
+
+The crossing report's netlist loading was merged into one function after the
+run (`4eda890`). Run again on the release placement of seed 1, it gives the
+same 1,822 crossings with none failing and the same reset check result.
