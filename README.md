@@ -87,8 +87,8 @@ Release 1.4 is made from commit `ecc99fc`. Its release run from a clean
 checkout (`make -k -j8 release`, `runs/031-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
 commits after `ecc99fc` change documents, run records, tests and the crossing
-report only, none of them a build input, so the USERCODE and the bitstream stay those of the release (`runs/031-release.md`,
-Rebuild and CI).
+report only, none of them a build input, so the USERCODE and the bitstream
+stay those of the release (`runs/031-release.md`, Rebuild and CI).
 
 ### Met
 
