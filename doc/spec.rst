@@ -198,10 +198,12 @@ follows the first accepted entry after it starts running and then counts modulo
 64. An accepted entry whose ``c`` differs from the core's index counts as bad.
 A change of ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` moves the read point, so the
 core then follows the first accepted entry again, and the event whose columns
-are being read at the change is not sent. Only an entry read on the count that
-the core runs at the time of the check can set the index or be accepted, so
-the reads in flight when the core starts or when the schedule changes are
-taken as missing.
+are being read at the change is not sent. The engines drop that event at the
+first column that does not follow its last one, and the sorter and the sums
+discard the jets that they had found in it, so no later record carries them.
+Only an entry read on the count that the core runs at the time of the check
+can set the index or be accepted, so the reads in flight when the core starts
+or when the schedule changes are taken as missing.
 
 ``ALIGN_DELAY`` must cover the cable delay of the latest link and the 7 BC
 from the first bit of a column at the pins to the end of its write into the

@@ -30,6 +30,7 @@ module bank_engine
   typedef struct packed {
     logic       valid;
     logic       last;
+    logic       drop;
     logic [5:0] phi;
     logic [1:0] tag;
   } decision_t;
@@ -134,7 +135,15 @@ module bank_engine
     end
   end
 
-  // Event and seam control, one update per BC
+  // Event and seam control, one update per BC. An event is open from its
+  // first decision (column 8) until its column 63 is taken, after which the
+  // seam finishes it from the store. A column that does not follow an open
+  // event ends it without a seam, and a close marked as a drop then follows
+  // the decisions already sent, so that the sorter and the sums discard the
+  // event's jets instead of adding them to the next event.
+  logic        event_open;
+  logic [1:0]  open_tag;
+  logic        event_broken;
   logic        event_half;
   logic        current_ok;
   logic [2:0]  current_column;
@@ -150,11 +159,13 @@ module bank_engine
   decision_t   decision_out;
 
   assign seam_running = seam_next != 4'd0 && seam_next != 4'd8;
+  assign event_broken = event_open && !(column_ok && !column_first);
   assign seam_following = seam_running ? seam_next + 4'd1 : {3'd0, column_last};
 
   always_ff @(posedge clk_core) begin
     if (flush) begin
       event_intact <= 1'b0;
+      event_open <= 1'b0;
       event_half <= 1'b0;
       current_ok <= 1'b0;
       seam_next <= 4'd0;
@@ -166,6 +177,11 @@ module bank_engine
       current_column <= input_info.column[2:0];
       if (column_first)
         event_half <= !event_half;
+      if (column_decides) begin
+        event_open <= !column_last;
+        open_tag <= input_info.tag;
+      end else if (event_broken)
+        event_open <= 1'b0;
 
       // Latch the finishing event for its seam
       if (column_last) begin
@@ -177,11 +193,13 @@ module bank_engine
       seam_next <= seam_following;
       precompute_threshold <= seam_running ? seam_seed_threshold : input_info.seed_threshold;
 
-      // Describe the decision of this BC
-      decision_now.valid <= column_decides || seam_next != 4'd0;
-      decision_now.last <= seam_next == 4'd8;
+      // Describe the decision of this BC. A broken event never meets a seam
+      // or a deciding column in the same BC.
+      decision_now.valid <= column_decides || seam_next != 4'd0 || event_broken;
+      decision_now.last <= seam_next == 4'd8 || event_broken;
+      decision_now.drop <= event_broken;
       decision_now.phi <= (seam_next != 4'd0) ? 6'(7'd59 + 7'(seam_next)) : input_info.column - 6'd4;
-      decision_now.tag <= (seam_next != 4'd0) ? seam_tag : input_info.tag;
+      decision_now.tag <= (seam_next != 4'd0) ? seam_tag : event_broken ? open_tag : input_info.tag;
       decision_out <= decision_now;
     end
   end
@@ -334,7 +352,7 @@ module bank_engine
 
     always_ff @(posedge clk_core) begin
       jet[k].valid <= 1'b0;
-      if (phase == 2'd1 && decision_out.valid && !flush) begin
+      if (phase == 2'd1 && decision_out.valid && !decision_out.drop && !flush) begin
         for (int r = 3 * k; r < LANE_END; r++)
           if (row_seed[r]) begin
             jet[k].valid <= 1'b1;
@@ -351,6 +369,7 @@ module bank_engine
   // Close the event one cycle after its last jets
   always_ff @(posedge clk_core) begin
     event_close.valid <= phase == 2'd2 && decision_out.valid && decision_out.last && !flush;
+    event_close.drop <= decision_out.drop;
     event_close.tag <= decision_out.tag;
     event_close.ht_threshold <= seam_ht_threshold;
   end

@@ -236,6 +236,7 @@ module calib_lane
   assign jet_out = {jet_valid[STAGES-1], carry[STAGES-1].tag, energy_8, multiplier_p[X_PROJECTION][22:10],
                     multiplier_p[Y_PROJECTION][22:10], carry[STAGES-1].eta, carry[STAGES-1].phi,
                     carry[STAGES-1].flag};
-  assign close_out = {close_valid[STAGES-1], close_delay[STAGES-1].tag, close_delay[STAGES-1].ht_threshold};
+  assign close_out = {close_valid[STAGES-1], close_delay[STAGES-1].drop, close_delay[STAGES-1].tag,
+                     close_delay[STAGES-1].ht_threshold};
 
 endmodule

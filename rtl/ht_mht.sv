@@ -119,19 +119,26 @@ module ht_mht
   endfunction
 
   // Delay the close to the accumulators. The jets of an event end at least one
-  // cycle before its close, so they are all in by then.
+  // cycle before its close, so they are all in by then. The close of a
+  // dropped event empties the accumulators and gives no result.
   logic       close_1;
   logic [1:0] close_tag_1;
+  logic       drop_1;
   logic       close_2;
   logic [1:0] close_tag_2;
+  logic       drop_2;
   logic       close_3;
+  logic       drop_3;
 
   always_ff @(posedge clk_core) begin
     close_1 <= event_close.valid && !rst_core;
     close_tag_1 <= event_close.tag;
+    drop_1 <= event_close.drop;
     close_2 <= close_1 && !rst_core;
     close_tag_2 <= close_tag_1;
+    drop_2 <= drop_1;
     close_3 <= close_2 && !rst_core;
+    drop_3 <= drop_2;
   end
 
   // Running sums of a set, with -sum Ex and -sum Ey beside them. The sums of
@@ -518,7 +525,7 @@ module ht_mht
   logic                      final_valid;
 
   always_ff @(posedge clk_core) begin
-    stage_valid <= rst_core ? '0 : {stage_valid[SIDE_STAGES-1:0], close_2 || close_3};
+    stage_valid <= rst_core ? '0 : {stage_valid[SIDE_STAGES-1:0], (close_2 && !drop_2) || (close_3 && !drop_3)};
     side <= {side[SIDE_STAGES-2:0], {start_central, pair_set == '0, longer[13], saturated_final, start_tag, ht_final}};
   end
 

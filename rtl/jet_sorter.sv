@@ -149,12 +149,16 @@ module jet_sorter
   // Place the event boundary after the last pick of a window, at a pass 0
   // edge. Jets of the close's own BC that carry its tag came before it, so
   // the boundary then follows that BC's window and waits one more pass 0 edge.
+  // The boundary of a dropped event empties the cells like any other and
+  // leaves the outputs as they are.
   logic       close_behind;
   logic       boundary_pending;
   logic       boundary_wait;
   logic [1:0] boundary_tag;
+  logic       boundary_drop;
   logic       pick_token;
   logic [1:0] pick_tag;
+  logic       pick_drop;
 
   always_comb begin
     close_behind = 1'b0;
@@ -168,10 +172,12 @@ module jet_sorter
       boundary_pending <= 1'b0;
       boundary_wait <= 1'b0;
       boundary_tag <= '0;
+      boundary_drop <= 1'b0;
     end else if (event_close.valid) begin
       boundary_pending <= 1'b1;
       boundary_wait <= close_behind;
       boundary_tag <= event_close.tag;
+      boundary_drop <= event_close.drop;
     end else if (pass == 2'd0) begin
       boundary_pending <= boundary_pending && boundary_wait;
       boundary_wait <= 1'b0;
@@ -180,12 +186,14 @@ module jet_sorter
   always_ff @(posedge clk_core) begin
     pick_token <= !rst_core && pass == 2'd0 && boundary_pending && !boundary_wait;
     pick_tag <= boundary_tag;
+    pick_drop <= boundary_drop;
   end
 
   // Order the three picks. Ties occur only between empty picks and go by slot.
   group_t     group [CELLS];
   logic       group_token [CELLS];
   logic [1:0] group_tag [CELLS];
+  logic       group_drop [CELLS];
   logic [6:0] group_count [CELLS];
 
   // Bit bij says that pick j beats pick i, for i < j. The first, middle and
@@ -233,6 +241,7 @@ module jet_sorter
       count <= count_next;
     group_token[0] <= pick_token && !rst_core;
     group_tag[0] <= pick_tag;
+    group_drop[0] <= pick_drop;
     group_count[0] <= count_next;
   end
 
@@ -291,6 +300,7 @@ module jet_sorter
         group[c+1][2] <= rst_core ? '0 : (k22 ? other[2] : own[2]);
         group_token[c+1] <= group_token[c] && !rst_core;
         group_tag[c+1] <= group_tag[c];
+        group_drop[c+1] <= group_drop[c];
         group_count[c+1] <= group_count[c];
       end
     end
@@ -326,8 +336,8 @@ module jet_sorter
       tag <= '0;
       done <= 1'b0;
     end else begin
-      done <= group_token[CELLS-1];
-      if (group_token[CELLS-1]) begin
+      done <= group_token[CELLS-1] && !group_drop[CELLS-1];
+      if (group_token[CELLS-1] && !group_drop[CELLS-1]) begin
         for (int i = 0; i < DEPTH; i++)
           leading[i] <= record_of(sent[CELLS-1][i]);
         jet_count <= group_count[CELLS-1];

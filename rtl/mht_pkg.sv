@@ -32,7 +32,7 @@ package mht_pkg;
 
   // release number, changed only at a release
   localparam logic [7:0] RELEASE_MAJOR = 8'd1;
-  localparam logic [7:0] RELEASE_MINOR = 8'd4;
+  localparam logic [7:0] RELEASE_MINOR = 8'd5;
 
   // defaults
   localparam logic [11:0] DEFAULT_ORBIT_LENGTH = 12'd3564;
@@ -95,9 +95,11 @@ package mht_pkg;
     logic [CALIBRATED_WIDTH-1:0] energy;
   } record_jet_t;
 
-  // end-of-event marker travelling with the jets
+  // end-of-event marker travelling with the jets; a drop discards the
+  // event's jets instead of closing a record
   typedef struct packed {
     logic       valid;
+    logic       drop;
     logic [1:0] tag;
     logic [11:0] ht_threshold;
   } event_close_t;

@@ -103,7 +103,7 @@ checked in the same way.
 
 Every scenario configures the board in the same way. After the PLL locks, the
 testbench reads `ID` and `VERSION`, which must read 0x544D4801 and
-0x00000104. After a core access that answers OK, it reads the unused local
+0x00000105. After a core access that answers OK, it reads the unused local
 address 0x00000F (BAD_ADDRESS with data 0), writes `VERSION` (BAD_ADDRESS) and
 reads `STATUS`, whose last core status must still read OK, because local
 accesses leave it alone. The expected `VERSION` is typed into `tb_top.sv` and
