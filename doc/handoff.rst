@@ -197,13 +197,16 @@ Bring the board up in this order:
    bit 31 marks an image built from uncommitted inputs.
 #. Release ``board_rst_n`` and read ``VERSION`` over SPI before any other
    register. It answers without the bunch clock and the PLL, and must read
-   0x00000104 for release 1.4. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
+   0x00000105 for release 1.5. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
    and their records differ in bits 47 to 70.
 #. Apply ``bunch_clk`` and read ``STATUS`` until bit 0 (PLL locked) is set.
 #. Write ``ORBIT_LENGTH`` and start sending BCRs. ``RUN_STATUS.running`` rises
    after the first BCR, and ``BCR_ERRORS`` must stay at 0.
 #. Start the four links. Each ``LINK_STATUS.locked`` rises once its link has
-   trained, which takes about 130 us of traffic.
+   trained, which takes about 130 us of traffic. Start the links after the
+   BCRs. Before the board's first BCR a link must be silent or count on the
+   orbit of the BCRs, because an entry counted otherwise can set the column
+   index, and every link is then zeroed until a core reset.
 #. Set ``ALIGN_DELAY`` from the link arrival monitor by the procedure in
    :doc:`interface` (Procedures).
 #. Find the SDRAM read capture setting by the sweep in :doc:`interface`

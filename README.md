@@ -97,10 +97,10 @@ stay those of the release (`runs/031-release.md`, Rebuild and CI).
 | Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 132.94, 126.37, 130.21 and 130.40 MHz against 120; clk_capture 166.83, 182.92, 160.15 and 182.75 MHz against 160 (0.26 ns of slack on seed 1 and 0.01 ns on seed 3, Known issues); clk_tx 298.86 to 370.23 MHz against 120; spi_sck 111.76 to 122.32 MHz against 20. Seed 1 is committed. No allow option is used | run 031 |
 | Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 031, `tests/flow/test_hold.py` |
 | Every crossing within its routed bound | 1,822 crossings on seed 1, none failing; the `bcr` route 0.05 ns against the budget's 2.0 ns; the output word 0.31 to 0.77 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns; every path between `spi_sck` and `clk_core` ends at a named handshake register | run 031, run 030 |
-| Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear (2,655 such inputs in release 1.3); the check fails on its bad inputs in CI | run 031, run 030, `tests/flow/test_crossing_report.py` |
+| Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear; the check fails on its bad inputs in CI | run 031, run 030, `tests/flow/test_crossing_report.py` |
 | Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 18 scenario runs (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor, `ALIGN_DELAY` changes, restarts after a core reset, a relock and a power-up, playback from silent links, board reset, first ring records), 39 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 031 |
-| Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets, relocks and power-ups with locked links at the orbit phases where release 1.3 zeroed every link | run 031 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
-| Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost. Each check failed on release 1.3 | run 031 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
+| Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets released 40, 100 and 500 BC into the orbit, relocks that end 980 and 0 BC into it and power-ups released 0 and 20 BC into it, with locked links | run 031 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
+| Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost. | run 031 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
 | Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 031 |
 | Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 031 |
 | Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 031, run 025 |
@@ -168,7 +168,7 @@ known weakness and every part not yet built.
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
 | The reset check leaves `spi_sck` out | The crossing report does not trace the 81 asynchronously set registers on `spi_sck`, because that clock runs only inside a frame and chip select and the board reset change them between frames by the host's protocol. A board reset in the middle of a frame is therefore not covered by the check. |
 | The BCR pad path carries no buffer delay | The routed figure of the `bcr` route is the SDF's delay from the pad cell to the IDDRX1F in its I/O cell. The input buffer delay is inside the budget's assumed 0.5 to 1.5 ns for the board and buffer (`doc/timing_budget.rst`). |
-| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases where release 1.3 failed and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the last change, which is made with the outputs on. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
+| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the last change, which is made with the outputs on. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |
 | `ORBIT_LENGTH` is not checked | The register stores the value as written. A value with `ORBIT_LENGTH mod 128` between 1 and `ALIGN_DELAY - 1` makes the core read overwritten entries at every orbit wrap and zero every link, and the specification forbids it. |
