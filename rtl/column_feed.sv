@@ -412,15 +412,12 @@ module column_feed
       link_all_good <= 4'd0;
       event_whole <= 1'b0;
       event_tag <= 2'd0;
-      event_number <= 7'd0;
       event_bcr_error <= 1'b0;
       event_link_error <= 4'd0;
       event_playback <= 1'b0;
-      event_bits_ok <= 4'd0;
       playback_active <= 1'b0;
       playback_event <= 5'd0;
       column_info <= '0;
-      event_info <= '0;
       column_towers <= '0;
       link_zeroed <= 4'd0;
       spy_pending <= 1'b0;
@@ -440,7 +437,6 @@ module column_feed
 
       // present at the start of the next BC
       if (pass == 2'd2) begin
-        event_info.valid <= 1'b0;
         column_info.valid <= checked_valid;
 
         if (checked_valid) begin
@@ -462,18 +458,9 @@ module column_feed
             event_playback <= playback_enable;
             playback_active <= playback_enable;
             playback_event <= playback_read_event;
-            event_bits_ok <= checked_ok;
-            for (int link = 0; link < 4; link++)
-              event_bits[link] <= {6'd0, checked_event_bit[link]};
           end else begin
             link_all_good <= link_all_good & checked_ok & link_locked;
             link_bad_seen <= link_bad_seen | ~checked_ok;
-            if (|checked_marks[6:1])
-              event_bits_ok <= event_bits_ok & checked_ok;
-            for (int slot = 1; slot < 7; slot++)
-              if (checked_marks[slot])
-                for (int link = 0; link < 4; link++)
-                  event_bits[link][slot] <= checked_event_bit[link];
           end
 
           // drop the event read across a schedule change
@@ -510,19 +497,58 @@ module column_feed
             spy_write <= spy_active;
           end
           spy_column <= checked_column;
-
-          // close the event at column 63
-          if (checked_last) begin
-            event_number <= event_number_next;
-            event_info.valid <= 1'b1;
-            event_info.tag <= event_tag;
-            event_info.bunch <= event_bunch;
-            event_info.event_number <= event_number_next;
-            event_info.link_error <= event_playback ? 4'd0 : error_event;
-            event_info.playback <= event_playback;
-            event_info.complete <= event_whole && !event_bcr_error && !bcr_error;
-          end
         end
+      end
+    end
+  end
+
+  // step the event number and summary once per BC
+  // These registers sit beside the record builder, far from the pass decode, so they take the
+  // BC's update from a register of their own, loaded in pass 1 from running as checked_valid is.
+  // BCR edges fall in pass 2 while the core runs, so the step lines up with pass 2.
+  (* keep *) logic event_step;
+
+  always_ff @(posedge clk_core)
+    event_step <= !rst_core && pass == 2'd1 && running;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && event_step != (pass == 2'd2 && checked_valid))
+      $fatal(1, "column_feed: the event step is out of line with pass 2");
+`endif
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      event_number <= 7'd0;
+      event_bits_ok <= 4'd0;
+      event_info <= '0;
+    end else if (event_step) begin
+      event_info.valid <= 1'b0;
+
+      // take the event number bits of columns 0 to 6
+      if (checked_first) begin
+        event_bits_ok <= checked_ok;
+        for (int link = 0; link < 4; link++)
+          event_bits[link] <= {6'd0, checked_event_bit[link]};
+      end else begin
+        if (|checked_marks[6:1])
+          event_bits_ok <= event_bits_ok & checked_ok;
+        for (int slot = 1; slot < 7; slot++)
+          if (checked_marks[slot])
+            for (int link = 0; link < 4; link++)
+              event_bits[link][slot] <= checked_event_bit[link];
+      end
+
+      // close the event at column 63
+      if (checked_last) begin
+        event_number <= event_number_next;
+        event_info.valid <= 1'b1;
+        event_info.tag <= event_tag;
+        event_info.bunch <= event_bunch;
+        event_info.event_number <= event_number_next;
+        event_info.link_error <= event_playback ? 4'd0 : error_event;
+        event_info.playback <= event_playback;
+        event_info.complete <= event_whole && !event_bcr_error && !bcr_error;
       end
     end
   end
