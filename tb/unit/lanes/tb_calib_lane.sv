@@ -169,7 +169,12 @@ module tb_calib_lane;
           end
           2: jet_in = {1'b1, 2'(fields[next][6]), 14'(fields[next][2]), 6'(fields[next][3]), 6'(fields[next][4]),
                        fields[next][5] != 0};
-          3: close_in = {1'b1, 2'(fields[next][2]), 12'(fields[next][3])};
+          3: begin
+            close_in.valid = 1'b1;
+            close_in.drop = 1'b0;
+            close_in.tag = 2'(fields[next][2]);
+            close_in.ht_threshold = 12'(fields[next][3]);
+          end
           default: $fatal(1, "unknown operation %0d", fields[next][0]);
         endcase
         next++;

@@ -214,7 +214,12 @@ module tb_ht_mht;
             lane_jet.flag = fields[next][6] != 0;
             jet[fields[next][2]] = lane_jet;
           end
-          3: event_close = {1'b1, 2'(fields[next][2]), 12'(fields[next][3])};
+          3: begin
+            event_close.valid = 1'b1;
+            event_close.drop = 1'b0;
+            event_close.tag = 2'(fields[next][2]);
+            event_close.ht_threshold = 12'(fields[next][3]);
+          end
           4: ;
           default: $fatal(1, "unknown operation %0d", fields[next][0]);
         endcase

@@ -391,7 +391,12 @@ module tb_jet_sorter;
             jet[fields[next][2]] = {1'b1, 2'(fields[next][7]), 12'(fields[next][3]), 13'd0, 13'd0,
                                     6'(fields[next][4]), 6'(fields[next][5]), fields[next][6] != 0};
           end
-          3: event_close = {1'b1, 2'(fields[next][2]), 12'd0};
+          3: begin
+            event_close.valid = 1'b1;
+            event_close.drop = 1'b0;
+            event_close.tag = 2'(fields[next][2]);
+            event_close.ht_threshold = 12'd0;
+          end
           default: $fatal(1, "unknown operation %0d", fields[next][0]);
         endcase
         next++;
