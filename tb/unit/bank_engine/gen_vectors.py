@@ -180,6 +180,10 @@ class Schedule:
         for _ in range(count):
             self.lines.append(f"{cycles} {reset} 0 0 0 0 0 " + "0" * (2 * ROWS))
 
+    def column(self, grid, col, threshold, ht, valid=1, reset=0, cycles=3):
+        word = "".join(f"{grid.towers[row][col]:02x}" for row in reversed(range(ROWS)))
+        self.lines.append(f"{cycles} {reset} {valid} {col} {self.tag} {threshold} {ht} {word}")
+
     def reset(self, count):
         # Drop what a core reset in BC R flushes: decisions from BC R - 2 on
         start = len(self.lines)
@@ -193,14 +197,16 @@ class Schedule:
         self.gap(1, cycles=2)
         print(f"pass count restarted in BC {len(self.lines) - 1}")
 
-    def event(self, grid, threshold, ht, first=0, last=63):
-        # Present columns first..last; the event counts only from column 0
+    def event(self, grid, threshold, ht, first=0, last=63, flushed=False):
+        # Present columns first..last; the event counts only from column 0.
+        # An event cut after its column 8 ends with a drop close, given in
+        # the BC after its last column, which the caller must fill with a
+        # column that does not follow. A flushed event has no close.
         if first == 0:
             self.tag = (self.tag + 1) % 4
         start = len(self.lines) - first
         for col in range(first, last + 1):
-            word = "".join(f"{grid.towers[row][col]:02x}" for row in reversed(range(ROWS)))
-            self.lines.append(f"3 0 1 {col} {self.tag} {threshold} {ht} {word}")
+            self.column(grid, col, threshold, ht)
         if first != 0:
             return
         jets = expected_jets(grid.towers, threshold)
@@ -210,18 +216,105 @@ class Schedule:
                 lane = (row % LINK_ROWS) // 3
                 self.jets.append((decide, row // LINK_ROWS, lane, row, col, raw, flag, self.tag))
         if last == 63:
-            self.closes.append((start + 71, self.tag, ht))
+            self.closes.append((start + 71, self.tag, ht, 0))
+            ending = "closed"
+        elif flushed:
+            ending = "flushed"
+        elif last >= 8:
+            self.closes.append((start + last + 1, self.tag, ht, 1))
+            ending = f"dropped in BC {start + last + 1}"
+        else:
+            ending = "no close"
         self.events += 1
         print(f"event {self.events}: {grid.note}, threshold {threshold}, columns {first} to {last}, "
-              f"{len(jets)} seeds")
+              f"{len(jets)} seeds, {ending}")
+
+    def check_breaks(self):
+        # Every drop close needs a column in its BC that does not follow
+        for bc, _, _, drop in self.closes:
+            if not drop:
+                continue
+            fields = self.lines[bc].split()
+            previous = self.lines[bc - 1].split()
+            if fields[2] == "1" and fields[3] != "0" and int(fields[3]) == int(previous[3]) + 1:
+                raise SystemExit(f"the drop close in BC {bc} has a following column")
 
     def write(self, directory):
+        self.check_breaks()
         directory.mkdir(parents=True, exist_ok=True)
         (directory / "stimulus.txt").write_text("\n".join(self.lines) + "\n")
         rows = [f"J {d} {e} {k} {r} {c} {raw} {f} {t}" for d, e, k, r, c, raw, f, t in self.jets]
-        rows += [f"C {b} {t} {h}" for b, t, h in self.closes]
+        rows += [f"C {b} {t} {h} {drop}" for b, t, h, drop in self.closes]
         header = f"{len(self.lines)} {len(self.jets)} {len(self.closes)} {LATENCY} {CLOSE_LATENCY}"
         (directory / "expected.txt").write_text(header + "\n" + "\n".join(rows) + "\n")
+
+
+def every_column(note, rng, columns=range(COLUMNS)):
+    # One seed per column, rows five apart within any nine columns
+    grid = Grid(note)
+    for col in columns:
+        grid.set(2 + (5 * col) % 40, col, rng.choice((rng.randrange(5, 255),) * 3 + (255,)))
+    return grid
+
+
+def broken_events(schedule, rng):
+    # Skip from column 30 to 33, then column 0 of an event at column 41
+    grid = every_column("skip after column 30", rng)
+    schedule.event(grid, 4, 30, last=30)
+    schedule.event(grid, 4, 30, first=33)
+    schedule.event(every_column("column 0 at column 41", rng), 4, 40, last=40)
+    schedule.event(every_column("after a column 0 mid-event", rng), 4, 50)
+
+    # Column 8 again in place of column 9, two BCs after the seam close
+    grid = every_column("column 8 twice", rng)
+    schedule.event(grid, 4, 60, last=8)
+    schedule.column(grid, 8, 4, 60)
+    schedule.gap(3)
+
+    # Column 63 in place of column 62, then the next column 0 at once
+    grid = every_column("skip column 62", rng)
+    schedule.event(grid, 4, 70, last=61)
+    schedule.column(grid, 63, 4, 70)
+    schedule.event(every_column("after a skipped column 62", rng), 4, 80)
+
+    # Breaks before column 8, by a gap and by a column 0
+    schedule.event(every_column("gap at column 8", rng), 4, 90, last=7)
+    schedule.gap(2)
+    schedule.event(every_column("column 0 at column 5", rng), 4, 100, last=4)
+    schedule.event(every_column("after a column 0 at column 5", rng), 4, 110)
+
+    # Column 46 with its valid low, then columns 47 to 63
+    grid = every_column("valid low at column 46", rng)
+    schedule.event(grid, 4, 120, last=45)
+    schedule.column(grid, 46, 4, 120, valid=0)
+    schedule.event(grid, 4, 120, first=47)
+    schedule.event(every_column("after valid low", rng), 4, 130)
+
+    # Column 63 missing, the last column that can break an event
+    schedule.event(every_column("gap at column 63", rng), 4, 140, last=62)
+    schedule.gap(2)
+
+    # A core reset while an event is open gives no close
+    grid = every_column("core reset at column 36", rng)
+    schedule.event(grid, 4, 150, last=35, flushed=True)
+    start = len(schedule.lines)
+    schedule.jets = [jet for jet in schedule.jets if jet[0] <= start - 3]
+    for col in (36, 37):
+        schedule.column(grid, col, 4, 150, reset=1)
+    print(f"core reset in BCs {start} to {start + 1}")
+    schedule.event(grid, 4, 150, first=38)
+    schedule.gap(2)
+    schedule.event(every_column("after a core reset", rng), 4, 160)
+
+    # The pass count restarted while an event is open gives no close. Seeds
+    # lie in columns 4 to 28 only, so none is decided near the restart.
+    grid = every_column("pass count restarted at column 41", rng, range(4, 29))
+    schedule.event(grid, 4, 170, last=40, flushed=True)
+    schedule.column(grid, 41, 4, 170, cycles=2)
+    print(f"pass count restarted in BC {len(schedule.lines) - 1}")
+    schedule.event(grid, 4, 170, first=42)
+    schedule.gap(2)
+    schedule.event(every_column("after a restarted pass count", rng), 4, 180)
 
 
 def main():
@@ -261,6 +354,9 @@ def main():
             schedule.gap(4)
         else:
             schedule.event(grid, threshold, ht)
+
+    # Events cut short while open, and the events after them
+    broken_events(schedule, rng)
     schedule.gap(30)
     schedule.write(args.directory)
     print(f"wrote {len(schedule.lines)} BCs, {len(schedule.jets)} jets, {len(schedule.closes)} closes")

@@ -40,7 +40,12 @@ module tb_bank_engine;
   int          close_tag [MAX_BCS];
   int          close_ht [MAX_BCS];
   logic        close_expected [MAX_BCS];
+  logic        close_drop [MAX_BCS];
   int          close_seen [MAX_BCS];
+
+  // Tag of the event each engine dropped last, until a column 0 reuses it
+  logic        dropped_active [ENGINES];
+  logic [1:0]  dropped_tag [ENGINES];
 
   // Cycle bookkeeping
   int cycle = 0;
@@ -80,6 +85,8 @@ module tb_bank_engine;
     always @(negedge clk_core)
       if (!rst_core && $isunknown(event_close.valid))
         fail($sformatf("engine %0d close valid is unknown", e));
+      else if (event_close.valid && $isunknown(event_close.drop))
+        fail($sformatf("engine %0d close drop is unknown", e));
       else if (event_close.valid)
         check_close(e, event_close);
   end
@@ -102,6 +109,9 @@ module tb_bank_engine;
     int index;
     bc = deciding_bc(latency);
     index = (bc < 0) ? -1 : jet_at[16 * bc + 4 * engine + lane];
+    if (dropped_active[engine] && observed.tag == dropped_tag[engine])
+      fail($sformatf("jet engine %0d lane %0d row %0d column %0d tag %0d after the drop close of its event",
+                     engine, lane, observed.eta, observed.phi, observed.tag));
     if (index < 0) begin
       fail($sformatf("unexpected jet engine %0d lane %0d row %0d column %0d energy %0d",
                      engine, lane, observed.eta, observed.phi, observed.energy));
@@ -121,19 +131,27 @@ module tb_bank_engine;
   task automatic check_close(input int engine, input event_close_t observed);
     int bc;
     bc = deciding_bc(close_latency);
+    if (observed.drop) begin
+      dropped_active[engine] = 1'b1;
+      dropped_tag[engine] = observed.tag;
+    end
+
+    // Leave the HT threshold of a drop close unchecked, as the sums take theirs from column 0
     if (bc < 0 || !close_expected[bc]) begin
-      fail($sformatf("unexpected close engine %0d tag %0d", engine, observed.tag));
-    end else if (observed.tag != 2'(close_tag[bc]) || observed.ht_threshold != 12'(close_ht[bc])) begin
-      fail($sformatf("close engine %0d: got tag %0d ht %0d, want %0d %0d", engine, observed.tag,
-                     observed.ht_threshold, close_tag[bc], close_ht[bc]));
+      fail($sformatf("unexpected close engine %0d tag %0d drop %0d", engine, observed.tag, observed.drop));
+    end else if (observed.tag != 2'(close_tag[bc]) || observed.drop != close_drop[bc]
+                 || (!close_drop[bc] && observed.ht_threshold != 12'(close_ht[bc]))) begin
+      fail($sformatf("close engine %0d: got tag %0d drop %0d ht %0d, want %0d %0d %0d", engine, observed.tag,
+                     observed.drop, observed.ht_threshold, close_tag[bc], close_drop[bc], close_ht[bc]));
       close_seen[bc]++;
     end else begin
       passed++;
       close_seen[bc]++;
       if (close_seen[bc] == ENGINES) begin
         closes_done++;
-        $display("event with tag %0d closed in BC %0d, %0d of %0d closes, %0d passed, %0d failed",
-                 close_tag[bc], bc + 2, closes_done, close_count, passed, failed);
+        $display("event with tag %0d %s in BC %0d, %0d of %0d closes, %0d passed, %0d failed",
+                 close_tag[bc], close_drop[bc] ? "dropped" : "closed", bc + 2, closes_done, close_count, passed,
+                 failed);
       end
     end
   endtask
@@ -196,12 +214,13 @@ module tb_bank_engine;
     end
     for (int i = 0; i < close_count; i++) begin
       kind = $fgetc(file);
-      count = $fscanf(file, " %d %d %d\n", fields[0], fields[1], fields[2]);
-      if (kind != "C" || count != 3)
+      count = $fscanf(file, " %d %d %d %d\n", fields[0], fields[1], fields[2], fields[3]);
+      if (kind != "C" || count != 4)
         $fatal(1, "expected.txt close line %0d is malformed", jet_count + i + 2);
       close_expected[fields[0]] = 1'b1;
       close_tag[fields[0]] = fields[1];
       close_ht[fields[0]] = fields[2];
+      close_drop[fields[0]] = fields[3][0];
     end
     $fclose(file);
     $display("loaded %0d BCs, %0d jets, %0d closes", bc_count, jet_count, close_count);
@@ -215,6 +234,8 @@ module tb_bank_engine;
     if (!$value$plusargs("vectors=%s", directory))
       directory = "vectors";
     load_files(directory);
+    for (int e = 0; e < ENGINES; e++)
+      dropped_active[e] = 1'b0;
 
     bc = 0;
     bc_pass = 0;
@@ -226,6 +247,10 @@ module tb_bank_engine;
       if (bc_pass == 0) begin
         column_towers = bc_towers[bc];
         column_info = bc_info[bc];
+        if (column_info.valid && column_info.column == 6'd0)
+          for (int e = 0; e < ENGINES; e++)
+            if (dropped_tag[e] == column_info.tag)
+              dropped_active[e] = 1'b0;
       end
       cycle_bc[cycle] = bc;
       cycle_pass[cycle] = bc_pass;
