@@ -125,7 +125,7 @@ def lane_vectors(rng, table_file):
     agree("the default table file", hex_table, table)
     lines = []
     cycle = 5
-    counts = dict(jets=0, writes=0, closes=0, either=0)
+    counts = dict(jets=0, writes=0, closes=0, drops=0, either=0)
 
     def jet(raw, row, col, flag=0, tag=0, gap=1, before=None):
         nonlocal cycle
@@ -159,8 +159,9 @@ def lane_vectors(rng, table_file):
     for n in range(40):
         jet(rng.randrange(16384), rng.randrange(ROWS), rng.randrange(COLUMNS), flag=n & 1, tag=n & 3, gap=1)
         if n % 7 == 3:
-            lines.append(line(3, cycle - 1, n & 3, rng.randrange(4096)))
+            lines.append(line(3, cycle - 1, n & 3, rng.randrange(4096), (n // 7) % 2))
             counts["closes"] += 1
+            counts["drops"] += (n // 7) % 2
 
     # Clamps at both ends through host-written entries
     write(4 * 10 + 3, -2048, -2048, -2048)
@@ -364,6 +365,62 @@ def central_stream(rng):
     return events
 
 
+# Events whose close is a drop, each followed by normal events. The dropped
+# events are loud (strong, flagged and central jets), so that any of their
+# jets that reaches the next result changes it.
+def drop_stream(rng):
+    events = []
+
+    def add(jets, drop=False, threshold=30, band=5, central_threshold=20, spread=8, close_pass=None, gap_bcs=None):
+        events.append(dict(jets=jets, threshold=threshold, band=band, central_threshold=central_threshold,
+                           spread=spread, close_pass=close_pass, gap_bcs=gap_bcs, drop=drop))
+
+    def loud(count, spread=8, close_pass=None, gap_bcs=None):
+        jets = make_jets(rng, count, energies=[4095, 3000, 2500, 2000, 1500, 31, 21], flags=0.3)
+        used = {(jet["eta"], jet["phi"]) for jet in jets}
+
+        # Put a flagged jet of 4,095 and one of 100 in band 5
+        for jet, row, energy in zip(jets, (21, 24), (4095, 100)):
+            col = next(c for c in range(COLUMNS) if (row, c) not in used)
+            used.add((row, col))
+            ex, ey = project(energy, col)
+            jet.update(eta=row, phi=col, energy=energy, flag=1, ex=ex, ey=ey)
+        add(jets, drop=True, spread=spread, close_pass=close_pass, gap_bcs=gap_bcs)
+
+    def quiet(count, spread=1, close_pass=None, gap_bcs=None, band=5):
+        add(make_jets(rng, count, energies=[300, 200, 120, 60, 25, 15], flags=0.0), band=band, spread=spread,
+            close_pass=close_pass, gap_bcs=gap_bcs)
+
+    # The next event's jets in the BC after the drop close
+    add(make_jets(rng, 20, flags=0.2), spread=4, gap_bcs=1)
+    loud(60, gap_bcs=1)
+    quiet(11)
+
+    # The next event's jets in the drop close's own BC
+    loud(108, spread=12, close_pass=0, gap_bcs=0)
+    quiet(9, band=11)
+
+    # No jets after the drop, in the BC after it and two BCs later
+    loud(40, gap_bcs=1)
+    quiet(0, gap_bcs=0)
+    quiet(0, gap_bcs=3)
+    quiet(13, spread=3)
+
+    # A drop close two BCs after a normal close, the next jets later
+    quiet(12, spread=2, close_pass=2, gap_bcs=1)
+    loud(9, spread=1, gap_bcs=3)
+    quiet(12, spread=2, band=22)
+
+    # An empty dropped event, two drops in a row, nine jets per BC
+    loud(0, gap_bcs=1)
+    quiet(7, close_pass=1, gap_bcs=1)
+    loud(27, spread=1, close_pass=1, gap_bcs=1)
+    loud(30, spread=4, close_pass=2, gap_bcs=1)
+    quiet(27, spread=1, band=22)
+    quiet(0)
+    return events
+
+
 def timeline(rng, events, info_rng):
     # An event starts after the previous close, in the close's BC only when
     # the previous jets ended in an earlier BC, and never shares a BC with them
@@ -429,6 +486,9 @@ def sums_vectors(timed):
         for cycle, lane, jet in event["jet_lines"]:
             lines.append(line(2, cycle, lane, jet["energy"], jet["ex"], jet["ey"], jet["flag"], event["tag"],
                               jet["eta"], jet["phi"]))
+        if event.get("drop"):
+            lines.append(line(3, event["close_cycle"], event["tag"], event["threshold"], 1))
+            continue
         event["codes"], event["saturated"] = codes([jet for jet in event["jets"]
                                                    if jet["energy"] > event["threshold"]])
         event["central_codes"], event["central_saturated"] = codes(
@@ -441,7 +501,7 @@ def sums_vectors(timed):
 
 # Count what the central vectors cover and stop when a listed case is missing
 def central_coverage(timed):
-    summed = [event for event in timed if event.get("sums", True)]
+    summed = [event for event in timed if event.get("sums", True) and not event.get("drop")]
     count = dict(edges=set(), flagged=set(), relation=set(), seam=0, after_close=0, differ=0, saturated=0)
     bands = {event["band"] for event in summed}
     for n, event in enumerate(summed):
@@ -582,7 +642,9 @@ def sorter_vectors(timed):
             continue
         for cycle, lane, jet in event["jet_lines"]:
             stimulus.append(line(2, cycle, lane, jet["energy"], jet["eta"], jet["phi"], jet["flag"], event["tag"]))
-        stimulus.append(line(3, event["close_cycle"], event["tag"]))
+        stimulus.append(line(3, event["close_cycle"], event["tag"], int(event.get("drop", False))))
+        if event.get("drop"):
+            continue
         ordered = algorithm.sort_jets([dict(jet) for jet in event["jets"]])
         reference = sorted(event["jets"], key=lambda j: (-j["energy"], j["eta"], j["phi"]))
         agree("the sort order", [(j["eta"], j["phi"]) for j in ordered], [(j["eta"], j["phi"]) for j in reference])
@@ -615,7 +677,8 @@ def main():
     lane_lines, counts = lane_vectors(rng, args.table)
     lane_lines.sort(key=lambda text: int(text.split()[1]))
     (args.out / "lane.txt").write_text("\n".join(lane_lines) + "\n")
-    print(f"lane: {counts['jets']} jets, {counts['writes']} table writes, {counts['closes']} closes, "
+    print(f"lane: {counts['jets']} jets, {counts['writes']} table writes, {counts['closes']} closes "
+          f"({counts['drops']} dropped), "
           f"{counts['either']} jets that may see either word")
 
     # Check the central selection of every row and band against the reference
@@ -631,22 +694,24 @@ def main():
     central_rng = random.Random(args.seed + 104729)
     shared = event_stream(rng)
     add_central_settings(settings_rng, shared)
-    timed = timeline(rng, shared + central_stream(central_rng), settings_rng)
-    sorted_events = [e for e in timed if e.get("sorter", True)]
+    drops = drop_stream(random.Random(args.seed + 15485863))
+    timed = timeline(rng, shared + central_stream(central_rng) + drops, settings_rng)
+    sorted_events = [e for e in timed if e.get("sorter", True) and not e.get("drop")]
     sorter = sorter_vectors(timed)
     (args.out / "sorter.txt").write_text("\n".join(sorter) + "\n")
     print(f"sorter: {len(sorted_events)} events, {sum(len(e['jets']) for e in sorted_events)} jets, "
           f"{sum(1 for e in sorted_events if len(e['jets']) > 12)} with more than twelve, "
           f"{sum(1 for e in sorted_events if len(set(j['energy'] for j in e['jets'])) < len(e['jets']))} "
-          f"with equal energies")
+          f"with equal energies, {sum(1 for e in timed if e.get('drop'))} dropped")
 
     directed = directed_sums(rng, timed[-1]["close_cycle"] // 3 + 3)
     sums = sums_vectors(timed + directed)
     sums.sort(key=lambda text: int(text.split()[1]))
     (args.out / "sums.txt").write_text("\n".join(sums) + "\n")
-    summed = [e for e in timed if e.get("sums", True)] + directed
+    summed = [e for e in timed if e.get("sums", True) and not e.get("drop")] + directed
     print(f"sums: {len(summed)} events ({len(directed)} directed vectors, "
-          f"{sum(1 for e in summed if e['saturated'])} saturated)")
+          f"{sum(1 for e in summed if e['saturated'])} saturated), "
+          f"{sum(1 for e in timed if e.get('drop'))} dropped")
     print(f"central: {central_coverage(timed + directed)}")
     return 0
 

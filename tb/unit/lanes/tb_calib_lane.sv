@@ -149,10 +149,13 @@ module tb_calib_lane;
           fail("unexpected jet");
         if (close_due[cycle]) begin
           if (close_out.valid && close_out.tag == 2'(fields[close_line[cycle]][2])
-              && close_out.ht_threshold == 12'(fields[close_line[cycle]][3]))
+              && close_out.ht_threshold == 12'(fields[close_line[cycle]][3])
+              && close_out.drop == (fields[close_line[cycle]][4] != 0))
             passed++;
           else
-            fail($sformatf("close tag %0d missing or wrong", fields[close_line[cycle]][2]));
+            fail($sformatf("close tag %0d drop %0d missing or wrong, got valid %0d tag %0d drop %0d",
+                           fields[close_line[cycle]][2], fields[close_line[cycle]][4], close_out.valid,
+                           close_out.tag, close_out.drop));
         end else if (close_out.valid)
           fail("unexpected close");
       end
@@ -171,7 +174,7 @@ module tb_calib_lane;
                        fields[next][5] != 0};
           3: begin
             close_in.valid = 1'b1;
-            close_in.drop = 1'b0;
+            close_in.drop = fields[next][4] != 0;
             close_in.tag = 2'(fields[next][2]);
             close_in.ht_threshold = 12'(fields[next][3]);
           end

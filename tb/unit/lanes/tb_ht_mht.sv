@@ -51,12 +51,14 @@ module tb_ht_mht;
   int     line_count;
   logic   result_due [MAX_CYCLES];
   logic   central_due [MAX_CYCLES];
+  logic   drop_due [MAX_CYCLES];
   int     result_line [MAX_CYCLES];
   int     cycle = 0;
   int     passed = 0;
   int     failed = 0;
   int     last_cycle = 0;
   int     events = 0;
+  int     drops = 0;
 
   task automatic fail(input string message);
     failed++;
@@ -88,6 +90,7 @@ module tb_ht_mht;
     for (int c = 0; c < MAX_CYCLES; c++) begin
       result_due[c] = 1'b0;
       central_due[c] = 1'b0;
+      drop_due[c] = 1'b0;
     end
     for (int i = 0; i < line_count; i++) begin
       if (i > 0 && fields[i][1] < fields[i-1][1])
@@ -100,9 +103,15 @@ module tb_ht_mht;
         result_line[fields[i][1] + LATENCY] = i;
         last_cycle = int'(fields[i][1]) + CENTRAL_LATENCY;
         events++;
+      end else if (fields[i][0] == 3 && fields[i][4] != 0) begin
+        if (fields[i][1] + CENTRAL_LATENCY >= MAX_CYCLES)
+          $fatal(1, "vector line %0d is beyond the last cycle", i + 1);
+        drop_due[fields[i][1] + LATENCY] = 1'b1;
+        drops++;
       end
     end
-    $display("loaded %0d vector lines, %0d events up to cycle %0d", line_count, events, last_cycle);
+    $display("loaded %0d vector lines, %0d events and %0d drops up to cycle %0d", line_count, events, drops,
+             last_cycle);
   endtask
 
   // Outputs as last seen, which must hold between results
@@ -149,7 +158,9 @@ module tb_ht_mht;
           passed++;
         if (checked % 1000 == 0 || checked == events)
           $display("event %0d of %0d: %0d passed, %0d failed", checked, events, passed, failed);
-      end else if (done)
+      end else if (done && drop_due[cycle])
+        fail($sformatf("result for the drop close in cycle %0d", cycle - LATENCY));
+      else if (done)
         fail("unexpected result");
       if (done === 1'b0 && result_seen && {ht_code, mht_code, phi_code, tag} !== held_result)
         fail("full-grid outputs changed without done");
@@ -172,7 +183,9 @@ module tb_ht_mht;
           passed++;
         if (central_checked % 1000 == 0 || central_checked == events)
           $display("central result %0d of %0d: %0d passed, %0d failed", central_checked, events, passed, failed);
-      end else if (central_done)
+      end else if (central_done && drop_due[cycle - 1])
+        fail($sformatf("central result for the drop close in cycle %0d", cycle - CENTRAL_LATENCY));
+      else if (central_done)
         fail("unexpected central result");
       if (central_done === 1'b0 && central_seen
           && {central_ht_code, central_mht_code, central_phi_code, central_tag} !== held_central)
@@ -216,7 +229,7 @@ module tb_ht_mht;
           end
           3: begin
             event_close.valid = 1'b1;
-            event_close.drop = 1'b0;
+            event_close.drop = fields[next][4] != 0;
             event_close.tag = 2'(fields[next][2]);
             event_close.ht_threshold = 12'(fields[next][3]);
           end

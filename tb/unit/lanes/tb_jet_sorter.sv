@@ -331,7 +331,10 @@ module tb_jet_sorter;
       fail("result without an event");
       return;
     end
-    if (cycle > event_deadline[n])
+    if (cycle <= event_close_cycle[n])
+      fail($sformatf("event %0d closed in cycle %0d is out in cycle %0d, before its close", n,
+                     event_close_cycle[n], cycle));
+    else if (cycle > event_deadline[n])
       fail($sformatf("event %0d closed in cycle %0d is out in cycle %0d, after its deadline %0d", n,
                      event_close_cycle[n], cycle, event_deadline[n]));
     else if (jet_count != 7'(event_jets[n]) || tag != 2'(event_tag[n]))
@@ -360,6 +363,12 @@ module tb_jet_sorter;
       $display("event %0d of %0d: %0d passed, %0d failed", results, event_count, passed, failed);
   endtask
 
+  // Outputs as last seen, which must hold between results
+  record_jet_t [11:0] held_leading;
+  logic [6:0]         held_count;
+  logic [1:0]         held_tag;
+  logic               result_seen = 1'b0;
+
   // Check the outputs of this cycle, then drive the next inputs
   initial begin
     string path;
@@ -379,6 +388,14 @@ module tb_jet_sorter;
         fail("done is unknown");
       else if (done)
         check_result();
+      if (done === 1'b0 && result_seen && {leading, jet_count, tag} !== {held_leading, held_count, held_tag})
+        fail("outputs changed without done");
+      if (done === 1'b1) begin
+        held_leading = leading;
+        held_count = jet_count;
+        held_tag = tag;
+        result_seen = 1'b1;
+      end
 
       pass = 2'(cycle % 3);
       jet = '0;
@@ -393,7 +410,7 @@ module tb_jet_sorter;
           end
           3: begin
             event_close.valid = 1'b1;
-            event_close.drop = 1'b0;
+            event_close.drop = fields[next][3] != 0;
             event_close.tag = 2'(fields[next][2]);
             event_close.ht_threshold = 12'd0;
           end
