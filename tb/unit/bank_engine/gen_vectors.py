@@ -222,7 +222,7 @@ class Schedule:
             ending = "flushed"
         elif last >= 8:
             self.closes.append((start + last + 1, self.tag, ht, 1))
-            ending = f"dropped in BC {start + last + 1}"
+            ending = f"broken in BC {start + last + 1}"
         else:
             ending = "no close"
         self.events += 1

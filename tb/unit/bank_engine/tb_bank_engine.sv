@@ -149,9 +149,12 @@ module tb_bank_engine;
       close_seen[bc]++;
       if (close_seen[bc] == ENGINES) begin
         closes_done++;
-        $display("event with tag %0d %s in BC %0d, %0d of %0d closes, %0d passed, %0d failed",
-                 close_tag[bc], close_drop[bc] ? "dropped" : "closed", bc + 2, closes_done, close_count, passed,
-                 failed);
+        if (close_drop[bc])
+          $display("event with tag %0d dropped in BC %0d, %0d of %0d closes, %0d passed, %0d failed",
+                   close_tag[bc], bc + 2, closes_done, close_count, passed, failed);
+        else
+          $display("event with tag %0d closed in BC %0d, %0d of %0d closes, %0d passed, %0d failed",
+                   close_tag[bc], bc + 2, closes_done, close_count, passed, failed);
       end
     end
   endtask
