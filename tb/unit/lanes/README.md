@@ -36,22 +36,28 @@ exits non-zero when a run fails, does not build or prints no summary.
 
 | Unit | Vectors |
 |---|---|
-| `calib_lane` | Every range boundary, every column, clamps at 0 and 4,095 through host-written entries, negative projections, jets in back-to-back cycles, 300 random table writes, host writes in the same cycle as a read of the same entry (either word is accepted), closes. Output exactly 8 cycles after the input. |
+| `calib_lane` | Every range boundary, every column, clamps at 0 and 4,095 through host-written entries, negative projections, jets in back-to-back cycles, 300 random table writes, host writes in the same cycle as a read of the same entry (either word is accepted), closes with and without `drop` (the flag must come out with the close). Output exactly 8 cycles after the input. |
 | `ht_mht` | Random events of up to 108 jets with up to nine jets in a cycle, jets at and around the threshold, a different threshold per event, saturated jets above and below the threshold, the next event's jets in the cycle after the close, CORDIC axes and diagonals, zero, `MHx = 1`, vectors at each quad-linear boundary of MHT and the `x` clamp, every vector with `\|MHx\|` and `\|MHy\|` up to 64, 2,000 random vectors of every bit length up to 19, HT at each quad-linear boundary. Full-grid result exactly 11 cycles after the close. |
 | `ht_mht` central sums | Jets on both edges of the band and one row outside for bands 1, 2, 3, 7, 11, 16, 21 and 22, bands 0, 1, 22, 23, 30 and 31 on one set of jets, the central threshold above, equal to and below the HT threshold with jets at and beside both, a flagged jet inside and outside band 5 below both thresholds, between them and above both, ten band and threshold settings changed from event to event with seam jets (columns 60 to 63 and 0 to 3) that arrive after the next event's column 0, twelve pairs of events with the next event's jets in the cycle after the close, and 80 random events with random bands and thresholds. Every event of the shared stream also gets a random band and central threshold, and its column 0 arrives at a random cycle between the close two events back and the previous close. Each directed vector lies on the central sums in half of the events and on the full-grid sums in the other half, with a second vector on the other sums, so both paths see every vector. Central result exactly 12 cycles after the close, one cycle after the full-grid result, with the same tag. |
-| `jet_sorter` | Events of 0 to 140 jets, 108 jets in twelve BCs and as fast as the lanes allow (nine per BC), equal energies, the close in the BC of the last jets, seven to nine jets before the close in its BC with nine jets of the next event in the BC after, the next event's jets in the close's BC, passes 0 to 2 for jets and closes, a jet count above 127. Then 18 directed events built in the testbench, each checked against a sort of its own jets: back-to-back events with nine jets per BC in the last columns of one and the first columns of the next (close in pass 1 after pass 0 jets, close in pass 2 after pass 1 jets, and the next event starting in the close's BC), equal energies across lanes and BCs with the tie across the twelfth place and same-row jets arriving in reverse column order, jets of E' 0 at row 0 and column 0 ahead of the empty entries, 27 jets in three full BCs with the strongest in the last, 13 jets with the weakest last or a tie at the twelfth place, and empty events after a full one, in a row and before an event that starts in the close's BC. Result by pass 0 of the fourth BC after the close's BC. |
+| Drop closes (`jet_sorter` and `ht_mht`) | Seven events of the shared stream end in a close with `drop` set. They hold 0 to 108 jets over up to 14 BCs, with flagged jets of E' 4,095 and 100 in central band 5, so that their sums saturate. The normal event after a drop starts in the drop close's own BC, in the BC after it or later, or has no jets. One drop follows a normal close by two BCs, and two drops follow each other. A drop must give no `done` or `central_done`, the outputs must keep the previous result, and the next result must be that of its own jets only. |
+| `jet_sorter` | Events of 0 to 140 jets, 108 jets in twelve BCs and as fast as the lanes allow (nine per BC), equal energies, the close in the BC of the last jets, seven to nine jets before the close in its BC with nine jets of the next event in the BC after, the next event's jets in the close's BC, passes 0 to 2 for jets and closes, a jet count above 127. Then 18 directed events built in the testbench, each checked against a sort of its own jets: back-to-back events with nine jets per BC in the last columns of one and the first columns of the next (close in pass 1 after pass 0 jets, close in pass 2 after pass 1 jets, and the next event starting in the close's BC), equal energies across lanes and BCs with the tie across the twelfth place and same-row jets arriving in reverse column order, jets of E' 0 at row 0 and column 0 ahead of the empty entries, 27 jets in three full BCs with the strongest in the last, 13 jets with the weakest last or a tie at the twelfth place, and empty events after a full one, in a row and before an event that starts in the close's BC. Result after the close and by pass 0 of the fourth BC after the close's BC. |
 
 A vector line holds thirteen decimal fields, the operation first and the cycle
 second. For the sums, column 0 carries the tag, the HT threshold, the band and
 the central threshold, each jet carries its row and column, and each result
-carries the full-grid codes, the tag and the central codes.
+carries the full-grid codes, the tag and the central codes. A close carries
+its tag, the HT threshold (lane and sums) and its `drop` bit, in the field
+after the threshold (the sorter vectors have no threshold there).
 
 The `ht_mht` testbench also fails when `done` or `central_done` pulses in any
-other cycle, when an output changes between two of its results, or when it
+other cycle (with its own message in the cycle that a drop close would give),
+when an output changes between two of its results, or when it
 takes the band or a threshold from a column other than column 0. The columns
 between two column 0s carry the HT threshold 4,095 and, in alternate cycles,
 band 0 with a central threshold of 4,095 or band 31 with a central threshold
 of 0.
+The `jet_sorter` testbench fails when `leading`, `jet_count` or `tag` change
+in a cycle without `done`, or when a result comes before its close.
 `gen_vectors.py` stops when the central vectors miss one of the cases listed
 above, and prints what they cover, for example the seam jets that the next
 event's band or threshold would judge differently. Jets follow the lane contract: at most one jet per lane and three per
@@ -75,7 +81,21 @@ central threshold comparison, one copy of the band's upper edge for both
 events in flight, the CORDIC floor correction, the MHT rounding, the tie order, the count saturation,
 the event boundary after the close's own BC, the clearing of the sorter cells at
 the boundary and the order of the entries a cell passes down) and runs the
-unit's testbench on it. Every planted bug must make the testbench fail.
+unit's testbench on it. Every planted bug must make the testbench fail. Rows M8 and M9 of
+`tests/mutants/table.csv` let the sorter load its outputs at a drop
+boundary and the sums give a result for a drop close. The first is caught
+only by the check that the outputs hold without `done`, the second by the
+result in the drop close's cycle.
+
+The drop checks were also run on the release 1.4 RTL with the release 1.5
+package, which ignores the new bit. Its sorter gives a result at the first
+drop (60 jets in place of the next event's 11) and its sums a full-grid and
+a central result at each of the seven drops. With the release 1.4 package
+and the drop closes left out, as the release 1.4 engines sent none, the next
+event takes the lost jets in both units (71 jets in place of 11, HT code 255 in
+place of 213). The release 1.4 lane cannot take the new field, as it builds
+its close output positionally, and every close then comes out with `valid`
+low.
 
 ## Timing
 
