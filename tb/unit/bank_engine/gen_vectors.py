@@ -283,6 +283,9 @@ def broken_events(schedule, rng):
     schedule.event(every_column("column 0 at column 5", rng), 4, 100, last=4)
     schedule.event(every_column("after a column 0 at column 5", rng), 4, 110)
 
+    # A column 0 at column 4, while the previous event's seam reads the store
+    schedule.event(every_column("column 0 at column 4 in a seam", rng), 4, 115, last=3)
+
     # Column 46 with its valid low, then columns 47 to 63
     grid = every_column("valid low at column 46", rng)
     schedule.event(grid, 4, 120, last=45)

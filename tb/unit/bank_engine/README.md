@@ -51,7 +51,7 @@ restarted pass count give no close.
 | Core reset in the seam of an event, then a restarted pass count | The seam jets decided from two BCs before the reset on and the close are flushed, and the next event runs normally |
 | Drop closes | An event cut at column 41 by a gap, a skip from column 30 to 33, a column 0 at column 41, column 8 repeated two BCs after the previous seam close, column 63 in place of 62, a missing column 63 and valid low at column 46. Each gives one drop close per engine in its cycle, with the event's tag |
 | Events after a drop | The event started by the breaking column 0 and the events after each break give exactly their own jets and a normal close |
-| No close | Breaks at column 5 (by a column 0) and at column 8 (by a gap), a core reset at column 36 and a restarted pass count at column 41 of an open event |
+| No close | Breaks at column 4 (by a column 0, during the previous event's seam), at column 5 (by a column 0) and at column 8 (by a gap), a core reset at column 36 and a restarted pass count at column 41 of an open event |
 
 Every jet is checked for its engine, lane, row, column, raw energy, flag and
 tag, and every close for its tag, its `drop` bit and, for a normal close, its
