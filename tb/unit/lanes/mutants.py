@@ -34,6 +34,9 @@ MUTANTS = [
      "held_top[c] <= rst_core ? '0 : merged_top[c];"),
     ("jet_sorter", "jet_sorter.sv", "group[c+1][2] <= rst_core ? '0 : (k22 ? other[2] : own[2]);",
      "group[c+1][2] <= rst_core ? '0 : (k22 ? own[2] : other[2]);"),
+    ("jet_sorter", "jet_sorter.sv", "if (group_token[CELLS-1] && !group_drop[CELLS-1]) begin",
+     "if (group_token[CELLS-1]) begin"),
+    ("ht_mht", "ht_mht.sv", "(close_2 && !drop_2) || (close_3 && !drop_3)", "close_2 || close_3"),
 ]
 
 

@@ -63,8 +63,7 @@ that tag again.
 
 ## Faults
 
-The rows of `tests/mutants/table.csv` for `rtl/bank_engine.sv` run this test.
-Row M7 sends jets at a drop decision and is caught as unexpected jets at six
+An engine that sends jets at a drop decision fails as unexpected jets at six
 of the seven drops. Run against the release 1.4 engine with the release 1.5
 package, the test gives no drop close at all (7 closes missing on Verilator,
 and on Icarus an unknown `drop` bit at every close).

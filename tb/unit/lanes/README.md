@@ -80,12 +80,11 @@ a missing multiplier output register, the threshold comparison, the
 central threshold comparison, one copy of the band's upper edge for both
 events in flight, the CORDIC floor correction, the MHT rounding, the tie order, the count saturation,
 the event boundary after the close's own BC, the clearing of the sorter cells at
-the boundary and the order of the entries a cell passes down) and runs the
-unit's testbench on it. Every planted bug must make the testbench fail. Rows M8 and M9 of
-`tests/mutants/table.csv` let the sorter load its outputs at a drop
-boundary and the sums give a result for a drop close. The first is caught
-only by the check that the outputs hold without `done`, the second by the
-result in the drop close's cycle.
+the boundary, the order of the entries a cell passes down, the sorter's
+outputs loaded at a drop boundary and a result of the sums for a drop close)
+and runs the unit's testbench on it. Every planted bug must make the
+testbench fail. The sorter's load at a drop is caught only by the check that
+the outputs hold without `done`.
 
 The drop checks were also run on the release 1.4 RTL with the release 1.5
 package, which ignores the new bit. Its sorter gives a result at the first
