@@ -75,6 +75,7 @@ module tb_top;
   localparam int LOOSE     = 4;
   localparam int CUT       = 5;
   localparam int RENUMBERED = 6;
+  localparam int ZEROED    = 7;
 
   // Results
   int passed = 0;
@@ -625,6 +626,7 @@ module tb_top;
       REQUIRED:  return "required";
       OPTIONAL:  return "optional";
       FORBIDDEN: return "suppressed";
+      ZEROED:    return "zeroed";
       default:   return "loose";
     endcase
   endfunction
@@ -740,6 +742,9 @@ module tb_top;
         end
         RENUMBERED: begin
           check_renumbered(best, got, measured, offset);
+        end
+        ZEROED: begin
+          check_zeroed(best, got, measured, offset);
         end
         default: begin
           check_exact(best, got, measured, offset);
@@ -900,6 +905,33 @@ module tb_top;
       fail($sformatf("event %0d bunch %0d mismatched, latency %0d BC", exp_index[index], exp_bunch[index],
                      measured));
       report_difference(got, exp_record[index]);
+    end
+  endtask
+
+  // Record of an event read with every link zeroed: no tower, so no jet and no sum, and every link flagged
+  function automatic logic [431:0] zeroed_record(input logic [431:0] bits);
+    logic [431:0] value;
+    value = bits;
+    value[22:19] = 4'hF;
+    value[377:23] = '0;
+    value[431:416] = record_crc(value);
+    return value;
+  endfunction
+
+  task automatic check_zeroed(input int index, input logic [431:0] got, input longint measured, input real offset);
+    logic good;
+    check_latency(index, measured, offset, good);
+    if (got === zeroed_record(exp_record[index])) begin
+      records_matched++;
+      exp_matched[index] = 1'b1;
+      pass_check();
+      $display("%0t ns: event %0d bunch %0d matched with every link zeroed, latency %0d BC (+%0.2f ns)",
+               longint'($realtime / 1000.0), exp_index[index], exp_bunch[index], measured, offset / 1000.0);
+    end else begin
+      records_failed++;
+      fail($sformatf("event %0d bunch %0d differs from its record with every link zeroed, latency %0d BC",
+                     exp_index[index], exp_bunch[index], measured));
+      report_difference(got, zeroed_record(exp_record[index]));
     end
   endtask
 
@@ -2859,8 +2891,10 @@ module tb_top;
           set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
         else begin
           exp_latency[i] = latency;
+
+          // The reads in flight at the write are taken as missing, so every link stays zeroed for this event
           if (i == entry + 1)
-            set_class(i, LOOSE, 1'b1, 4'hF, 4'h0);
+            set_class(i, ZEROED, 1'b1, 4'h0, 4'h0);
           else begin
             set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
             if (first_exact < 0 && exp_index[i] >= 0)

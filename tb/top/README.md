@@ -82,7 +82,7 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `bcr_error` | An off-schedule BCR while record BC 2 of case event 4 is sent | `RUN_STATUS` BCR error, `BCR_ERRORS` 0 before, 1 after it and 2 after the shifted orbit BCR, the slices of the cut record at the pins, suppressed records, the first record sent whole after the BCR, exact records after the next orbit BCR |
 | `sdram_bringup` | The SDRAM read capture procedure of the interface description, before the links start, once with 0.5 ns and once with 3.0 ns of board delay each way (`run.sh` makes the two runs) | The reset setting fails at 0.5 ns and reads the pattern at 3.0 ns, the passing settings form one run that touches neither end, its length and centre agree with the SDRAM model, the centre reads the pattern, and every case record read back from the ring equals the model's |
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
-| `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
+| `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
@@ -319,8 +319,16 @@ A last change returns to 10 with the outputs on. The write lands in column 2
 of an event at the old read point, and the new read point is 38 columns
 further into the same event. The write can take 17 BC to reach the core, and
 2 + 17 + 38 = 57 keeps both points inside the event, which is therefore not
-sent. The event before it may still send its record at 133 BC, the event
-after it may flag any link, and the later ones must match at 95 BC.
+sent. The event before it may still send its record at 133 BC, and the later
+ones must match at 95 BC.
+
+The reads in flight at the write are taken as missing, so every link is
+zeroed from then to the end of the event being read and stays zeroed through
+the next event, which is read whole. That event is compared bit for bit with
+a zeroed copy of the model's record. The copy has link flags 1111 and record
+bits 23 to 377 (the sums, the codes, the jet count and the jets) at 0, keeps
+the bunch and event numbers, the playback bit and bits 379 to 415 of the
+model's record, and gets its CRC-16 recomputed.
 
 The core takes a write in one of the three `clk_core` cycles of a BC,
 depending on how far into the BC the host launches it. The writes are
