@@ -9,7 +9,7 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --case NAME        case from tests/cases (repeat for several, or --all-cases)
   --all-cases        every case in tests/cases, scenario "case"
   --scenario NAME    case, reset_core, reset_tx, reset_capture, relock, tx_phase, bcr_error,
-                     sdram_bringup, arrival, align_change, restart_core, restart_relock,
+                     sdram_bringup, arrival, align_change, align_live, restart_core, restart_relock,
                      restart_power, playback_silent, board_reset, ring_start, long
   --suite            every case, then every scenario except long
   --first-bunch N    run a copy of the case with settings.first_bunch = N
@@ -74,7 +74,8 @@ done
 # the full-length run takes the generated case long. The restarts run random
 # at ORBIT_LENGTH 1000, from first_bunch 84 so that the links again start
 # right after the first BCR, and the power-ups with the case's own 12 warm-up
-# events, because the links lock before the first BCR. playback_silent plays
+# events, because the links lock before the first BCR. align_live runs the
+# same copy of random with its events repeated twice. playback_silent plays
 # smoke events 2 to 4, whose playback memory takes 20 SPI writes, and
 # ring_start moves smoke to first_bunch 2872 so that the links start with the
 # first BCR and records are sent before the SDRAM is ready.
@@ -93,6 +94,9 @@ scenario_run() {
       return ;;
     restart_power)
       echo "${cases[0]:-random} $1 ${first_bunch:-772} ${warm_up:-0} ${repeat:-7} orbit_length=1000"
+      return ;;
+    align_live)
+      echo "${cases[0]:-random} $1 ${first_bunch:-84} ${warm_up:-95} ${repeat:-2} orbit_length=1000"
       return ;;
     playback_silent)
       echo "${cases[0]:-smoke} $1 ${first_bunch:--} ${warm_up:-0} ${repeat:-1} playback=1,events=2:5"
@@ -114,7 +118,7 @@ runs=()
 if [ "${suite:-0}" = 1 ]; then
   for f in tests/cases/*.json; do runs+=("$(basename "$f" .json) case - ${warm_up:-100} 1"); done
   for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival \
-           align_change restart_core restart_relock restart_power playback_silent board_reset ring_start; do
+           align_change align_live restart_core restart_relock restart_power playback_silent board_reset ring_start; do
     while read -r line; do runs+=("$line"); done < <(scenario_run "$s")
   done
 elif [ "$simulator" = icarus ]; then

@@ -161,6 +161,8 @@ module tb_top;
   int    cut_slices_shift = 0;
   string align_values = "11,9,20,48";
   string align_write_ps = "13000,21000,5000";
+  int    back_column = 44;
+  int    forward_column = 10;
   string restart_holds = "";
   string restart_losses = "";
   string restart_phases = "";
@@ -2956,6 +2958,114 @@ module tb_top;
     close_scoreboard();
   endtask
 
+  // ALIGN_DELAY written with the outputs on while an event with jets is read
+  localparam int LIVE_BACK_DELAY = 48;
+  localparam int LIVE_FORWARD_DELAY = 12;
+  localparam int WRITE_REACH_BCS = 17;
+
+  // Count the jets of a record whose seeds are decided in columns read before a given one. A seed in
+  // column p is decided when column p + 4 is read, but the seam seeds of columns 0 to 3 and 60 to 63
+  // wait for column 63.
+  function automatic int jets_decided_before(input logic [431:0] bits, input int column);
+    int count, seed_column;
+    count = 0;
+    for (int n = 0; n < 12; n++) begin
+      seed_column = bits[96 + 25 * n +: 6];
+      if (bits[78 + 25 * n +: 25] != 0 && seed_column >= 4 && seed_column <= 59 && seed_column + 4 < column)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Write ALIGN_DELAY with the outputs on while the given column of an event is read at the old point.
+  // The event is not sent, the next one is read whole at the new point with every link zeroed, and
+  // the later ones must match at the new latency.
+  task automatic live_align_change(input int new_delay, input int launch_column, input int write_ps);
+    logic [31:0] value;
+    longint write_bc;
+    int old_delay, old_latency, first_column, last_column, entry, due, exact;
+    string zeroed;
+
+    // Keep both read points inside the event, after its first decided seeds
+    old_delay = align_delay;
+    old_latency = latency;
+    first_column = new_delay - old_delay > 9 ? new_delay - old_delay : 9;
+    last_column = old_delay > new_delay ? 63 - (old_delay - new_delay) : 63;
+    if (launch_column < first_column || launch_column > last_column)
+      $fatal(1, "ALIGN_DELAY %0d to %0d: launch column %0d lies outside columns %0d to %0d, where both read points stay in one event with decided jets",
+             old_delay, new_delay, launch_column, first_column, last_column);
+    if (launch_column + WRITE_REACH_BCS > last_column)
+      $display("%0t ns: ALIGN_DELAY %0d to %0d: a write launched in column %0d that takes more than %0d BC lands after column %0d",
+               longint'($realtime / 1000.0), old_delay, new_delay, launch_column, last_column - launch_column,
+               last_column);
+
+    // Take the first event that leaves room for the SPI frame and has a jet decided before the launch
+    entry = 0;
+    while (entry < event_count && exp_start[entry] + old_delay + 1 + launch_column < abs_bc + 140)
+      entry++;
+    while (entry < event_count && (exp_index[entry] < 0 || jets_decided_before(exp_record[entry], launch_column) == 0))
+      entry++;
+    if (entry >= event_count || exp_index[entry] < 0)
+      $fatal(1, "align_live: no event of %s from BC %0d on has a jet decided before column %0d, so the change would drop no jet",
+             case_name, abs_bc + 140, launch_column);
+    require_stimulus(exp_start[entry] + 64 * 8, "align_live");
+
+    // Column c of an event is read in the BC that starts ALIGN_DELAY + c + 1 BCs after its send
+    write_bc = exp_start[entry] + old_delay + 1 + launch_column;
+    align_delay = new_delay;
+    latency = 63 + align_delay + 22;
+    for (int i = entry; i < event_count; i++) begin
+      if (i == entry) begin
+        set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+        continue;
+      end
+      exp_latency[i] = latency;
+      if (i == entry + 1)
+        set_class(i, ZEROED, 1'b1, 4'h0, 4'h0);
+      else
+        set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
+    end
+    $display("%0t ns: ALIGN_DELAY %0d to %0d with the outputs on, launched %0.1f ns into BC %0d in column %0d of event %0d (bunch %0d, %0d jets, %0d decided before the launch)",
+             longint'($realtime / 1000.0), old_delay, align_delay, write_ps / 1000.0, write_bc, launch_column,
+             exp_index[entry], exp_bunch[entry], exp_record[entry][77:71], jets_decided_before(exp_record[entry], launch_column));
+    $display("%0t ns: event %0d must arrive with every link zeroed at %0d BC, events from %0d on exactly, earlier ones at %0d BC",
+             longint'($realtime / 1000.0), exp_index[entry] + 1, latency, exp_index[entry] + 2, old_latency);
+
+    // Make the change
+    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
+    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
+    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
+
+    // Check the state and the records five events later
+    wait_bc(write_bc + 64 * 5 + latency);
+    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
+    due = 0;
+    exact = 0;
+    for (int i = entry + 2; i < event_count; i++)
+      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
+        due++;
+        if (exp_matched[i])
+          exact++;
+      end
+    zeroed = exp_matched[entry + 1] ? "matched" : "not matched";
+    check(exp_matched[entry + 1] && due >= 3 && exact == due,
+          $sformatf("ALIGN_DELAY %0d: zeroed record of event %0d %s, %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
+                    align_delay, exp_index[entry] + 1, zeroed, exact, due, latency));
+    $display("%0t ns: ALIGN_DELAY %0d: zeroed record of event %0d %s, %0d records matched at the new latency of %0d BC",
+             longint'($realtime / 1000.0), align_delay, exp_index[entry] + 1, zeroed, exact, latency);
+  endtask
+
+  // Move the read point back and then forward with the outputs on, each time in an event with jets
+  task automatic run_align_live();
+    for (int k = 0; k < 2; k++)
+      if (list_item(align_write_ps, k, "align_write_ps") >= BC_PS)
+        $fatal(1, "+align_write_ps: %0d ps is not inside a BC", list_item(align_write_ps, k, "align_write_ps"));
+    check_running_state(1'b1);
+    live_align_change(LIVE_BACK_DELAY, back_column, list_item(align_write_ps, 0, "align_write_ps"));
+    live_align_change(LIVE_FORWARD_DELAY, forward_column, list_item(align_write_ps, 1, "align_write_ps"));
+    close_scoreboard();
+  endtask
+
   // Playback on a board whose links have never delivered a column
   localparam int PLAYBACK_RECORDS = 10;
 
@@ -3295,6 +3405,8 @@ module tb_top;
     void'($value$plusargs("cut_slices_shift=%d", cut_slices_shift));
     void'($value$plusargs("align_values=%s", align_values));
     void'($value$plusargs("align_write_ps=%s", align_write_ps));
+    void'($value$plusargs("back_column=%d", back_column));
+    void'($value$plusargs("forward_column=%d", forward_column));
     void'($value$plusargs("restart_holds=%s", restart_holds));
     void'($value$plusargs("restart_losses=%s", restart_losses));
     void'($value$plusargs("restart_phases=%s", restart_phases));
@@ -3370,6 +3482,8 @@ module tb_top;
       run_arrival();
     else if (scenario == "align_change")
       run_align_change();
+    else if (scenario == "align_live")
+      run_align_live();
     else if (scenario == "restart_core")
       run_restart_core();
     else if (scenario == "restart_relock")
@@ -3394,7 +3508,8 @@ module tb_top;
   // Scenarios that disturb the board and class the records around it
   function automatic logic disturbed();
     return scenario != "case" && scenario != "sdram_bringup" && scenario != "long" && scenario != "arrival" &&
-           scenario != "align_change" && scenario != "playback_silent" && scenario != "ring_start";
+           scenario != "align_change" && scenario != "align_live" && scenario != "playback_silent" &&
+           scenario != "ring_start";
   endfunction
 
   task automatic check_records_required();

@@ -64,7 +64,8 @@ runs its own generated case, both with 100 warm-up events.
 The restart scenarios run `random` at `ORBIT_LENGTH` 1000, which `run.sh`
 sets in the copy of the case. `restart_core` and `restart_relock` start from
 `first_bunch` 84 with 95 warm-up events and four repeats, so that the links
-again start right after the first BCR. `restart_power` starts from
+again start right after the first BCR. `align_live` starts there too, with
+two repeats. `restart_power` starts from
 `first_bunch` 772 with the case's own 12 warm-up events and seven repeats,
 because its links lock before the first BCR. `playback_silent` plays `smoke`
 events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
@@ -83,6 +84,7 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `sdram_bringup` | The SDRAM read capture procedure of the interface description, before the links start, once with 0.5 ns and once with 3.0 ns of board delay each way (`run.sh` makes the two runs) | The reset setting fails at 0.5 ns and reads the pattern at 3.0 ns, the passing settings form one run that touches neither end, its length and centre agree with the SDRAM model, the centre reads the pattern, and every case record read back from the ring equals the model's |
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
+| `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
@@ -172,7 +174,9 @@ and the other scenarios stop with an error on a case that has any.
 | `+cut_record_bc=J` | 2 | Record BC, 0 to 5, in which `bcr_error` cuts the record of the trigger event |
 | `+cut_slices_shift=N` | 0 | Add N to the expected number of slices of the cut record (the run must fail) |
 | `+align_values=LIST` | 11,9,20,48 | `ALIGN_DELAY` values that `align_change` sets in turn, comma-separated |
-| `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn |
+| `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn. `align_live` takes the first two |
+| `+back_column=N` | 44 | Column of the event, at the old read point, in which `align_live` launches the write from 10 to 48 |
+| `+forward_column=N` | 10 | The same for the write from 48 to 12 |
 | `+restart_holds=LIST` | set by `run.sh` | Lengths in BC of the core resets of `restart_core`, each at least one SPI frame (168 BC) |
 | `+restart_losses=LIST` | set by `run.sh` | Lengths in BC of the bunch clock losses of `restart_relock` |
 | `+restart_phases=LIST` | set by `run.sh` | BCs after an orbit BCR at which each restart releases the core reset, returns the bunch clock or releases `board_rst_n`, one for each restart |
@@ -336,6 +340,50 @@ launched 13.0, 21.0 and 5.0 ns into their BC in turn (`+align_write_ps`),
 about one `clk_core` period apart, so that each cycle is used. Release 1.3
 kept a wrong column index after a write launched 10 ns or more into its BC,
 and every later record then flagged all four links.
+
+## ALIGN_DELAY writes while events are sent
+
+`align_live` writes `ALIGN_DELAY` with the outputs on while an event with
+jets is read, so that the engines must drop an event whose jets have already
+reached the lanes. The first write moves the read point back from 10 to 48
+and the second moves it forward from 48 to 12. The run uses `random` at
+`ORBIT_LENGTH` 1000 with the cables of the stimulus table.
+
+Column `c` of an event is read in the BC that starts `ALIGN_DELAY + c + 1` BCs
+after the source sent column 0, because the board count runs one BC behind
+the source's. Each write is launched in the BC in which column
+`+back_column` or `+forward_column` is read at the old point, at the time of
+`+align_write_ps` into the BC, and it reaches the core within 17 BC. Both
+read points must stay inside the event, and the write must come after its
+first seeds can be decided, from column 9 on. At 10 to 48 the new point lies
+38 columns before the old one, so the write must land in columns 38 to 63,
+and a launch in columns 38 to 46 always does. At 48 to 12 the new point lies
+36 columns after the old one, so the write must land in columns 9 to 27, and
+a launch in column 9 or 10 always does. The testbench refuses a launch column
+outside these ranges and prints a note when the write could land after them.
+
+A seed in column `p` is decided when column `p + 4` is read. The seam seeds
+of columns 0 to 3 and 60 to 63 wait for column 63. For each write the
+testbench takes the first event that leaves room for the SPI frame and whose
+record in `expected.hex` holds a jet seeded in columns 4 to 59 with
+`p + 4` below the launch column. It stops with an error when no event has
+one, so that the run can never pass without a dropped jet. The records are
+classed as follows:
+
+| Event | Record |
+|---|---|
+| Read whole before the write | Exact at the old latency |
+| Being read when the write lands | Must not arrive |
+| The next one, read whole at the new point | Equal to the zeroed copy of the model's record (see ALIGN_DELAY changes), at the new latency |
+| Every later one | Exact at the new latency, at least 3 of them due five events after the write |
+
+Release 1.4 fails the run, because the record of the next event carries the
+dropped event's jets and sums:
+
+| Write | Dropped event | Record of the next event |
+|---|---|---|
+| 10 to 48, launched in column 44 | 4 (5 jets, 3 decided before the launch) | Event 4's jets in columns 19, 27, 36 and 41, HT code 180, MHT 170, phi 18, central HT 155, MHT 154, phi 13 |
+| 48 to 12, launched in column 10 | 24 (3 jets, 1 decided before the launch) | Event 24's jet in column 5, HT code 151, MHT 151, phi 150, the same central codes |
 
 ## Restarts
 
