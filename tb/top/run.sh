@@ -9,8 +9,8 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --case NAME        case from tests/cases (repeat for several, or --all-cases)
   --all-cases        every case in tests/cases, scenario "case"
   --scenario NAME    case, reset_core, reset_tx, reset_capture, relock, tx_phase, bcr_error,
-                     sdram_bringup, arrival, align_change, align_live, restart_core, restart_relock,
-                     restart_power, playback_silent, board_reset, ring_start, long
+                     sdram_bringup, arrival, align_change, align_live, align_live_edge, restart_core,
+                     restart_relock, restart_power, playback_silent, board_reset, ring_start, long
   --suite            every case, then every scenario except long
   --first-bunch N    run a copy of the case with settings.first_bunch = N
   --warm-up N        run a copy of the case with N warm-up events (0 keeps the case's)
@@ -74,11 +74,11 @@ done
 # the full-length run takes the generated case long. The restarts run random
 # at ORBIT_LENGTH 1000, from first_bunch 84 so that the links again start
 # right after the first BCR, and the power-ups with the case's own 12 warm-up
-# events, because the links lock before the first BCR. align_live runs the
-# same copy of random with its events repeated twice. playback_silent plays
-# smoke events 2 to 4, whose playback memory takes 20 SPI writes, and
-# ring_start moves smoke to first_bunch 2872 so that the links start with the
-# first BCR and records are sent before the SDRAM is ready.
+# events, because the links lock before the first BCR. align_live and
+# align_live_edge run the same copy of random with its events repeated twice.
+# playback_silent plays smoke events 2 to 4, whose playback memory takes 20
+# SPI writes, and ring_start moves smoke to first_bunch 2872 so that the links
+# start with the first BCR and records are sent before the SDRAM is ready.
 scenario_run() {
   local r=1
   case "$1" in
@@ -95,7 +95,7 @@ scenario_run() {
     restart_power)
       echo "${cases[0]:-random} $1 ${first_bunch:-772} ${warm_up:-0} ${repeat:-7} orbit_length=1000"
       return ;;
-    align_live)
+    align_live|align_live_edge)
       echo "${cases[0]:-random} $1 ${first_bunch:-84} ${warm_up:-95} ${repeat:-2} orbit_length=1000"
       return ;;
     playback_silent)
@@ -118,7 +118,8 @@ runs=()
 if [ "${suite:-0}" = 1 ]; then
   for f in tests/cases/*.json; do runs+=("$(basename "$f" .json) case - ${warm_up:-100} 1"); done
   for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival \
-           align_change align_live restart_core restart_relock restart_power playback_silent board_reset ring_start; do
+           align_change align_live align_live_edge restart_core restart_relock restart_power playback_silent board_reset \
+           ring_start; do
     while read -r line; do runs+=("$line"); done < <(scenario_run "$s")
   done
 elif [ "$simulator" = icarus ]; then
@@ -378,6 +379,7 @@ run_one() {
     sdram_bringup_500) args+=(+scenario=sdram_bringup +board_delay_ps=500 +default_capture=fail) ;;
     sdram_bringup_3000) args+=(+scenario=sdram_bringup +board_delay_ps=3000 +default_capture=pass) ;;
     arrival) args+=(+scenario=arrival +align_delay=20) ;;
+    align_live_edge) args+=(+scenario=align_live +back_column=61 +forward_column=24) ;;
     playback_silent) args+=(+scenario=playback_silent +playback_sparse) ;;
     restart_core) args+=(+scenario=restart_core +restart_holds=168,1200,400 +restart_phases=40,100,500) ;;
     restart_relock_80) args+=(+scenario=restart_relock +restart_losses=80 +restart_phases=980) ;;

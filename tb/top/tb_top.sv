@@ -735,6 +735,7 @@ module tb_top;
           records_failed++;
           fail($sformatf("event %0d (bunch %0d) sent a record that must be suppressed, at BC %0d", exp_index[best],
                          exp_bunch[best], bc));
+          $display("      got      %s%s", describe(got), text_if(got === exp_record[best], "\n      equal to the model"));
         end
         LOOSE: begin
           check_loose(best, got, measured, offset);

@@ -64,8 +64,8 @@ runs its own generated case, both with 100 warm-up events.
 The restart scenarios run `random` at `ORBIT_LENGTH` 1000, which `run.sh`
 sets in the copy of the case. `restart_core` and `restart_relock` start from
 `first_bunch` 84 with 95 warm-up events and four repeats, so that the links
-again start right after the first BCR. `align_live` starts there too, with
-two repeats. `restart_power` starts from
+again start right after the first BCR. `align_live` and `align_live_edge`
+start there too, with two repeats. `restart_power` starts from
 `first_bunch` 772 with the case's own 12 warm-up events and seven repeats,
 because its links lock before the first BCR. `playback_silent` plays `smoke`
 events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
@@ -85,6 +85,7 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
+| `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that they land at the ends of their windows | The same. Release 1.5 fails it (Known issues in the top-level README) |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
@@ -384,6 +385,21 @@ dropped event's jets and sums:
 |---|---|---|
 | 10 to 48, launched in column 44 | 4 (5 jets, 3 decided before the launch) | Event 4's jets in columns 19, 27, 36 and 41, HT code 180, MHT 170, phi 18, central HT 155, MHT 154, phi 13 |
 | 48 to 12, launched in column 10 | 24 (3 jets, 1 decided before the launch) | Event 24's jet in column 5, HT code 151, MHT 151, phi 150, the same central codes |
+
+`align_live_edge` launches the writes in columns 61 and 24. A probe of the
+register, not kept in the repository, showed the writes reaching the core 2
+to 3 BC after their launch, so the first lands while column 63 of the event is
+read and the second at the start of the BC of column 27. Release 1.5 fails
+both, and release 1.4 fails the first in the same way:
+
+| Write | Outcome |
+|---|---|
+| 10 to 48, launched in column 61 of event 4 | Event 4 is sent at 95 BC with link flags 1111, its seam jet in column 61 at E 185 instead of 195 and its phi code 26 instead of 27, as if its column 63 had been zeroed. It was being read at the change and must not be sent. Events 5 and later are right |
+| 48 to 12, launched in column 24 of event 16 | Event 17, which the new read point reaches at its column 0, is not sent, and event 18 arrives with every link zeroed instead of as modelled. The read of column 0 of event 17 is made in the BC after the change and is taken as in flight |
+
+The documents do not say how many reads are in flight at a change, so the
+second outcome may be allowed. The run keeps the window that the read points
+give until they do.
 
 ## Restarts
 
