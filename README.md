@@ -158,7 +158,7 @@ known weakness and every part not yet built.
 | Arrival offset partly measured | The 168 to 175 ns from a link pin to the buffer write in the arrival definition (`doc/interface.rst`) comes from six measurements in the link testbench and a reading of the delay line and sample phase, not from a complete derivation. |
 | `PLL_LOSSES` lags during a loss | The count is made on `clk_core`, so it rises only after the PLL's outputs run again. |
 | SDRAM history 1.118 s | The requirements estimate 1.2 s. 1.2 s in 2^24 words of 16 bits allows at most 357 bits per record, and the record's fields take 379 bits, so no fixed-size layout that keeps every field reaches it. Packed without padding the fields give 1.133 s, and the 24-word layout, which the host reads without unpacking, gives 1.118 s (`doc/spec.rst`, Memories). |
-| `align_live_edge` fails | An `ALIGN_DELAY` write with the outputs on that lands while column 63 of an event is read sends that event with every link flagged and a seam jet changed as if its column 63 had been zeroed, where the specification suppresses it. Release 1.4 does the same. A write that moves the read point forward to column 63 also loses the next event, and the event after it arrives zeroed, because the core takes the first read at the new point as in flight. The documents do not say how many reads are in flight at a change (`tb/top/README.md`, ALIGN_DELAY writes while events are sent). |
+| `align_live_edge` fails | An `ALIGN_DELAY` write with the outputs on that lands while column 63 of an event is read sends that event with every link flagged and a seam jet changed as if its column 63 had been zeroed, where the specification suppresses it. A write that moves the read point forward to column 63 also loses the next event, and the event after it arrives zeroed, because the core takes the first read at the new point as in flight. Release 1.4 sends the same records in both cases. The documents do not say how many reads are in flight at a change (`tb/top/README.md`, ALIGN_DELAY writes while events are sent). |
 | First records are not recorded | Records sent before the SDRAM has finished its power-up sequence (about 104 us after configuration or a board reset) are not written into the ring. The first slot holds the first record sent after it. |
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |

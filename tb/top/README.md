@@ -390,7 +390,7 @@ dropped event's jets and sums:
 register, not kept in the repository, showed the writes reaching the core 2
 to 3 BC after their launch, so the first lands while column 63 of the event is
 read and the second at the start of the BC of column 27. Release 1.5 fails
-both, and release 1.4 fails the first in the same way:
+both, with the same records as release 1.4:
 
 | Write | Outcome |
 |---|---|
