@@ -201,9 +201,11 @@ core then follows the first accepted entry again, and the event whose columns
 are being read at the change is not sent. The engines drop that event at the
 first column that does not follow its last one, and the sorter and the sums
 discard the jets that they had found in it, so no later record carries them.
-Only an entry read on the count that the core runs at the time of the check
-can set the index or be accepted, so the reads in flight when the core starts
-or when the schedule changes are taken as missing.
+An event whose column 0 is read before the core has taken the index again is
+not sent either, and the first event read whole after the change has every
+link zeroed. Only an entry read on the count that the core runs at the time
+of the check can set the index or be accepted, so the reads in flight when the
+core starts or when the schedule changes are taken as missing.
 
 ``ALIGN_DELAY`` must cover the cable delay of the latest link and the 7 BC
 from the first bit of a column at the pins to the end of its write into the

@@ -540,6 +540,8 @@ module column_feed
       end
 
       // close the event at column 63
+      // A schedule change whose flush reaches this BC drops the event here, because the flush
+      // clears event_whole only at this same edge.
       if (checked_last) begin
         event_number <= event_number_next;
         event_info.valid <= 1'b1;
@@ -548,7 +550,7 @@ module column_feed
         event_info.event_number <= event_number_next;
         event_info.link_error <= event_playback ? 4'd0 : error_event;
         event_info.playback <= event_playback;
-        event_info.complete <= event_whole && !event_bcr_error && !bcr_error;
+        event_info.complete <= event_whole && !schedule_flush && !event_bcr_error && !bcr_error;
       end
     end
   end
