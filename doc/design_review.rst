@@ -280,3 +280,13 @@ was worked through against the specification and the RTL as they stand.
      - medium
      - The bound is the budget's 2.0 ns, given once in :doc:`timing_budget`, the report traces the pad input of the IDDRX1F, and the rows name the handshake payload, answer and status registers, which keep their names in synthesis.
      - ``tests/flow/test_crossing_report.py`` (the committed BCR bound against the budget row, named destinations between ``spi_sck`` and ``clk_core``), and the BCR route of 0.05 ns with every crossing covered in ``runs/030-reset-trial.md`` and the release 1.4 run.
+   * - LR-33
+     - After an ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` change the column index jumps, and each bank engine stopped the event it was deciding at the first column that did not follow, without a seam and without a close. The jets it had already sent stayed in the sorter and the sums, and the next record sent carried them as its own (up to 99 jets and HT code 255 in a record whose towers were all zero).
+     - high
+     - An engine keeps an event open from its first decision until its column 63 is taken. A column that does not follow an open event ends it with a close marked as a drop, at which the sorter and the sums empty themselves and leave their outputs as they are.
+     - ``tb/unit/bank_engine`` (breaks by a skipped column, a column 0, a repeated column, a missing column 63 and a low valid, each giving one drop close, and breaks before column 8, by a core reset and by a restarted pass count giving none), ``tb/unit/lanes`` (dropped events of up to 108 jets before exact events in the sorter and the sums, a drop two BCs after a close, and the two planted bugs of ``mutants.py``), and the top-level scenario ``align_live``.
+   * - LR-34
+     - No document said that the links must start after the BCRs. A link that delivers entries on an orbit of its own before the board's first BCR can set the column index, and every link then stays zeroed until a core reset.
+     - medium
+     - Step 5 of the bring-up in :doc:`handoff` says to start the links after the BCRs, with each link silent or counting on the orbit of the BCRs before the first BCR.
+     - Documents only. ``restart_power`` runs power-ups whose sources count on the orbit of the BCRs, and no run starts a source on another count.
