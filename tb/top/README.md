@@ -338,9 +338,7 @@ model's record, and gets its CRC-16 recomputed.
 The core takes a write in one of the three `clk_core` cycles of a BC,
 depending on how far into the BC the host launches it. The writes are
 launched 13.0, 21.0 and 5.0 ns into their BC in turn (`+align_write_ps`),
-about one `clk_core` period apart, so that each cycle is used. Release 1.3
-kept a wrong column index after a write launched 10 ns or more into its BC,
-and every later record then flagged all four links.
+about one `clk_core` period apart, so that each cycle is used.
 
 ## ALIGN_DELAY writes while events are sent
 
@@ -411,14 +409,9 @@ any link, and every later record must match the model at the latency of the
 specification's Latency section. Three events after the BCR, `RUN_STATUS`
 must show the core running with every link locked and none zeroed.
 
-The outcome of release 1.3 depends on the orbit phase at which the core
-leaves reset, so each restart is placed a given number of BCs after an orbit
-BCR (`+restart_phases`). Release 1.3 lost the column index after the core
-resets released 40, 100 and 118 BC into the orbit, and kept it after those
-released 130 to 900 BC into it. It lost it when the bunch clock returned 940
-to 40 BC into the orbit or when `board_rst_n` was released 960 to 60 BC into
-it, in steps of 20 BC, and kept it at every other multiple of 100 BC. The
-runs use these phases:
+Which entries are in flight when the core starts depends on the orbit phase
+at which it leaves reset, so each restart is placed a given number of BCs
+after an orbit BCR (`+restart_phases`). The runs use these phases:
 
 | Run | Restarts | Phases (BC) |
 |---|---|---|
