@@ -1,7 +1,7 @@
 # Run 032: trial layouts of the dropped-event repair
 
-Two place and route trials, each made with `make -k timing crossings` in a
-clean clone, seeds 1 to 4 side by side. They checked that the bank engine,
+Three place and route trials, each made in a clean clone with seeds 1 to 4
+side by side. They checked that the bank engine,
 sorter and sums still close with the drop close of `ea8767a`, and the
 first one found a long enable route in the column feed that the second
 commit shortened.
@@ -69,6 +69,21 @@ in the register block's answer from the spy memory, with 0.72 to 1.07 ns of
 slack. The design takes 46,580 TRELLIS_COMB and 53,018 TRELLIS_FF on seed 1,
 32 and 39 more than release 1.4.
 
+## Third trial, `f0c7a88`
+
+22 minutes, with `make -k timing crossings sdram-pins`, after `5b7370a`
+added the schedule flush to the close at column 63. Every clock met on every
+seed.
+
+```
+| seed1 | 0 | 132.05 / 120.00 | 183.96 / 160.00 | 323.21 / 120.02 | 109.89 / 20.00 | checked, 0 violations | meets |
+| seed2 | 0 | 135.24 / 120.00 | 173.73 / 160.00 | 339.10 / 120.02 | 119.43 / 20.00 | checked, 0 violations | meets |
+| seed3 | 0 | 133.46 / 120.00 | 182.18 / 160.00 | 275.71 / 120.02 | 119.63 / 20.00 | checked, 0 violations | meets |
+| seed4 | 0 | 134.57 / 120.00 | 189.47 / 160.00 | 293.51 / 120.02 | 111.94 / 20.00 | checked, 0 violations | meets |
+1822 crossings, 0 failing
+seed1: pad to capture register 0.62 to 0.83 ns, spread over the 16 bits 0.21 ns; I/O logic to pad 0.10 to 0.10 ns over 39 outputs
+```
+
 ## Out of context
 
 The four changed units, `flow/ooc.sh` on seeds 1 and 2 at `ea8767a`, against
@@ -81,6 +96,7 @@ The four changed units, `flow/ooc.sh` on seeds 1 and 2 at `ea8767a`, against
 | jet_sorter | 177.1 MHz | 178.2 MHz |
 | ht_mht | 168.5 MHz | 163.7 MHz |
 | column_feed, at `4ae3062` | 179.3 MHz | 178.4 MHz |
+| column_feed, at `5b7370a` | 182.9 MHz | 172.1 MHz |
 
 ## Not checked here
 
