@@ -8,7 +8,8 @@ commit shortened.
 
 ## First trial, `ea8767a`
 
-22 minutes. Seed 2 missed `clk_core`, and the committed seed 1 kept 0.01 ns.
+`make -k timing crossings`, 22 minutes. Seed 2 missed `clk_core`, and the
+committed seed 1 kept 0.01 ns.
 
 ```
 | seed1 | 0 | 120.13 / 120.00 | 191.46 / 160.00 | 318.17 / 120.02 | 121.07 / 20.00 | checked, 0 violations | meets |
@@ -45,7 +46,8 @@ the assertion in place before the second trial (171, 154 and 270 checks).
 
 ## Second trial, `4ae3062`
 
-29 minutes, beside two test runs. Every clock met on every seed, and the
+`make -k timing crossings`, 29 minutes, beside two test runs. Every clock met
+on every seed, and the
 release rule passed.
 
 ```
