@@ -1,10 +1,9 @@
 # Run 032: trial layouts of the dropped-event repair
 
 Three place and route trials, each made in a clean clone with seeds 1 to 4
-side by side. They checked that the bank engine,
-sorter and sums still close with the drop close of `ea8767a`, and the
-first one found a long enable route in the column feed that the second
-commit shortened.
+side by side. They checked that the bank engine, sorter and sums still close
+with the drop close of `ea8767a`, and the first one found a long enable
+route in the column feed that the second commit shortened.
 
 ## First trial, `ea8767a`
 
@@ -46,9 +45,8 @@ the assertion in place before the second trial (171, 154 and 270 checks).
 
 ## Second trial, `4ae3062`
 
-`make -k timing crossings`, 29 minutes, beside two test runs. Every clock met
-on every seed, and the
-release rule passed.
+`make -k timing crossings`, 29 minutes, beside two test runs. Every clock
+met on every seed, and the release rule passed.
 
 ```
 | seed1 | 0 | 131.30 / 120.00 | 180.51 / 160.00 | 318.47 / 120.02 | 114.73 / 20.00 | checked, 0 violations | meets |
