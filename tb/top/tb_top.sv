@@ -76,6 +76,7 @@ module tb_top;
   localparam int CUT       = 5;
   localparam int RENUMBERED = 6;
   localparam int ZEROED    = 7;
+  localparam int CHAINED   = 8;
 
   // Results
   int passed = 0;
@@ -629,6 +630,7 @@ module tb_top;
       OPTIONAL:  return "optional";
       FORBIDDEN: return "suppressed";
       ZEROED:    return "zeroed";
+      CHAINED:   return "chained";
       default:   return "loose";
     endcase
   endfunction
@@ -748,6 +750,12 @@ module tb_top;
         end
         ZEROED: begin
           check_zeroed(best, got, measured, offset);
+        end
+        CHAINED: begin
+          if (exp_seen[best - 1])
+            check_exact(best, got, measured, offset);
+          else
+            check_zeroed(best, got, measured, offset);
         end
         default: begin
           check_exact(best, got, measured, offset);
@@ -2962,7 +2970,12 @@ module tb_top;
   // ALIGN_DELAY written with the outputs on while an event with jets is read
   localparam int LIVE_BACK_DELAY = 48;
   localparam int LIVE_FORWARD_DELAY = 12;
-  localparam int WRITE_REACH_BCS = 17;
+
+  // Landing bounds of a live write, measured on the column feed with one clk_core period of margin
+  localparam real WRITE_LAND_FIRST_PS = 42000.0;
+  localparam real WRITE_LAND_LAST_PS = 66500.0;
+  localparam int  FLIGHT_LEAST_BCS = 0;
+  localparam int  FLIGHT_MOST_BCS = 2;
 
   // Count the jets of a record whose seeds are decided in columns read before a given one. A seed in
   // column p is decided when column p + 4 is read, but the seam seeds of columns 0 to 3 and 60 to 63
@@ -2979,13 +2992,15 @@ module tb_top;
   endfunction
 
   // Write ALIGN_DELAY with the outputs on while the given column of an event is read at the old point.
-  // The event is not sent, the next one is read whole at the new point with every link zeroed, and
-  // the later ones must match at the new latency.
+  // The event is not sent. The next one is sent with every link zeroed when its column 0 is read after
+  // the reads in flight, and is not sent otherwise, and then the one after it is zeroed.
   task automatic live_align_change(input int new_delay, input int launch_column, input int write_ps);
     logic [31:0] value;
-    longint write_bc;
-    int old_delay, old_latency, first_column, last_column, entry, due, exact;
-    string zeroed;
+    logic allow_whole, allow_absent, sent;
+    longint write_bc, read_start, column0_bc, landing_first, landing_last;
+    real launch_ps, cycle_ps;
+    int old_delay, old_latency, first_column, last_column, entry, chain, missing_column, due, exact;
+    string outcome, next_sent, chain_matched;
 
     // Keep both read points inside the event, after its first decided seeds
     old_delay = align_delay;
@@ -2995,10 +3010,6 @@ module tb_top;
     if (launch_column < first_column || launch_column > last_column)
       $fatal(1, "ALIGN_DELAY %0d to %0d: launch column %0d lies outside columns %0d to %0d, where both read points stay in one event with decided jets",
              old_delay, new_delay, launch_column, first_column, last_column);
-    if (launch_column + WRITE_REACH_BCS > last_column)
-      $display("%0t ns: ALIGN_DELAY %0d to %0d: a write launched in column %0d that takes more than %0d BC lands after column %0d",
-               longint'($realtime / 1000.0), old_delay, new_delay, launch_column, last_column - launch_column,
-               last_column);
 
     // Take the first event that leaves room for the SPI frame and has a jet decided before the launch
     entry = 0;
@@ -3013,6 +3024,38 @@ module tb_top;
 
     // Column c of an event is read in the BC that starts ALIGN_DELAY + c + 1 BCs after its send
     write_bc = exp_start[entry] + old_delay + 1 + launch_column;
+    read_start = exp_start[entry] + old_delay + 1;
+    column0_bc = exp_start[entry + 1] + new_delay + 1;
+    launch_ps = bc_time(write_bc) + real'(write_ps);
+
+    // Try every clk_core cycle in which the write can land. A landing in pass p of BC W loses the
+    // reads of BCs W and W + 1, and that of W - 1 when p is 0. The new point starts in W + 1, or in
+    // W + 2 when p is 2.
+    allow_whole = 1'b0;
+    allow_absent = 1'b0;
+    landing_first = -1;
+    landing_last = -1;
+    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS); bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS); bc++)
+      for (int step = 0; step < 3; step++) begin
+        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
+        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS || cycle_ps > launch_ps + WRITE_LAND_LAST_PS)
+          continue;
+        if (landing_first < 0)
+          landing_first = bc;
+        landing_last = bc;
+        missing_column = int'((step == 0 ? bc - 1 : bc) - read_start);
+        if (missing_column < 0 || missing_column > 63)
+          $fatal(1, "ALIGN_DELAY %0d to %0d: a write launched in column %0d can land in pass %0d of BC %0d and lose column %0d, outside event %0d",
+                 old_delay, new_delay, launch_column, step, bc, missing_column, exp_index[entry]);
+        if (column0_bc <= bc + FLIGHT_MOST_BCS)
+          allow_absent = 1'b1;
+        if (column0_bc >= bc + (step == 2 ? 2 : 1) && column0_bc > bc + FLIGHT_LEAST_BCS)
+          allow_whole = 1'b1;
+      end
+    if (landing_first < 0)
+      $fatal(1, "ALIGN_DELAY %0d to %0d: no clk_core cycle lies within the landing bounds", old_delay, new_delay);
+
+    // Class the records from the landings
     align_delay = new_delay;
     latency = 63 + align_delay + 22;
     for (int i = entry; i < event_count; i++) begin
@@ -3021,39 +3064,64 @@ module tb_top;
         continue;
       end
       exp_latency[i] = latency;
-      if (i == entry + 1)
+      if (i == entry + 1 && allow_whole)
+        set_class(i, ZEROED, !allow_absent, 4'h0, 4'h0);
+      else if (i == entry + 1)
+        set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+      else if (i == entry + 2 && allow_absent && allow_whole)
+        set_class(i, CHAINED, 1'b1, 4'h0, 4'h0);
+      else if (i == entry + 2 && allow_absent)
         set_class(i, ZEROED, 1'b1, 4'h0, 4'h0);
       else
         set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
     end
+    outcome = "not sent";
+    if (allow_whole)
+      outcome = allow_absent ? "zeroed or not sent" : "zeroed";
     $display("%0t ns: ALIGN_DELAY %0d to %0d with the outputs on, launched %0.1f ns into BC %0d in column %0d of event %0d (bunch %0d, %0d jets, %0d decided before the launch)",
              longint'($realtime / 1000.0), old_delay, align_delay, write_ps / 1000.0, write_bc, launch_column,
              exp_index[entry], exp_bunch[entry], exp_record[entry][77:71], jets_decided_before(exp_record[entry], launch_column));
-    $display("%0t ns: event %0d must arrive with every link zeroed at %0d BC, events from %0d on exactly, earlier ones at %0d BC",
-             longint'($realtime / 1000.0), exp_index[entry] + 1, latency, exp_index[entry] + 2, old_latency);
+    $display("%0t ns: landing in columns %0d to %0d at the old point, column 0 of event %0d read in BC %0d at the new point, so event %0d must be %s",
+             longint'($realtime / 1000.0), landing_first - read_start, landing_last - read_start, exp_index[entry] + 1,
+             column0_bc, exp_index[entry] + 1, outcome);
+    $display("%0t ns: event %0d must not arrive, %s at %0d BC, earlier events at %0d BC",
+             longint'($realtime / 1000.0), exp_index[entry],
+             allow_absent ? $sformatf("event %0d zeroed when event %0d is not sent, later events exact", exp_index[entry] + 2,
+                                       exp_index[entry] + 1)
+                          : $sformatf("events from %0d on exact", exp_index[entry] + 2),
+             latency, old_latency);
 
     // Make the change
     write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
     read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
     check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
 
-    // Check the state and the records five events later
+    // Check the state five events later and the records once three exact ones are due after the chain
     wait_bc(write_bc + 64 * 5 + latency);
     check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
+    wait_bc(exp_start[entry + 5] + latency + 11);
+    sent = exp_seen[entry + 1];
+    chain = (sent || !allow_absent) && allow_whole ? entry + 1 : entry + 2;
+    next_sent = "not sent";
+    if (sent)
+      next_sent = "sent";
+    chain_matched = "not matched";
+    if (exp_matched[chain])
+      chain_matched = "matched";
     due = 0;
     exact = 0;
-    for (int i = entry + 2; i < event_count; i++)
-      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
+    for (int i = chain + 1; i < event_count; i++)
+      if ((exp_class[i] == REQUIRED || exp_class[i] == CHAINED) && exp_start[i] + latency + 6 < abs_bc - 4) begin
         due++;
         if (exp_matched[i])
           exact++;
       end
-    zeroed = exp_matched[entry + 1] ? "matched" : "not matched";
-    check(exp_matched[entry + 1] && due >= 3 && exact == due,
-          $sformatf("ALIGN_DELAY %0d: zeroed record of event %0d %s, %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
-                    align_delay, exp_index[entry] + 1, zeroed, exact, due, latency));
-    $display("%0t ns: ALIGN_DELAY %0d: zeroed record of event %0d %s, %0d records matched at the new latency of %0d BC",
-             longint'($realtime / 1000.0), align_delay, exp_index[entry] + 1, zeroed, exact, latency);
+    check(exp_matched[chain] && due >= 3 && exact == due,
+          $sformatf("ALIGN_DELAY %0d: event %0d %s, zeroed record of event %0d %s, %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
+                    align_delay, exp_index[entry] + 1, next_sent, exp_index[chain], chain_matched, exact, due, latency));
+    $display("%0t ns: ALIGN_DELAY %0d: event %0d %s, zeroed record of event %0d %s, %0d records matched at the new latency of %0d BC",
+             longint'($realtime / 1000.0), align_delay, exp_index[entry] + 1, next_sent, exp_index[chain], chain_matched,
+             exact, latency);
   endtask
 
   // Move the read point back and then forward with the outputs on, each time in an event with jets
