@@ -84,8 +84,8 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `sdram_bringup` | The SDRAM read capture procedure of the interface description, before the links start, once with 0.5 ns and once with 3.0 ns of board delay each way (`run.sh` makes the two runs) | The reset setting fails at 0.5 ns and reads the pattern at 3.0 ns, the passing settings form one run that touches neither end, its length and centre agree with the SDRAM model, the centre reads the pattern, and every case record read back from the ring equals the model's |
 | `arrival` | The `ALIGN_DELAY` procedure of the interface description, started at `ALIGN_DELAY` 20: clear `LINK_ARRIVAL`, measure for 110 us, set `ALIGN_DELAY` to the latest arrival plus one with the outputs off | `LINK_ARRIVAL` zero before traffic, valid and within one BC of the expected arrival after it, links still locked with unchanged retrain counts, records at the old latency before the change and at least 8 exact records at `63 + ALIGN_DELAY + 22` after it, and a write that clears one link's figures and keeps the others |
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
-| `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
-| `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that they land at the ends of their windows | The same. Release 1.5 fails it (Known issues in the top-level README) |
+| `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change (see Landing and reads in flight) |
+| `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that the first lands in column 63 and the second lets the new point reach column 0 of the next event within the reads in flight | The same, except that the next event after the second write may send no record, and then the event after it must equal its zeroed copy |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
@@ -352,52 +352,88 @@ Column `c` of an event is read in the BC that starts `ALIGN_DELAY + c + 1` BCs
 after the source sent column 0, because the board count runs one BC behind
 the source's. Each write is launched in the BC in which column
 `+back_column` or `+forward_column` is read at the old point, at the time of
-`+align_write_ps` into the BC, and it reaches the core within 17 BC. Both
-read points must stay inside the event, and the write must come after its
-first seeds can be decided, from column 9 on. At 10 to 48 the new point lies
-38 columns before the old one, so the write must land in columns 38 to 63,
-and a launch in columns 38 to 46 always does. At 48 to 12 the new point lies
-36 columns after the old one, so the write must land in columns 9 to 27, and
-a launch in column 9 or 10 always does. The testbench refuses a launch column
-outside these ranges and prints a note when the write could land after them.
+`+align_write_ps` into the BC. Both read points must lie inside the event at
+the launch, and the write must come after its first seeds can be decided,
+from column 9 on. The new point lies 38 columns before the old one at 10 to
+48 and 36 columns after it at 48 to 12, so the testbench refuses a launch
+outside columns 38 to 63 for the first write and outside columns 9 to 27 for
+the second.
 
 A seed in column `p` is decided when column `p + 4` is read. The seam seeds
 of columns 0 to 3 and 60 to 63 wait for column 63. For each write the
 testbench takes the first event that leaves room for the SPI frame and whose
 record in `expected.hex` holds a jet seeded in columns 4 to 59 with
 `p + 4` below the launch column. It stops with an error when no event has
-one, so that the run can never pass without a dropped jet. The records are
-classed as follows:
+one, so that the run can never pass without a dropped jet.
+
+### Landing and reads in flight
+
+The core takes the written value in one `clk_core` cycle, pass `p` of BC `W`.
+The reads of BCs `W` and `W + 1` are then taken as missing, and so is the
+read of BC `W - 1` when `p` is 0. The reads at the new point start in BC
+`W + 1`, or in `W + 2` when `p` is 2, and every read from `W + 2` on is
+taken. These figures were measured on the RTL with a probe that printed
+`ALIGN_DELAY`, `entry_current` and the checked send counts of
+`rtl/column_feed.sv` at each `clk_core` edge, compiled into a copy of the
+design that is not kept. `align_live` was run with the writes launched at
+eight times into their BC:
+
+| Launch into the BC | Landing | Start of the landing cycle after the launch | BCs after `W` with reads lost |
+|---|---|---|---|
+| 0.0 ns | Pass 1, 2 BC after the launch | 58.3 ns | 1 |
+| 3.0 ns | Pass 1, 2 BC after the launch | 55.3 ns | 1 |
+| 6.0 ns | Pass 1, 2 BC after the launch | 52.3 ns | 1 |
+| 9.5 ns | Pass 2, 2 BC after the launch | 57.2 ns | 1 |
+| 13.0 ns | Pass 2, 2 BC after the launch | 53.7 ns | 1 |
+| 16.5 ns | Pass 2, 2 BC after the launch | 50.2 ns | 1 |
+| 21.0 ns | Pass 0, 3 BC after the launch | 54.0 ns | 1 |
+| 24.5 ns | Pass 0, 3 BC after the launch | 50.5 ns | 1 |
+
+The testbench takes the landing cycle to start 42.0 to 66.5 ns after the
+launch (`WRITE_LAND_FIRST_PS`, `WRITE_LAND_LAST_PS`), about one `clk_core`
+period beyond the measured range, and the reads of 0 to 2 BCs after `W` to be
+lost (`FLIGHT_LEAST_BCS`, `FLIGHT_MOST_BCS`). A wider landing bound would let
+the write launched in column 61 land after the read of column 63 has been
+taken, and the event being read at the change would then be unknown.
+
+For every `clk_core` cycle within the bounds the testbench finds the first
+lost read at the old point and compares the BC in which the new point reads
+column 0 of the next event with the reads in flight. It stops with an error
+when a landing could lose a read outside the event in which the write was
+launched. The records are classed as follows:
 
 | Event | Record |
 |---|---|
 | Read whole before the write | Exact at the old latency |
 | Being read when the write lands | Must not arrive |
-| The next one, read whole at the new point | Equal to the zeroed copy of the model's record (see ALIGN_DELAY changes), at the new latency |
-| Every later one | Exact at the new latency, at least 3 of them due five events after the write |
+| The next one, when every landing reads its column 0 after the reads in flight | Equal to the zeroed copy of the model's record (see ALIGN_DELAY changes), at the new latency |
+| The next one, when its column 0 can be read within the reads in flight | No record, or the zeroed copy. When it sends no record, the event after it must equal its zeroed copy, and otherwise that event must be exact |
+| The next one, when every landing reads its column 0 within the reads in flight | Must not arrive, and the event after it must equal its zeroed copy |
+| Every later one | Exact at the new latency, at least 3 of them after the zeroed record |
 
-Release 1.4 fails the run, because the record of the next event carries the
-dropped event's jets and sums:
+A record that the bounds rule out fails the run. Examples are a record of the
+next event that differs from its zeroed copy, an exact record of the event
+after it when the next event sent none, and a missing record of the next
+event where every landing reads its column 0 after the reads in flight. With
+the default launch columns, column 0 of the next event is read 55 and 15 BC
+after the latest landing, so the zeroed copy of that event is required.
 
-| Write | Dropped event | Record of the next event |
-|---|---|---|
-| 10 to 48, launched in column 44 | 4 (5 jets, 3 decided before the launch) | Event 4's jets in columns 19, 27, 36 and 41, HT code 180, MHT 170, phi 18, central HT 155, MHT 154, phi 13 |
-| 48 to 12, launched in column 10 | 24 (3 jets, 1 decided before the launch) | Event 24's jet in column 5, HT code 151, MHT 151, phi 150, the same central codes |
+`align_live_edge` launches the writes in columns 61 and 24. The first can
+land in column 63 or in pass 0 of the next column, and either way the read
+of column 63 is lost, so the event must not arrive. The second can land in
+column 26 or 27, and the new point reads column 0 of the next event in the BC
+of column 28 at the old point, so both outcomes of the next event are
+allowed. The RTL gives these records:
 
-`align_live_edge` launches the writes in columns 61 and 24. A probe of the
-register, not kept in the repository, showed the writes reaching the core 2
-to 3 BC after their launch, so the first lands while column 63 of the event is
-read and the second at the start of the BC of column 27. Release 1.5 fails
-both, with the same records as release 1.4:
+| Run | Write | Landing | Records |
+|---|---|---|---|
+| `align_live` | 10 to 48, column 44 of event 4, 13.0 ns | Column 46, pass 2 | Event 4 none, event 5 zeroed, events 6 on exact at 133 BC |
+| `align_live` | 48 to 12, column 10 of event 24, 21.0 ns | Column 13, pass 0 | Event 24 none, event 25 zeroed, events 26 on exact at 97 BC |
+| `align_live_edge` | 10 to 48, column 61 of event 4, 13.0 ns | Column 63, pass 2 | Event 4 none, event 5 zeroed, events 6 on exact at 133 BC |
+| `align_live_edge` | 48 to 12, column 24 of event 16, 21.0 ns | Column 27, pass 0 | Events 16 and 17 none, event 18 zeroed, events 19 on exact at 97 BC |
 
-| Write | Outcome |
-|---|---|
-| 10 to 48, launched in column 61 of event 4 | Event 4 is sent at 95 BC with link flags 1111, its seam jet in column 61 at E 185 instead of 195 and its phi code 26 instead of 27, as if its column 63 had been zeroed. It was being read at the change and must not be sent. Events 5 and later are right |
-| 48 to 12, launched in column 24 of event 16 | Event 17, which the new read point reaches at its column 0, is not sent, and event 18 arrives with every link zeroed instead of as modelled. The read of column 0 of event 17 is made in the BC after the change and is taken as in flight |
-
-The documents do not say how many reads are in flight at a change, so the
-second outcome may be allowed. The run keeps the window that the read points
-give until they do.
+In the last case the new point first reads column 0 of event 17, in BC
+`W + 1`, and that read is lost.
 
 ## Restarts
 
