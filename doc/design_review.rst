@@ -284,7 +284,7 @@ was worked through against the specification and the RTL as they stand.
      - After an ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` change the column index jumps, and each bank engine stopped the event it was deciding at the first column that did not follow, without a seam and without a close. The jets it had already sent stayed in the sorter and the sums, and the next record sent carried them as its own (up to 99 jets and HT code 255 in a record whose towers were all zero).
      - high
      - An engine keeps an event open from its first decision until its column 63 is taken. A column that does not follow an open event ends it with a close marked as a drop, at which the sorter and the sums empty themselves and leave their outputs as they are.
-     - ``tb/unit/bank_engine`` (breaks by a skipped column, a column 0, a repeated column, a missing column 63 and a low valid, each giving one drop close, and breaks before column 8, by a core reset and by a restarted pass count giving none), ``tb/unit/lanes`` (dropped events of up to 108 jets before exact events in the sorter and the sums, a drop two BCs after a close, and the two planted bugs of ``mutants.py``), and the top-level scenario ``align_live``.
+     - ``tb/unit/bank_engine`` (breaks by a skipped column, a column 0, a repeated column, a missing column 63 and a low valid, each giving one drop close, and breaks before column 8, by a core reset and by a restarted pass count giving none), ``tb/unit/lanes`` (dropped events of up to 108 jets before exact events in the sorter and the sums, a drop two BCs after a close, and the two planted bugs of ``mutants.py``), and the top-level scenarios ``align_live`` and ``align_live_edge`` (``ALIGN_DELAY`` 10 to 48 and 48 to 12 with the outputs on, while events with jets decided before the write are read, the next records compared bit for bit). ``align_live`` fails on release 1.4 in both directions.
    * - LR-34
      - No document said that the links must start after the BCRs. A link that delivers entries on an orbit of its own before the board's first BCR can set the column index, and every link then stays zeroed until a core reset.
      - medium

@@ -158,7 +158,6 @@ known weakness and every part not yet built.
 | Arrival offset partly measured | The 168 to 175 ns from a link pin to the buffer write in the arrival definition (`doc/interface.rst`) comes from six measurements in the link testbench and a reading of the delay line and sample phase, not from a complete derivation. |
 | `PLL_LOSSES` lags during a loss | The count is made on `clk_core`, so it rises only after the PLL's outputs run again. |
 | SDRAM history 1.118 s | The requirements estimate 1.2 s. 1.2 s in 2^24 words of 16 bits allows at most 357 bits per record, and the record's fields take 379 bits, so no fixed-size layout that keeps every field reaches it. Packed without padding the fields give 1.133 s, and the 24-word layout, which the host reads without unpacking, gives 1.118 s (`doc/spec.rst`, Memories). |
-| `align_live_edge` fails | An `ALIGN_DELAY` write with the outputs on that lands while column 63 of an event is read sends that event with every link flagged and a seam jet changed as if its column 63 had been zeroed, where the specification suppresses it. A write that moves the read point forward to column 63 also loses the next event, and the event after it arrives zeroed, because the core takes the first read at the new point as in flight. Release 1.4 sends the same records in both cases. The documents do not say how many reads are in flight at a change (`tb/top/README.md`, ALIGN_DELAY writes while events are sent). |
 | First records are not recorded | Records sent before the SDRAM has finished its power-up sequence (about 104 us after configuration or a board reset) are not written into the ring. The first slot holds the first record sent after it. |
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
@@ -169,7 +168,10 @@ known weakness and every part not yet built.
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
 | The reset check leaves `spi_sck` out | The crossing report does not trace the 81 asynchronously set registers on `spi_sck`, because that clock runs only inside a frame and chip select and the board reset change them between frames by the host's protocol. A board reset in the middle of a frame is therefore not covered by the check. |
 | The BCR pad path carries no buffer delay | The routed figure of the `bcr` route is the SDF's delay from the pad cell to the IDDRX1F in its I/O cell. The input buffer delay is inside the budget's assumed 0.5 to 1.5 ns for the board and buffer (`doc/timing_budget.rst`). |
-| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the last change, which is made with the outputs on. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
+| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the changes made with the outputs on, the last change of `align_change` and the four writes of `align_live` and `align_live_edge`. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
+| Live writes are classed by measured bounds | `align_live` and `align_live_edge` class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin (`tb/top/README.md`). A write landing outside these bounds fails the run. |
+| A read point moved back before the event's column 0 is not simulated | A write that moves the read point back by more than the columns already read of the event makes the core read that event again from its column 0. By a reading of the RTL, not by a run, the event is then sent with every link zeroed as the first event read whole after the change, which the row on `ALIGN_DELAY` writes in `doc/interface.rst` does not say. `align_live` keeps the new read point inside the event. |
+| A live `ORBIT_LENGTH` write is not simulated | The engines drop an event at any column that does not follow it, which `tb/unit/bank_engine` checks, but no top-level run writes `ORBIT_LENGTH` while the core runs. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |
 | `ORBIT_LENGTH` is not checked | The register stores the value as written. A value with `ORBIT_LENGTH mod 128` between 1 and `ALIGN_DELAY - 1` makes the core read overwritten entries at every orbit wrap and zero every link, and the specification forbids it. |
