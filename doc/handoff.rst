@@ -3,7 +3,7 @@ Hand-off to the board and firmware teams
 
 This is what you need to lay out the board, load the image and bring it up.
 It points into the other documents rather than repeating them. The image is
-release 1.4, commit ``ecc99fc``. Its release run is ``runs/031-release.md``,
+release 1.5, commit ``2d9dd68``. Its release run is ``runs/033-release.md``,
 and the README's status and known issues say what it meets and what not.
 
 Pins and banks
@@ -54,8 +54,8 @@ their own pull-ups, and the ten unused bank 8 pins stay unconnected.
 Flash and boot settings
 -----------------------
 
-The flash must hold the compressed image, which takes 1,446,946 bytes (about
-11.6 Mbit) in release 1.4 and is written to the flash as the ``.bit`` file is,
+The flash must hold the compressed image, which takes 1,448,003 bytes (about
+11.6 Mbit) in release 1.5 and is written to the flash as the ``.bit`` file is,
 from address 0. A
 16 Mbit flash holds it, and 32 Mbit leaves room for an uncompressed image of
 the 85k device (13,294 frames of 1,136 bits, about 15.1 Mbit, plus the block
@@ -70,7 +70,7 @@ on hand).
 The pack command writes the boot settings into the bitstream from
 ``flow/boot.env``: fast read, a 62.0 MHz master clock and compression.
 :doc:`spec` (Configuration and identification) argues the clock. The release
-1.4 image loads in 0.187 s at 62.0 MHz, one bit per clock, under the 0.5 s
+1.5 image loads in 0.187 s at 62.0 MHz, one bit per clock, under the 0.5 s
 that the specification allows.
 
 Clocks and resets
@@ -102,7 +102,7 @@ must meet the figures marked assumed there, in particular:
   lines, input buffer and ``clk_read`` skew, jitter and drift after bring-up),
 - the output link's pair-to-pair skew at the receiver.
 
-In release 1.4 the SDRAM read data take 0.62 to 0.83 ns from pad to capture
+In release 1.5 the SDRAM read data take 0.62 to 0.83 ns from pad to capture
 register on the seeds of the release run, a spread of at most 0.21 ns against
 the budget's largest spread of 2.7 ns, which leaves 2.84 ns on each side of the
 capture setting where 1.59 ns is needed. The capture registers are fixed
@@ -111,23 +111,23 @@ beside their pads (:doc:`floorplan`), so a rebuild places them the same way.
 Release image
 -------------
 
-The bitstream is not kept in the repository. Release 1.4 is built from commit
-``ecc99fc``:
+The bitstream is not kept in the repository. Release 1.5 is built from commit
+``2d9dd68``:
 
 ================  ==========================================================
 Property          Value
 ================  ==========================================================
-USERCODE          0x0104a945 (release 1.4, tree digest 0xa945, bit 31 clear)
-``VERSION``       0x00000104
+USERCODE          0x01055e6f (release 1.5, tree digest 0x5e6f, bit 31 clear)
+``VERSION``       0x00000105
 ``ID``            0x544D4801
-Size              1,446,946 bytes, compressed
-SHA-256           begins ``2fd6ef6268e3aab5``
+Size              1,448,003 bytes, compressed
+SHA-256           begins ``a43366d8c1528570``
 Boot settings     fast read (0Bh), master clock 62.0 MHz, compression on
 ================  ==========================================================
 
 ``scripts/check_bitstream.py`` read these boot settings and the USERCODE back
 from the release bitstream in the release run. To build it again, run this
-from a clean clone of ``ecc99fc`` or of any later commit that gives the same
+from a clean clone of ``2d9dd68`` or of any later commit that gives the same
 USERCODE:
 
 ::

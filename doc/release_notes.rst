@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 keeps the jets of an event that the core drops at a schedule
+change out of every later record. The record, the register map, the latency,
+the output link and the boot settings are those of release 1.4, and
+``VERSION`` reads 0x00000105. It is made from commit ``2d9dd68``, whose
+release run from a clean checkout (``runs/033-release.md``) passed every
+stage. Every clock is met on all four seeds with hold checked, every record
+of the 41 test runs and of the 1,000-event run equals the model at its
+``clk_tx`` cycle, and the boot settings and the USERCODE 0x01055e6f were
+read back from the release bitstream. The image of 1,448,003 bytes loads in
+0.187 s at 62.0 MHz.
+
+Behaviour
+~~~~~~~~~
+
+- An event that the engines lose part-way, because the column index jumps
+  after an ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write, ends with a close
+  marked as a drop, and the sorter and the sums discard its jets. In release
+  1.4 the next record sent carried them, so a write with the outputs on could
+  send a record with every link flagged and the jets and sums of the dropped
+  event.
+- The event whose column 63 is read when the flush of a schedule change
+  arrives is no longer sent. Release 1.4 sent it with every link flagged and
+  its column 63 zeroed.
+
+Layout
+~~~~~~
+
+- The column feed's event number and summary take their enable from a
+  register of their own. In the first layout of the repair their enable
+  crossed the die and missed ``clk_core`` on one seed (``runs/032-drop-trial.md``).
+
+Documents
+~~~~~~~~~
+
+The bring-up in :doc:`handoff` says to start the links after the BCRs, and
+the specification gives the records around a schedule change in full.
+
 Release 1.4
 -----------
 
