@@ -128,10 +128,15 @@ the lanes' planted bugs at `09de4f1`:
 | `tb/unit/lanes` ht_mht | 37,904 passed | 37,904 passed |
 | `tb/unit/lanes/mutants.py` | 17 of 17 caught, the sorter's load at a drop and the sums' result for a drop among them | |
 
-Run with the RTL of release 1.4 and the drop closes left out, as the old
-engines sent none, the lane testbenches show the lost jets in the next event
-(71 jets in place of 11 in the sorter, HT code 255 in place of 213 in the
-sums).
+When the tests were written they were also run on the RTL of release 1.4.
+Its engine gives no drop close (7 closes missing on Verilator, an unknown
+`drop` bit on Icarus). Its sorter and sums ignore the new bit, so the sorter
+gives a result at the first drop (60 jets in place of the next event's 11)
+and the sums a result at each of the seven drops. With the drop closes left
+out, as the old engines sent none, the next event takes the lost jets (71
+jets in place of 11 in the sorter, HT code 255 in place of 213 in the sums).
+The old lane builds its close output field by field and cannot take the new
+field.
 
 ## Out of context
 

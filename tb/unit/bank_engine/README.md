@@ -64,6 +64,5 @@ that tag again.
 ## Faults
 
 An engine that sends jets at a drop decision fails as unexpected jets at six
-of the seven drops. Run against the release 1.4 engine with the release 1.5
-package, the test gives no drop close at all (7 closes missing on Verilator,
-and on Icarus an unknown `drop` bit at every close).
+of the seven drops, and an engine that sends no drop close fails at every
+drop as a missing close.

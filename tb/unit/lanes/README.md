@@ -86,16 +86,6 @@ and runs the unit's testbench on it. Every planted bug must make the
 testbench fail. The sorter's load at a drop is caught only by the check that
 the outputs hold without `done`.
 
-The drop checks were also run on the release 1.4 RTL with the release 1.5
-package, which ignores the new bit. Its sorter gives a result at the first
-drop (60 jets in place of the next event's 11) and its sums a full-grid and
-a central result at each of the seven drops. With the release 1.4 package
-and the drop closes left out, as the release 1.4 engines sent none, the next
-event takes the lost jets in both units (71 jets in place of 11, HT code 255 in
-place of 213). The release 1.4 lane cannot take the new field, as it builds
-its close output positionally, and every close then comes out with `valid`
-low.
-
 ## Timing
 
 `timing.sh` synthesizes each unit alone and `lanes_ooc.sv` (sixteen lanes
