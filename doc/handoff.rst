@@ -134,8 +134,8 @@ USERCODE:
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
-This command, run from a clean clone of ``5dadc1c``, whose build inputs
-equal those of ``ecc99fc``, gave the release bitstream byte for byte on the
+This command, run from a clean clone of ``53f46e3``, whose build inputs
+equal those of ``2d9dd68``, gave the release bitstream byte for byte on the
 same machine and tools. The tool versions of the release run are:
 
 ==================  ==========================================

@@ -44,9 +44,10 @@ against the model, synthesizes the whole design, packs it for the device,
 routes a small design and packs it with the release's pack command
 (`flow/pack.sh`) and reads its boot settings back, and checks that every
 planted fault in `tests/mutants/table.csv` is caught. `.ci/run` from a
-clean clone of @DOC_COMMIT@, the document commit of release 1.5, with an
-empty HOME passed in @CI_MINUTES@ on the 15-core machine @CI_BESIDE@, and
-`436e24a` in 7 minutes beside nothing else (`runs/033-release.md`).
+clean clone of commit `53f46e3`, the document commit of release 1.5, with
+an empty HOME passed in 8 minutes on the 15-core machine beside a rebuild,
+and `436e24a` in 7 minutes beside testbench runs
+(`runs/033-release.md`).
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -113,7 +114,7 @@ build input, so the USERCODE and the bitstream stay those of the release
 | Boot settings and USERCODE read back | release bitstream: USERCODE 0x01055e6f, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 033, `make pack-check` |
 | Configuration time under 0.5 s | 1,448,003 bytes at 62.0 MHz, one bit per clock: 0.187 s (0.299 s at 38.8 MHz) | run 033 |
 | `VERSION` register | reads 0x00000105 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 033, `make ci` |
-| A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of @DOC_COMMIT@, the document commit after the release, gave USERCODE 0x01055e6f and the release bitstream byte for byte | run 033 |
+| A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of `53f46e3`, the document commit after the release, gave USERCODE 0x01055e6f and the release bitstream byte for byte | run 033 |
 | A release refuses a dirty tree first | `make -k -j8 release` in a clean clone of `69bb7cd` with one uncommitted RTL line stopped in `clean-tree` after 0.3 s, before any stage | run 028 |
 | Line coverage of 90% | 97.2% (2,430 of 2,499 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4%, the changed `bank_engine.sv`, `column_feed.sv`, `jet_sorter.sv` and `ht_mht.sv` 100% | run 033 |
 | Smoke test on the synthesized netlist | every record matches, 171 checks | run 033 |
@@ -123,7 +124,7 @@ build input, so the USERCODE and the bitstream stay those of the release
 | Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.5: the bank engine 184.1 and 176.1 MHz, the calibration lane 194.9 and 194.3 MHz, the sorter 177.1 and 178.2 MHz, the sums 168.5 and 163.7 MHz and the column feed 182.9 and 172.1 MHz against 160; the others are unchanged since their runs, among them the register block 194.9 and 195.2 MHz, the SDRAM recorder 202.1 and 197.7 MHz and the record builder 187.1 and 168.5 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026, 031 and 032 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
 | Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025 and 033 |
-| CI from a clean clone with an empty HOME | every stage passed at @DOC_COMMIT@ in @CI_MINUTES@ @CI_BESIDE@, and at `436e24a` in 7 minutes | run 033 |
+| CI from a clean clone with an empty HOME | every stage passed at `53f46e3` in 8 minutes beside a rebuild, and at `436e24a` in 7 minutes | run 033 |
 | Design review findings covered | DR-1 to DR-8, LR-1 to LR-34, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
@@ -162,7 +163,7 @@ known weakness and every part not yet built.
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
-| CI is close to 20 minutes | The aim is 20 minutes. CI took @CI_MINUTES_SHORT@ at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
+| CI is close to 20 minutes | The aim is 20 minutes. CI took 7 and 8 minutes at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |

@@ -155,8 +155,20 @@ The first four were timed at `ea8767a` and the column feed at `5b7370a`.
 No top-level run writes `ORBIT_LENGTH` while the core runs, and no run moves
 the read point back before column 0 of the event being read. These are in
 the known issues. CI with an empty HOME passed at `436e24a` in 7 minutes
-before the release run.
+beside testbench runs, before the release run.
 
 ## Rebuild and CI
 
-@REBUILD@
+`make bitstream COMMITTED_SEED=1 SEEDS=1` in a clean clone of `53f46e3`, the
+document commit after the release, whose build inputs equal those of
+`2d9dd68`, took 25 minutes beside a CI run and gave the release bitstream
+byte for byte:
+
+```
+usercode: release 1.5, tree digest 0x5e6f of HEAD 53f46e3b69c1, clean
+pack: USERCODE 0x01055e6f (from the build inputs in git)
+a43366d8c1528570736e352987dae4b6563fd9ff2d2ca5f4015463021a9fd64c  build/pnr/mht_top.bit
+```
+
+`.ci/run` with an empty HOME in a clean clone of `53f46e3` passed every stage
+in 8 minutes beside the rebuild.
