@@ -99,7 +99,7 @@ build input, so the USERCODE and the bitstream stay those of the release
 | Every crossing within its routed bound | 1,822 crossings on seed 1, none failing; the `bcr` route 0.05 ns against the budget's 2.0 ns; the output word 0.31 to 0.83 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns; every path between `spi_sck` and `clk_core` ends at a named handshake register | run 033, run 030 |
 | Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear; the check fails on its bad inputs in CI | run 033, run 030, `tests/flow/test_crossing_report.py` |
 | Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 20 scenario runs (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor, `ALIGN_DELAY` changes with the outputs off and on, restarts after a core reset, a relock and a power-up, playback from silent links, board reset, first ring records), 41 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 033 |
-| No record carries the jets of a dropped event | `ALIGN_DELAY` 10 to 48 and 48 to 12 written with the outputs on while events with jets decided before the write are read, also with the writes at the ends of their landing windows: the event being read is not sent, the next records are compared bit for bit, the first of them with every link zeroed; the engine, sorter and sums testbenches drop events broken in eleven ways | run 033 (`align_live`, 242 checks, `align_live_edge`, 240), `tb/unit/bank_engine`, `tb/unit/lanes` |
+| No record carries the jets of a dropped event | `ALIGN_DELAY` 10 to 48 and 48 to 12 written with the outputs on while events with jets decided before the write are read, also with the writes at the ends of their landing windows: the event being read is not sent, the next records are compared bit for bit, the first of them with every link zeroed; the engine, sorter and sums testbenches drop events broken by skipped, repeated and missing columns, a column 0 and a low valid | run 033 (`align_live`, 242 checks, `align_live_edge`, 240), `tb/unit/bank_engine`, `tb/unit/lanes` |
 | Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets released 40, 100 and 500 BC into the orbit, relocks that end 980 and 0 BC into it and power-ups released 0 and 20 BC into it, with locked links | run 033 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
 | Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost | run 033 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
 | Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 033 |
