@@ -194,18 +194,30 @@ entry is accepted when it is good and its ``(b + c) mod ORBIT_LENGTH`` equals
 the delay, or its receiver was in reset) or stale, and it zeroes the link as a
 bad column does. A link that lands outside the alignment window is therefore
 flagged and is never absorbed by moving the schedule. The core's column index
-follows the first accepted entry after it starts running and then counts modulo
-64. An accepted entry whose ``c`` differs from the core's index counts as bad.
+follows the first accepted entry of the current orbit after it starts running
+and then counts modulo 64. An entry of the current orbit is one read at BCN
+``ALIGN_DELAY`` or later, where the read point does not wrap. In the first
+``ALIGN_DELAY`` BCs of an orbit the read point names counts of the previous
+orbit. Before the first BCR, or after an ``ORBIT_LENGTH`` change, that orbit
+may have been counted on another phase or length, and an entry left there can
+pass the bunch check although it was sent at another time. Such an entry is
+accepted while the core has no index, but it cannot set the index. An accepted
+entry whose ``c`` differs from the core's index counts as bad.
+
 A change of ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` moves the read point, so the
-core then follows the first accepted entry again, and the event whose columns
-are being read at the change is not sent. The engines drop that event at the
-first column that does not follow its last one, and the sorter and the sums
-discard the jets that they had found in it, so no later record carries them.
-An event whose column 0 is read before the core has taken the index again is
-not sent either, and the first event read whole after the change has every
-link zeroed. Only an entry read on the count that the core runs at the time
-of the check can set the index or be accepted, so the reads in flight when the
-core starts or when the schedule changes are taken as missing.
+core then follows the first accepted entry of the current orbit again, and the
+event whose columns are being read at the change is not sent. The engines drop
+that event at the first column that does not follow its last one, and the
+sorter and the sums discard the jets that they had found in it, so no later
+record carries them. An event whose column 0 is read before the core has taken
+the index again is not sent either, and the first event read whole after the
+change has every link zeroed. A change that moves the read point back before
+column 0 of the event being read makes the core read that event again. If the
+core has taken the index again by the read of that column 0, the event is read
+whole and sent with every link zeroed. Only an entry read on the count that the
+core runs at the time of the check can set the index or be accepted, so the
+reads in flight when the core starts or when the schedule changes are taken as
+missing.
 
 ``ALIGN_DELAY`` must cover the cable delay of the latest link and the 7 BC
 from the first bit of a column at the pins to the end of its write into the

@@ -84,6 +84,9 @@ module column_feed
   logic        count_current;
   logic        check_current;
   logic        entry_current;
+  logic        count_in_orbit;
+  logic        check_in_orbit;
+  logic        entry_trains;
 
   assign schedule_change = schedule_seen != {orbit_local, align_delay};
   assign schedule_flush_now = !running || schedule_change;
@@ -96,6 +99,7 @@ module column_feed
       count_current      <= 1'b0;
       check_current      <= 1'b0;
       entry_current      <= 1'b0;
+      entry_trains       <= 1'b0;
     end else begin
       if (pass == 2'd0)
         next_current <= 1'b1;
@@ -105,8 +109,23 @@ module column_feed
         count_current <= difference_current;
         check_current <= count_current;
       end
-      if (pass == 2'd0)
+      if (pass == 2'd0) begin
         entry_current <= check_current;
+        entry_trains <= check_current && check_in_orbit;
+      end
+    end
+  end
+
+  // mark the reads of the current orbit
+  // In the first ALIGN_DELAY BCs of an orbit the read point names counts of the previous
+  // orbit. After an ORBIT_LENGTH change, or before the first BCR, that orbit was counted on
+  // another length or phase, and an entry left there can pass the bunch check on the new count
+  // although it was sent at another time. Such a read may count as good, but only a read whose
+  // send count did not wrap, one of the current orbit, may set the column index.
+  always_ff @(posedge clk_core) begin
+    if (pass == 2'd2) begin
+      count_in_orbit <= !send_difference[12];
+      check_in_orbit <= count_in_orbit;
     end
   end
 
@@ -201,9 +220,10 @@ module column_feed
   end
 
   // follow the link column index
-  // Before the first accepted entry the core has no column index, so that entry sets it and
-  // every accepted entry of the same BC counts as good. The candidates already hold the core's
-  // own index once it is trained, so only the accept decisions are left for pass 1.
+  // Before the first accepted entry of the current orbit the core has no column index, so that
+  // entry sets it and every accepted entry of the same BC counts as good. The candidates already
+  // hold the core's own index once it is trained, so only the accept decisions are left for
+  // pass 1.
   logic [5:0] column_now;
   logic [5:0] column_now_next;
   logic [7:0] column_now_marks;
@@ -224,7 +244,7 @@ module column_feed
                             : {column_counter_marks, column_counter_next, column_counter};
     pick_high = accepted[2] ? {adopt_column_marks[2], adopt_column_next[2], adopt_column[2]} : pick_last;
     {column_now_marks, column_now_next, column_now} = pick_low_found ? pick_low : pick_high;
-    first_found = |accepted && entry_current;
+    first_found = |accepted && entry_trains;
     column_ok = accepted & column_agrees & {4{entry_current}};
   end
 

@@ -32,7 +32,7 @@ package mht_pkg;
 
   // release number, changed only at a release
   localparam logic [7:0] RELEASE_MAJOR = 8'd1;
-  localparam logic [7:0] RELEASE_MINOR = 8'd5;
+  localparam logic [7:0] RELEASE_MINOR = 8'd6;
 
   // defaults
   localparam logic [11:0] DEFAULT_ORBIT_LENGTH = 12'd3564;

@@ -48,7 +48,7 @@ module tb_top;
   localparam logic [23:0] INPUT_SPY          = 24'h020000;
   localparam logic [23:0] OUTPUT_SPY         = 24'h030000;
   localparam logic [31:0] BOARD_ID           = 32'h544D4801;
-  localparam logic [31:0] RELEASE_VERSION    = 32'h00000105;
+  localparam logic [31:0] RELEASE_VERSION    = 32'h00000106;
 
   // CONTROL bits
   localparam logic [31:0] PLAYBACK_BIT  = 32'h01;

@@ -241,7 +241,7 @@ def test_readback_fails_on_a_bad_boot_env(packed, tmp_path):
 def test_clean_tree_gives_release_and_digest(repo):
     code = code_of(usercode(repo))
     assert code >> 31 == 0
-    assert code >> 16 == 0x0105
+    assert code >> 16 == 0x0106
     assert code & 0xFFFF == contract_digest(repo)
 
 

@@ -502,7 +502,7 @@ module tb_control_access;
       spi_read(24'(address), data, status);
       expect_status(status, STATUS_OK, $sformatf("%s: read 0x%06x", condition, address));
     end
-    expect_read(24'h000004, 32'h00000105, {condition, ": VERSION"});
+    expect_read(24'h000004, 32'h00000106, {condition, ": VERSION"});
     spi_read(24'h000001, data, status);
     expect_status(status, STATUS_OK, {condition, ": STATUS after OK local reads"});
     check_equal({24'd0, data[15:8]}, {24'd0, last}, {condition, ": last core status after OK local reads"});
@@ -536,7 +536,7 @@ module tb_control_access;
     // Nothing changed and nothing crossed
     expect_read(24'h000002, reset_before, {condition, ": RESET_CONTROL after the refused writes"});
     check({hold_capture_reset, hold_tx_reset, hold_core_reset} == holds, {condition, ": reset holds unchanged"});
-    expect_read(24'h000004, 32'h00000105, {condition, ": VERSION after the refused writes"});
+    expect_read(24'h000004, 32'h00000106, {condition, ": VERSION after the refused writes"});
     check(core_starts == starts && launches == launched, {condition, ": no local access reaches the core"});
 
     // Addresses from 0x000010 on still go to the core, the top bits included
