@@ -171,7 +171,7 @@ known weakness and every part not yet built.
 | The BCR pad path carries no buffer delay | The routed figure of the `bcr` route is the SDF's delay from the pad cell to the IDDRX1F in its I/O cell. The input buffer delay is inside the budget's assumed 0.5 to 1.5 ns for the board and buffer (`doc/timing_budget.rst`). |
 | Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the changes made with the outputs on, the last change of `align_change` and the four writes of `align_live` and `align_live_edge`. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
 | Live writes are classed by measured bounds | `align_live` and `align_live_edge` class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin (`tb/top/README.md`). A write landing outside these bounds fails the run. |
-| A read point moved back before the event's column 0 is not simulated | A write that moves the read point back by more than the columns already read of the event makes the core read that event again from its column 0. By a reading of the RTL, not by a run, the event is then sent with every link zeroed as the first event read whole after the change, which the row on `ALIGN_DELAY` writes in `doc/interface.rst` does not say. `align_live` keeps the new read point inside the event. |
+| A read point moved back before the event's column 0 is not simulated | No top-level run moves the read point back before column 0 of the event being read, so the re-read of that event and its record with every link zeroed (`doc/spec.rst`, Alignment) are not simulated. `align_live` keeps the new read point inside the event. |
 | A broken pass sequence gives no drop close | An engine flushes its decisions without a close when the pass sequence breaks, so the jets already sent of an open event would stay in the sorter and the sums. The sequence breaks only at a BCR edge outside pass 2, which by the clocking reaches the core only at the first BCR after a reset, before the core runs. The column feed's simulation assertion fails on a BCR edge in pass 1 while the core runs, and no run reaches one. |
 | A live `ORBIT_LENGTH` write is not simulated | The engines drop an event at any column that does not follow it, which `tb/unit/bank_engine` checks, but no top-level run writes `ORBIT_LENGTH` while the core runs. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
