@@ -2601,24 +2601,41 @@ module tb_top;
   endtask
 
   // Restarts
-  // Class the records around a restart at a BCR. Records cut by the disturbance are optional and
-  // records of events read before the BCR must not arrive. Events read after the BCR up to ready_bc
-  // can still find links that are not locked. The first event read after that may flag any link,
-  // and every later event must match exactly. A bcr_bc of -1 stands for a BCR not yet known.
+  // The reads of BCN 0 and 1 after the BCR that starts the core are taken as in flight
+  localparam int START_FLIGHT_BCS = 2;
+
+  // First BC in which the core can take the column index after a start. The read must follow the
+  // reads in flight and the BC in which the links were seen locked, and it must lie at BCN
+  // ALIGN_DELAY or later, because the earlier reads of an orbit name counts of the orbit before.
+  function automatic longint index_read_bc(input longint bcr_bc, input longint ready_bc);
+    longint first, count;
+    first = bcr_bc + 1 + START_FLIGHT_BCS;
+    if (ready_bc + 2 > first)
+      first = ready_bc + 2;
+    count = (first - bcr_bc - 1) % orbit;
+    return count < align_delay ? first + align_delay - count : first;
+  endfunction
+
+  // Class the records around a restart at a BCR. Records cut by the disturbance are optional, and
+  // records of events whose column 0 is read before the core can take the index must not arrive.
+  // While the links may still be locking, up to ready_bc, the index can be taken at any read, so
+  // events read whole after the reads in flight are optional there. The first event whose column 0
+  // is read once the index can be taken may flag any link, and every later event must match
+  // exactly. A bcr_bc of -1 stands for a BCR not yet known.
   task automatic classify_restart(input longint disturb_bc, input longint bcr_bc, input longint ready_bc);
-    longint read_bc;
+    longint column0_bc, index_bc;
+    index_bc = bcr_bc >= 0 ? index_read_bc(bcr_bc, ready_bc) : -1;
     for (int i = 0; i < event_count; i++) begin
       if (record_done_before(i, disturb_bc))
         continue;
-      read_bc = exp_start[i] + align_delay;
-      if (bcr_bc >= 0 && read_bc > ready_bc + 64)
+      column0_bc = exp_start[i] + align_delay + 1;
+      if (bcr_bc >= 0 && column0_bc >= index_bc + 64)
         set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
-      else if (bcr_bc >= 0 && read_bc > ready_bc)
+      else if (bcr_bc >= 0 && column0_bc >= index_bc)
         set_class(i, LOOSE, 1'b1, 4'hF, 4'h0);
-      else if (bcr_bc >= 0 && read_bc > bcr_bc + 1)
+      else if (bcr_bc >= 0 && ready_bc > bcr_bc + 1 && column0_bc >= bcr_bc + 1 + START_FLIGHT_BCS)
         set_class(i, LOOSE, 1'b0, 4'hF, 4'h0);
-      else if ((bcr_bc >= 0 && read_bc >= bcr_bc - 1) ||
-               (exp_start[i] + latency + 6 >= disturb_bc - 2 && exp_start[i] + latency - 1 <= disturb_bc + 2))
+      else if (exp_start[i] + latency + 6 >= disturb_bc - 2 && exp_start[i] + latency - 1 <= disturb_bc + 2)
         set_class(i, OPTIONAL, 1'b0, 4'h0, 4'h0);
       else
         set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);

@@ -86,7 +86,7 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change (see Landing and reads in flight) |
 | `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that the first lands in column 63 and the second lets the new point reach column 0 of the next event within the reads in flight | The same, except that the next event after the second write may send no record, and then the event after it must equal its zeroed copy |
-| `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record until the BCR, exact records from the second event after it, every link locked and none zeroed and `status_led` bit 1 lit three events after it |
+| `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record of an event whose column 0 is read before BCN `ALIGN_DELAY` after the BCR, the next event sent with any link flagged, exact records after it, every link locked and none zeroed and `status_led` bit 1 lit three events after the BCR |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
 | `playback_silent` | Every line of every link held at 0 from power-up, three events loaded into `PLAYBACK`, then `CONTROL` 0x13 (see Playback from silent links) | One record per event from the first column 0 after the write, each equal to the model's record of its played event but for the bunch and event numbers and the CRC-16, bunch numbers from the record times, event numbers counting up, good CRC-16, `RECORD_COUNT` |
@@ -106,7 +106,7 @@ checked in the same way.
 
 Every scenario configures the board in the same way. After the PLL locks, the
 testbench reads `ID` and `VERSION`, which must read 0x544D4801 and
-0x00000105. After a core access that answers OK, it reads the unused local
+0x00000106. After a core access that answers OK, it reads the unused local
 address 0x00000F (BAD_ADDRESS with data 0), writes `VERSION` (BAD_ADDRESS) and
 reads `STATUS`, whose last core status must still read OK, because local
 accesses leave it alone. The expected `VERSION` is typed into `tb_top.sv` and
@@ -438,12 +438,41 @@ In the last case the new point first reads column 0 of event 17, in BC
 ## Restarts
 
 After a core reset, a relock or a board reset the core runs again from the
-next BCR, and its column index follows the first entry that it accepts after
-that (the specification's Alignment section). Records of events read before
-the BCR must not arrive. The first event read whole after the BCR may flag
-any link, and every later record must match the model at the latency of the
-specification's Latency section. Three events after the BCR, `RUN_STATUS`
-must show the core running with every link locked and none zeroed.
+next BCR. Its column index follows the first accepted entry of the current
+orbit, which is an entry read at BCN `ALIGN_DELAY` or later (the
+specification's Alignment section). The reads of the first `ALIGN_DELAY` BCs
+after the BCR name counts of the orbit before, and they cannot set the index.
+The testbench therefore classes each record by the BC in which the core reads
+column 0 of its event:
+
+| Column 0 of the event | Record |
+|---|---|
+| Read before the BCR | Must not arrive, unless the disturbance itself cuts the record, which is then optional |
+| Read before the core can take the index | Must not arrive |
+| Read while a link can still be locking, after the reads in flight and before the core can take the index | Optional, any link may be flagged (`board_reset` only) |
+| The first event read once the core can take the index | Must arrive, any link may be flagged |
+| Every later event | Exact at `63 + ALIGN_DELAY + 22` BC |
+
+The core can take the index from the first read at BCN `ALIGN_DELAY` or later
+that follows the reads in flight at the start and, after a board reset, the
+`RUN_STATUS` answer that shows every link locked again. The specification takes the reads in flight as missing
+but gives no number for them. The testbench takes the reads of BCN 0 and 1
+(`START_FLIGHT_BCS`), and the classes do not depend on that figure while it
+stays below 7 BC, the smallest `ALIGN_DELAY`. In `restart_core`,
+`restart_relock` and `restart_power` every link is locked at the BCR, so the
+index is taken at BCN `ALIGN_DELAY`. `board_reset` takes the first read at BCN
+`ALIGN_DELAY` or later after `RUN_STATUS` has shown every link locked again.
+
+At `ORBIT_LENGTH` 1000 the events move by 40 BC against the orbit from one
+orbit to the next, so a restart can put column 0 of an event into the first
+`ALIGN_DELAY` BCs after its BCR. The third restart of `restart_core`, the
+restart of both `restart_relock` runs and the second power-up of
+`restart_power` do so. The event of bunch 996, whose column 0 is read at BCN
+6, sends no record, and the event of bunch 60 is the first one read whole. The
+RTL sends it with every link zeroed, and the events after it match.
+
+Three events after the BCR, `RUN_STATUS` must show the core running with
+every link locked and none zeroed.
 
 Which entries are in flight when the core starts depends on the orbit phase
 at which it leaves reset, so each restart is placed a given number of BCs
