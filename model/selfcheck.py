@@ -142,10 +142,15 @@ def check_stimulus(case, lines, check):
     if not check.expect(len(lines) == EVENT_BCS * total, f"stimulus has {len(lines)} BCs, not {EVENT_BCS * total}"):
         return []
 
-    # Check send counts run on without a gap
-    first = lines[0][0]
+    # Check send counts run on without a gap, wrapping at the orbit length in force
+    change = case["orbit_change"] or {}
+    wanted, length = lines[0][0], orbit
     for i, (count, _) in enumerate(lines):
-        check.expect(count == (first + i) % orbit, f"BC {i}: send count {count}, not {(first + i) % orbit}")
+        if i == change.get("bc"):
+            check.expect(wanted == 0, f"BC {i}: the orbit of {change['length']} BC starts at send count {wanted}")
+            length = change["length"]
+        check.expect(count == wanted, f"BC {i}: send count {count}, not {wanted}")
+        wanted = (wanted + 1) % length
 
     parity_wanted, crc_wanted = expected_failures(case["errors"], warm_up)
     parity_seen, crc_seen = set(), set()

@@ -17,6 +17,21 @@ def send_count(bunch, column, orbit_length):
     return (bunch + column) % orbit_length
 
 
+def source_counts(first_count, bcs, orbit_length, change_bc=None, new_length=None):
+    # The machine's count wraps at its orbit length, which becomes new_length at the orbit start
+    # in stimulus BC change_bc
+    counts = []
+    count, length = first_count % orbit_length, orbit_length
+    for bc in range(bcs):
+        if bc == change_bc:
+            if count != 0:
+                raise ValueError(f"stimulus BC {bc} has source count {count}, not an orbit start")
+            length = new_length
+        counts.append(count)
+        count = (count + 1) % length
+    return counts
+
+
 def link_outage(event, block):
     # A failure clears lock and the receiver restarts at the frame step (64 BCs), which
     # ends inside event + 1 for blocks 2 to 13. The clean event from a start-of-event block

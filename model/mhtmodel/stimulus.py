@@ -34,6 +34,7 @@ DEFAULT_SETTINGS = dict(
     tail=2,
     calibration="default",
     playback=False,
+    orbit_change=None,
 )
 DONT_CARE_INDEX = -1
 DONT_CARE_RECORD = "x" * 108
@@ -51,6 +52,8 @@ REGISTERS = {
 # case takes the SPI first for its playback start and read-back.
 WRITE_SPACING = 3
 PLAYBACK_FIRST_WRITE = 6
+ORBIT_LENGTH_BITS = 12
+ALIGN_DELAY_MIN = 7
 HAND_FIELDS = ("ht_code", "mht_code", "phi_code", "central_ht_code", "central_mht_code", "central_phi_code")
 
 # Where an injected error flips a bit: (column in block, line, word)
@@ -129,6 +132,34 @@ def normalise_writes(writes, event_count, playback=False):
     return normalised
 
 
+def normalise_orbit_change(change, settings, event_count):
+    # Place the new orbit length at an orbit start of the old one, inside the case events
+    if change is None:
+        return None
+    if not isinstance(change, dict) or set(change) != {"event", "column", "length"}:
+        raise ValueError(f"orbit_change {change!r} needs exactly event, column and length")
+    event, column, length = change["event"], change["column"], change["length"]
+    for name, value in change.items():
+        if isinstance(value, bool) or not isinstance(value, int):
+            raise ValueError(f"orbit_change {name} {value!r} is not an integer")
+    if not 0 <= event < event_count:
+        raise ValueError(f"orbit_change names event {event}, outside case events 0 to {event_count - 1}")
+    if not 0 <= column < COLUMNS:
+        raise ValueError(f"orbit_change names column {column}, outside 0 to {COLUMNS - 1}")
+    orbit = settings["orbit_length"]
+    if not 0 < length < (1 << ORBIT_LENGTH_BITS) or length == orbit:
+        raise ValueError(f"orbit_change length {length} must differ from {orbit} and fit the"
+                         f" {ORBIT_LENGTH_BITS} bits of ORBIT_LENGTH")
+    if 0 < length % 128 < ALIGN_DELAY_MIN:
+        raise ValueError(f"orbit_change length {length} leaves {length % 128} BC modulo 128, below every ALIGN_DELAY")
+    count = (settings["first_bunch"] + column) % orbit + EVENT_BCS * event
+    if count % orbit != 0:
+        raise ValueError(f"orbit_change at column {column} of event {event} falls on source count {count % orbit},"
+                         f" not at an orbit start of {orbit} BC")
+    bc = EVENT_BCS * (settings["warm_up"] + event) + column
+    return dict(event=event, column=column, length=length, bc=bc)
+
+
 def event_values(settings, writes, event_count):
     # Give every case event the register values in force when its column 0 enters
     current = {REGISTERS[register][0]: settings[REGISTERS[register][0]] for register in REGISTERS}
@@ -175,8 +206,11 @@ def load_case(path):
     grids = [event_grid(spec) for spec in case["events"]]
     errors = [normalise_error(error, len(grids)) for error in case.get("link_errors", [])]
     writes = normalise_writes(case.get("writes", []), len(grids), settings["playback"])
+    orbit_change = normalise_orbit_change(settings["orbit_change"], settings, len(grids))
     if settings["playback"] and errors:
         raise ValueError(f"{path}: link errors in a playback case are not modelled")
+    if settings["playback"] and orbit_change:
+        raise ValueError(f"{path}: an orbit change in a playback case is not modelled")
     if settings["playback"] and len(grids) > PLAYBACK_EVENTS:
         raise ValueError(f"{path}: a playback case holds at most {PLAYBACK_EVENTS} events")
     return dict(
@@ -191,6 +225,7 @@ def load_case(path):
         errors=errors,
         writes=writes,
         values=event_values(settings, writes, len(grids)),
+        orbit_change=orbit_change,
     )
 
 
@@ -203,6 +238,16 @@ def corrupt_bcs(bcs, errors):
     return bcs
 
 
+def run_counts(case):
+    # Give the source count of every stimulus BC, following an orbit change
+    settings = case["settings"]
+    orbit = settings["orbit_length"]
+    total = settings["warm_up"] + len(case["grids"]) + settings["tail"]
+    first = (settings["first_bunch"] - EVENT_BCS * settings["warm_up"]) % orbit
+    change = case["orbit_change"] or {}
+    return board.source_counts(first, EVENT_BCS * total, orbit, change.get("bc"), change.get("length"))
+
+
 def build_run(case):
     settings = case["settings"]
     orbit = settings["orbit_length"]
@@ -212,6 +257,10 @@ def build_run(case):
     first_bunch = (settings["first_bunch"] - EVENT_BCS * warm_up) % orbit
     first_event = (settings["first_event"] - warm_up) % EVENT_NUMBER_MODULUS
     sequence = board.event_sequence(first_bunch, first_event, total, orbit)
+
+    # Take each bunch number from the source count at column 0, which an orbit change moves
+    counts = run_counts(case)
+    sequence = [(counts[EVENT_BCS * i], number) for i, (_, number) in enumerate(sequence)]
     states = board.link_states(case["errors"], count)
     empty = [[0] * COLUMNS for _ in range(ROWS)]
 
@@ -280,11 +329,11 @@ def check_record_by_hand(value, hand, index):
         raise ValueError(f"event {index}: the model's record differs from the hand values: " + ", ".join(differ))
 
 
-def stimulus_lines(events, orbit):
-    for event in events:
+def stimulus_lines(events, counts):
+    for i, event in enumerate(events):
         for c in range(COLUMNS):
             words = [event["links"][n][c][w] for n in range(LINKS) for w in range(4)]
-            yield f"{board.send_count(event['bunch'], c, orbit)} " + " ".join(f"{word:07x}" for word in words)
+            yield f"{counts[EVENT_BCS * i + c]} " + " ".join(f"{word:07x}" for word in words)
 
 
 def expected_lines(events):
@@ -360,7 +409,10 @@ def settings_lines(case, events):
         f"central_threshold {settings['central_threshold']}",
         f"playback {int(bool(settings['playback']))}",
         f"calibration {calibration}",
-    ] + [
+    ] + ([
+        f"orbit_change_bc {case['orbit_change']['bc']}",
+        f"orbit_change_length {case['orbit_change']['length']}",
+    ] if case["orbit_change"] else []) + [
         f"write {write['event']} {REGISTERS[write['register']][1]:06X} {write['value']}" for write in case["writes"]
     ]
 
@@ -380,6 +432,10 @@ def run_case(case_json_path, out_dir, progress=print):
         f"{case['name']}: {len(case['grids'])} events after {settings['warm_up']} warm-up,"
         f" {settings['tail']} tail, {len(case['errors'])} link errors, {len(case['writes'])} register writes"
     )
+    if case["orbit_change"]:
+        change = case["orbit_change"]
+        progress(f"  orbit of {change['length']} BC from column {change['column']} of event {change['event']}"
+                 f" (stimulus BC {change['bc']}) on, {settings['orbit_length']} BC before")
 
     events = build_run(case)
     for event in events:
@@ -392,7 +448,7 @@ def run_case(case_json_path, out_dir, progress=print):
             )
 
     # Write the output files
-    write_lines(out / "stimulus.hex", stimulus_lines(events, settings["orbit_length"]))
+    write_lines(out / "stimulus.hex", stimulus_lines(events, run_counts(case)))
     write_lines(out / "expected.hex", expected_lines(events))
     notes = {i: note for i, note in enumerate(case["notes"])}
     records = [f"case {case['name']}: {case['description']}", ""]

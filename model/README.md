@@ -42,7 +42,7 @@ The command prints one line per event and writes these files:
 | `stimulus.hex` | One line per BC: the send count in decimal, then sixteen 25-bit words as 7 hex digits (link 0 words 0 to 3, then links 1 to 3), data line `i` in bit `i`, frame line in bit 24 |
 | `expected.hex` | One line per event: bunch number, event index in the case (both decimal) and the record as 108 hex digits, record bit 0 in the last digit |
 | `records.txt` | Each record decoded, with the model's HT, MHx, MHy, MHT and raw jet sums, for debugging a mismatch |
-| `settings.txt` | `name value` lines: thresholds, central band, orbit length, warm-up, tail, BC count, first send count, playback, calibration, then one `write K ADDRESS VALUE` line per register write |
+| `settings.txt` | `name value` lines: thresholds, central band, orbit length, warm-up, tail, BC count, first send count, playback, calibration, the orbit change when the case has one, then one `write K ADDRESS VALUE` line per register write |
 | `calibration.hex` | The case's table in the format of `rtl/mem/calibration_default.hex` (non-default tables only) |
 | `playback.hex` | `address data` pairs in hex for the `PLAYBACK` writes (playback cases only) |
 
@@ -56,7 +56,8 @@ care, present or not. Every other record must match exactly.
 Events follow each other every 64 BCs. Case event 0 has the bunch number
 `first_bunch` and the event number `first_event`, and the warm-up events count
 back from them, so the first line's send count is `first_bunch - 64 warm_up`
-modulo the orbit length. Issue a BCR whenever the send count returns to 0.
+modulo the orbit length. Issue a BCR whenever the send count returns to 0,
+which after an orbit change happens at the new length.
 
 ## Case files
 
@@ -76,6 +77,7 @@ A case is a JSON object with `name`, `description`, `covers`, `settings`,
 | `warm_up`, `tail` | 12, 2 | Empty events before and after the case |
 | `calibration` | `"default"` | Or a list of 256 `[c0, c1, c2]` |
 | `playback` | false | Run the case events from the playback memories |
+| `orbit_change` | none | `{"event": E, "column": C, "length": L}`: the machine's orbit becomes `L` BC long at column `C` of case event `E` |
 
 The settings hold the register values at the start of the case. A write
 `{"event": K, "register": R, "value": V}` changes `HT_THRESHOLD`,
@@ -97,6 +99,20 @@ playback start and its read-back take the SPI first, so the first write must
 be at event 6 or later. The stimulus writer and the self-check
 refuse a case that breaks these rules, and
 `tests/cases/model/writes_too_close.json` is kept as one that must fail.
+
+An orbit change models a machine that shortens or lengthens its orbit. Column
+`C` of case event `E` must carry source count 0 of an orbit at the old length,
+and from there the sources count 0 to `L - 1`. Events still follow each other
+with no gap, and each event's bunch number is the source count at its column
+0, so the event that straddles the change keeps its bunch number of the old
+orbit. `L` must differ from `orbit_length`, fit the 12 bits of
+`ORBIT_LENGTH` and leave 0 or at least 7 BC modulo 128 (7 is the smallest
+`ALIGN_DELAY`). The stimulus writer refuses any other change, and
+`tests/cases/model/orbit_change_off_start.json` is kept as a case that must
+fail. `settings.txt` then holds `orbit_change_bc`, the stimulus BC (counted
+from the first line of `stimulus.hex`) of the new orbit's count 0, and
+`orbit_change_length`. The register `ORBIT_LENGTH` keeps `orbit_length`,
+because the testbench writes the new length itself.
 
 A `hand` object gives the record's `ht_code`, `mht_code`, `phi_code`,
 `central_ht_code`, `central_mht_code` and `central_phi_code` as worked out by
