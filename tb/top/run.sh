@@ -9,8 +9,9 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --case NAME        case from tests/cases (repeat for several, or --all-cases)
   --all-cases        every case in tests/cases, scenario "case"
   --scenario NAME    case, reset_core, reset_tx, reset_capture, relock, tx_phase, bcr_error,
-                     sdram_bringup, arrival, align_change, align_live, align_live_edge, restart_core,
-                     restart_relock, restart_power, playback_silent, board_reset, ring_start, long
+                     sdram_bringup, arrival, align_change, align_live, align_live_edge, orbit_live,
+                     orbit_live_early, orbit_live_longer, restart_core, restart_relock, restart_power,
+                     playback_silent, board_reset, ring_start, long
   --suite            every case, then every scenario except long
   --first-bunch N    run a copy of the case with settings.first_bunch = N
   --warm-up N        run a copy of the case with N warm-up events (0 keeps the case's)
@@ -76,6 +77,11 @@ done
 # right after the first BCR, and the power-ups with the case's own 12 warm-up
 # events, because the links lock before the first BCR. align_live and
 # align_live_edge run the same copy of random with its events repeated twice.
+# orbit_live and orbit_live_early run random at ORBIT_LENGTH 1000 from
+# first_bunch 567, so that case event 6 has bunch 951 and the machine's orbit
+# of 960 starts at its column 49. orbit_live_longer runs random at
+# ORBIT_LENGTH 960 from first_bunch 15, so that case event 14 has bunch 911
+# and the orbit of 1000 starts at its column 49.
 # playback_silent plays smoke events 2 to 4, whose playback memory takes 20
 # SPI writes, and ring_start moves smoke to first_bunch 2872 so that the links
 # start with the first BCR and records are sent before the SDRAM is ready.
@@ -98,6 +104,12 @@ scenario_run() {
     align_live|align_live_edge)
       echo "${cases[0]:-random} $1 ${first_bunch:-84} ${warm_up:-95} ${repeat:-2} orbit_length=1000"
       return ;;
+    orbit_live|orbit_live_early)
+      echo "${cases[0]:-random} $1 ${first_bunch:-567} ${warm_up:-95} ${repeat:-2} orbit_length=1000,orbit_change=6:49:960"
+      return ;;
+    orbit_live_longer)
+      echo "${cases[0]:-random} $1 ${first_bunch:-15} ${warm_up:-95} ${repeat:-2} orbit_length=960,orbit_change=14:49:1000"
+      return ;;
     playback_silent)
       echo "${cases[0]:-smoke} $1 ${first_bunch:--} ${warm_up:-0} ${repeat:-1} playback=1,events=2:5"
       return ;;
@@ -118,8 +130,8 @@ runs=()
 if [ "${suite:-0}" = 1 ]; then
   for f in tests/cases/*.json; do runs+=("$(basename "$f" .json) case - ${warm_up:-100} 1"); done
   for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival \
-           align_change align_live align_live_edge restart_core restart_relock restart_power playback_silent board_reset \
-           ring_start; do
+           align_change align_live align_live_edge orbit_live orbit_live_early orbit_live_longer restart_core \
+           restart_relock restart_power playback_silent board_reset ring_start; do
     while read -r line; do runs+=("$line"); done < <(scenario_run "$s")
   done
 elif [ "$simulator" = icarus ]; then
@@ -295,8 +307,9 @@ fi
 flock -u 9
 
 # Write the model's files for one run and print their directory. The changes
-# are comma-separated settings (key=value), and events=A:B keeps case events
-# A to B - 1.
+# are comma-separated settings (key=value), events=A:B keeps case events
+# A to B - 1, and orbit_change=E:C:L starts an orbit of L BC at column C of
+# case event E.
 prepare_case() {
   local name=$1 bunch=$2 warm_up=$3 repeat=$4 changes=${5:--} json=tests/cases/$1.json dir variant=$1
   exec 8> "$out/cases.lock"
@@ -318,7 +331,7 @@ prepare_case() {
   dir=$out/cases/$variant
   mkdir -p "$dir"
   if [ "$variant" != "$name" ]; then
-    python3 - "$json" "$dir/case.json" "$bunch" "$warm_up" "$variant" "$repeat" "$changes" <<'EOF'
+    python3 - "$json" "$dir/case.json" "$bunch" "$warm_up" "$variant" "$repeat" "$changes" <<'EOF' || { echo "run.sh: cannot write the case copy $dir/case.json" >&2; return 1; }
 import json, sys
 case = json.load(open(sys.argv[1]))
 settings = case.setdefault("settings", {})
@@ -334,6 +347,9 @@ for change in sys.argv[7].split(",") if sys.argv[7] != "-" else []:
         case["events"] = case["events"][int(first):int(last)]
     elif key in ("orbit_length", "playback"):
         settings[key] = int(value)
+    elif key == "orbit_change":
+        event, column, length = (int(part) for part in value.split(":"))
+        settings[key] = dict(event=event, column=column, length=length)
     else:
         sys.exit(f"run.sh: unknown case change {change}")
 case["events"] = case["events"] * int(sys.argv[6])
@@ -380,6 +396,8 @@ run_one() {
     sdram_bringup_3000) args+=(+scenario=sdram_bringup +board_delay_ps=3000 +default_capture=pass) ;;
     arrival) args+=(+scenario=arrival +align_delay=20) ;;
     align_live_edge) args+=(+scenario=align_live +back_column=61 +forward_column=24) ;;
+    orbit_live_early) args+=(+scenario=orbit_live +orbit_launch=-10) ;;
+    orbit_live_longer) args+=(+scenario=orbit_live +align_delay=48 +orbit_launch=0) ;;
     playback_silent) args+=(+scenario=playback_silent +playback_sparse) ;;
     restart_core) args+=(+scenario=restart_core +restart_holds=168,1200,400 +restart_phases=40,100,500) ;;
     restart_relock_80) args+=(+scenario=restart_relock +restart_losses=80 +restart_phases=980) ;;

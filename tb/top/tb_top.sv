@@ -164,6 +164,10 @@ module tb_top;
   string align_write_ps = "13000,21000,5000";
   int    back_column = 44;
   int    forward_column = 10;
+  int    orbit_launch = 3;
+  int    orbit_write_ps = 13000;
+  int    orbit_change_bcs = -1;
+  int    orbit_change_length = 0;
   string restart_holds = "";
   string restart_losses = "";
   string restart_phases = "";
@@ -344,6 +348,8 @@ module tb_top;
   // Bunch clock and BCR
   longint abs_bc = -1;
   longint abs_zero = -1;
+  // BC of the BCR that starts the first orbit of orbit_change_length, -1 when the orbit keeps its length
+  longint orbit_change_at = -1;
   longint board_release_bc = -1;
   longint extra_bcr_at = -1;
   logic   bunch_enable = 1'b1;
@@ -360,6 +366,13 @@ module tb_top;
     return longint'($floor((time_ps - ORIGIN_PS) / BC_PS));
   endfunction
 
+  // Source count of a BC from source count 0 on, on an orbit that can change its length once
+  function automatic longint source_count(input longint bc);
+    if (orbit_change_at >= 0 && bc >= orbit_change_at)
+      return (bc - orbit_change_at) % orbit_change_length;
+    return ((bc - abs_zero) % orbit + orbit) % orbit;
+  endfunction
+
   // BCR is asserted in source BC 0, or in the BC before it with +bcr_advance=1
   function automatic logic bcr_due(input longint bc);
     longint source;
@@ -372,12 +385,16 @@ module tb_top;
       return 1'b0;
     if (source == abs_zero)
       return 1'b1;
-    return orbit_bcrs && (source - abs_zero) % orbit == 0;
+    return orbit_bcrs && source_count(source) == 0;
   endfunction
 
   // Return the first orbit BCR at or after a BC
   function automatic longint next_bcr(input longint bc);
     longint k;
+    if (orbit_change_at >= 0 && bc > orbit_change_at) begin
+      k = (bc - orbit_change_at + orbit_change_length - 1) / orbit_change_length;
+      return orbit_change_at + k * orbit_change_length;
+    end
     k = (bc - abs_zero + orbit - 1) / orbit;
     return abs_zero + k * orbit;
   endfunction
@@ -1251,6 +1268,10 @@ module tb_top;
         first_send_count = value.atoi();
       else if (key == "orbit_length")
         orbit = value.atoi();
+      else if (key == "orbit_change_bc")
+        orbit_change_bcs = value.atoi();
+      else if (key == "orbit_change_length")
+        orbit_change_length = value.atoi();
       else if (key == "seed_threshold")
         seed_threshold = value.atoi();
       else if (key == "ht_threshold")
@@ -1268,9 +1289,12 @@ module tb_top;
     end
     $fclose(file);
 
-    // Check the central settings and the events of the writes
+    // Check the central settings, the orbit change and the events of the writes
     if (central_band < 0 || central_threshold < 0)
       $fatal(1, "settings.txt gives no central_band or no central_threshold");
+    if ((orbit_change_bcs >= 0) != (orbit_change_length > 0))
+      $fatal(1, "settings.txt gives orbit_change_bc %0d and orbit_change_length %0d, expected both or neither",
+             orbit_change_bcs, orbit_change_length);
     for (int w = 0; w < write_count; w++)
       if (write_event[w] < 1 || write_event[w] >= case_events)
         $fatal(1, "settings.txt writes %s for case event %0d, outside events 1 to %0d",
@@ -1575,12 +1599,17 @@ module tb_top;
     // Place source count 0 so that the release of board_rst_n lies the given BCs into an orbit
     if (release_phase >= 0)
       abs_zero += ((board_release_bc - release_phase - abs_zero) % orbit + orbit) % orbit;
+    if (orbit_change_bcs >= 0)
+      orbit_change_at = abs_zero + first_send_count + orbit_change_bcs;
+    if (orbit_change_at >= 0 && source_count(orbit_change_at - 1) != orbit - 1)
+      $fatal(1, "settings.txt changes the orbit at stimulus BC %0d, which is not an orbit start of %0d BC",
+             orbit_change_bcs, orbit);
     for (int i = 0; i < event_count; i++) begin
       exp_start[i] = abs_zero + first_send_count + 64 * i;
       exp_latency[i] = latency;
-      if (exp_bunch[i] != (first_send_count + 64 * i) % orbit)
+      if (exp_bunch[i] != source_count(exp_start[i]))
         $fatal(1, "expected.hex line %0d has bunch %0d, the stimulus sends %0d", i + 1, exp_bunch[i],
-               (first_send_count + 64 * i) % orbit);
+               source_count(exp_start[i]));
     end
     links_start_ps = bc_time(abs_zero + first_send_count);
     drift_rate[0] = 200.0 / (real'(stimulus_bcs) * BC_PS / 1.0e6);
@@ -3152,6 +3181,177 @@ module tb_top;
     close_scoreboard();
   endtask
 
+  // ORBIT_LENGTH written with the outputs on when the machine changes its orbit length
+  // ORBIT_LENGTH takes effect one clk_core cycle after the write, one cycle after ALIGN_DELAY would
+  localparam real ORBIT_LAND_EXTRA_PS = BC_PS / 3.0;
+  localparam int  EARLY_LANDING_BCS = 20;
+
+  // Write the machine's new orbit length so that it lands in the first ALIGN_DELAY BCs of the first
+  // orbit at that length, or with a negative +orbit_launch in the last BCs of the orbit before it.
+  // The event being read at the landing is not sent, and neither is an event whose column 0 is read
+  // before the core can take the index again. The first event read whole after that is zeroed.
+  task automatic run_orbit_live();
+    logic [31:0] value;
+    logic early;
+    longint launch_bc, read_bc, landing_first, landing_last, index_bc, index_first, index_last, column0_bc;
+    longint first_lost, last_lost;
+    real launch_ps, cycle_ps;
+    int old_length, new_length, entry, lost_entry, zeroed, chain, settled, due, exact, errors_expected;
+    string outcome;
+
+    // Check the change against the case and the delay
+    if (orbit_change_at < 0)
+      $fatal(1, "orbit_live needs a case with an orbit change, and %s has none", case_name);
+    if (orbit_write_ps < 0 || orbit_write_ps >= BC_PS)
+      $fatal(1, "+orbit_write_ps: %0d ps is not inside a BC", orbit_write_ps);
+    old_length = orbit;
+    new_length = orbit_change_length;
+    if (new_length % 128 != 0 && new_length % 128 < align_delay)
+      $fatal(1, "ORBIT_LENGTH %0d leaves %0d BC modulo 128, below ALIGN_DELAY %0d", new_length, new_length % 128,
+             align_delay);
+    launch_bc = orbit_change_at + 1 + orbit_launch;
+    launch_ps = bc_time(launch_bc) + real'(orbit_write_ps);
+    early = bc_at(launch_ps + WRITE_LAND_LAST_PS + ORBIT_LAND_EXTRA_PS) <= orbit_change_at;
+    if (early && new_length >= old_length)
+      $fatal(1, "+orbit_launch %0d: a write before the orbit start needs a shorter orbit, not %0d to %0d", orbit_launch,
+             old_length, new_length);
+    errors_expected = early ? 1 : 0;
+    require_stimulus(orbit_change_at + 64 * 8, "orbit_live");
+    check_running_state(1'b1);
+
+    // Try every clk_core cycle in which the write can land. A landing in pass p of BC W loses the
+    // reads of BCs W to W + FLIGHT_MOST_BCS, and that of W - 1 when p is 0.
+    entry = -1;
+    landing_first = -1;
+    landing_last = -1;
+    index_first = -1;
+    index_last = -1;
+    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS + ORBIT_LAND_EXTRA_PS);
+         bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS + ORBIT_LAND_EXTRA_PS); bc++)
+      for (int step = 0; step < 3; step++) begin
+        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
+        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS + ORBIT_LAND_EXTRA_PS ||
+            cycle_ps > launch_ps + WRITE_LAND_LAST_PS + ORBIT_LAND_EXTRA_PS)
+          continue;
+
+        // Keep the landing in the first ALIGN_DELAY BCs of the new orbit, or in the last BCs of the
+        // old one at a count that the new length no longer holds, clear of the BCR
+        if (!early && (bc < orbit_change_at + 1 || bc > orbit_change_at + align_delay))
+          $fatal(1, "ORBIT_LENGTH %0d launched in BC %0d of the new orbit can land in pass %0d of BC %0d of the new orbit, outside its first %0d BCs",
+                 new_length, orbit_launch, step, bc - orbit_change_at - 1, align_delay);
+        if (early && (bc <= orbit_change_at - EARLY_LANDING_BCS || bc > orbit_change_at - 2 ||
+                      old_length - 1 - (orbit_change_at - bc) < new_length))
+          $fatal(1, "ORBIT_LENGTH %0d launched %0d BC before the new orbit can land in pass %0d of BCN %0d, outside BCN %0d to %0d of the last orbit of %0d BC",
+                 new_length, -orbit_launch, step, old_length - 1 - (orbit_change_at - bc),
+                 old_length - EARLY_LANDING_BCS, old_length - 3, old_length);
+        if (landing_first < 0)
+          landing_first = bc;
+        landing_last = bc;
+
+        // Every lost read must name the same event at the old point
+        first_lost = step == 0 ? bc - 1 : bc;
+        last_lost = bc + FLIGHT_MOST_BCS;
+        for (longint lost = first_lost; lost <= last_lost; lost++) begin
+          read_bc = lost - align_delay - 1 - exp_start[0];
+          lost_entry = read_bc < 0 ? -1 : int'(read_bc / 64);
+          if (entry < 0)
+            entry = lost_entry;
+          if (lost_entry != entry || entry < 0 || entry >= event_count || exp_index[entry] < 0)
+            $fatal(1, "ORBIT_LENGTH %0d: a landing in pass %0d of BC %0d loses a read outside one case event at the old point",
+                   new_length, step, bc);
+        end
+
+        // The index can be taken again after the reads in flight, from BCN ALIGN_DELAY of the new count on
+        index_bc = bc + FLIGHT_MOST_BCS + 1;
+        if (index_bc < orbit_change_at + 1 + align_delay)
+          index_bc = orbit_change_at + 1 + align_delay;
+        if (index_first < 0 || index_bc < index_first)
+          index_first = index_bc;
+        if (index_bc > index_last)
+          index_last = index_bc;
+      end
+    if (landing_first < 0)
+      $fatal(1, "ORBIT_LENGTH %0d: no clk_core cycle lies within the landing bounds", new_length);
+
+    // Records still on the wire at an off-schedule BCR are cut, which this scenario does not class
+    if (early)
+      for (int i = 0; i < entry; i++)
+        if (!record_done_before(i, orbit_change_at))
+          $fatal(1, "ORBIT_LENGTH %0d: the record of %s is still on the wire at the BCR of BC %0d", new_length,
+                 entry_name(i), orbit_change_at);
+
+    // Class the records from the landings
+    zeroed = -1;
+    chain = -1;
+    for (int i = entry; i < event_count; i++) begin
+      column0_bc = exp_start[i] + align_delay + 1;
+      if (i == entry || column0_bc < index_first)
+        set_class(i, FORBIDDEN, 1'b0, 4'h0, 4'h0);
+      else if (zeroed < 0 && column0_bc >= index_last) begin
+        set_class(i, ZEROED, 1'b1, 4'h0, 4'h0);
+        zeroed = i;
+      end else if (zeroed < 0 && i + 1 < event_count) begin
+        set_class(i, ZEROED, 1'b0, 4'h0, 4'h0);
+        set_class(i + 1, CHAINED, 1'b1, 4'h0, 4'h0);
+        zeroed = i;
+        chain = i + 1;
+        i++;
+      end else
+        set_class(i, REQUIRED, 1'b1, 4'h0, 4'h0);
+    end
+    if (zeroed < 0 || zeroed + 5 >= event_count)
+      $fatal(1, "ORBIT_LENGTH %0d: %s ends before five events have followed the first event read whole", new_length,
+             case_name);
+    outcome = chain >= 0 ? "zeroed or not sent" : "zeroed";
+    $display("%0t ns: ORBIT_LENGTH %0d to %0d at the orbit start of BC %0d (source column %0d of event %0d), launched %0.1f ns into BC %0d (BCN %0d of the %s orbit)",
+             longint'($realtime / 1000.0), old_length, new_length, orbit_change_at, source_column(orbit_change_at),
+             exp_index[entry], orbit_write_ps / 1000.0, launch_bc,
+             orbit_launch < 0 ? old_length + orbit_launch : orbit_launch, orbit_launch < 0 ? "old" : "new");
+    $display("%0t ns: landing in BCs %0d to %0d, event %0d being read, index again from BC %0d to %0d, event %0d first read whole and %s, BCR_ERRORS %0d expected",
+             longint'($realtime / 1000.0), landing_first, landing_last, exp_index[entry], index_first, index_last,
+             exp_index[zeroed], outcome, errors_expected);
+
+    // Make the change
+    write_launch_at(launch_bc, ORBIT_LENGTH, new_length, OK, $sformatf("ORBIT_LENGTH %0d", new_length),
+                    real'(orbit_write_ps));
+    read_ok(ORBIT_LENGTH, value, "ORBIT_LENGTH read back");
+    check(value === new_length, $sformatf("ORBIT_LENGTH reads %0d, expected %0d", value, new_length));
+
+    // Check the state after the zeroed event and the records once three exact ones are due after it
+    wait_bc(exp_start[zeroed + 3] + align_delay + 64);
+    check_restart_state($sformatf("after ORBIT_LENGTH %0d", new_length));
+    read_ok(RUN_STATUS, value, "RUN_STATUS BCR error after the change");
+    check(value[1] === (errors_expected != 0),
+          $sformatf("RUN_STATUS 0x%08x after ORBIT_LENGTH %0d: BCR error %0d, expected %0d", value, new_length, value[1],
+                    errors_expected != 0));
+    wait_bc(exp_start[zeroed + 5] + latency + 11);
+    settled = zeroed;
+    if (chain >= 0 && !exp_seen[zeroed])
+      settled = chain;
+    due = 0;
+    exact = 0;
+    for (int i = settled + 1; i < event_count; i++)
+      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
+        due++;
+        if (exp_matched[i])
+          exact++;
+      end
+    outcome = "not matched";
+    if (exp_matched[settled])
+      outcome = "matched";
+    check(exp_matched[settled] && due >= 3 && exact == due,
+          $sformatf("ORBIT_LENGTH %0d: zeroed record of event %0d %s, %0d of %0d due records matched at %0d BC, expected at least 3",
+                    new_length, exp_index[settled], outcome, exact, due, latency));
+    $display("%0t ns: ORBIT_LENGTH %0d: zeroed record of event %0d %s, %0d records matched at %0d BC",
+             longint'($realtime / 1000.0), new_length, exp_index[settled], outcome, exact, latency);
+    close_scoreboard();
+    read_ok(BCR_ERRORS, value, "BCR_ERRORS after the orbit change");
+    check(value === errors_expected + monitor_expect_shift,
+          $sformatf("BCR_ERRORS reads %0d after the orbit change, expected %0d", value,
+                    errors_expected + monitor_expect_shift));
+    $display("%0t ns: BCR_ERRORS %0d", longint'($realtime / 1000.0), value);
+  endtask
+
   // Playback on a board whose links have never delivered a column
   localparam int PLAYBACK_RECORDS = 10;
 
@@ -3493,6 +3693,8 @@ module tb_top;
     void'($value$plusargs("align_write_ps=%s", align_write_ps));
     void'($value$plusargs("back_column=%d", back_column));
     void'($value$plusargs("forward_column=%d", forward_column));
+    void'($value$plusargs("orbit_launch=%d", orbit_launch));
+    void'($value$plusargs("orbit_write_ps=%d", orbit_write_ps));
     void'($value$plusargs("restart_holds=%s", restart_holds));
     void'($value$plusargs("restart_losses=%s", restart_losses));
     void'($value$plusargs("restart_phases=%s", restart_phases));
@@ -3545,6 +3747,8 @@ module tb_top;
              trigger_event + recover_events + 24, case_name, case_events);
     if (write_count > 0 && scenario != "case" && scenario != "sdram_bringup" && scenario != "long")
       $fatal(1, "scenario %s does not make the %0d register writes of %s", scenario, write_count, case_name);
+    if (orbit_change_at >= 0 && scenario != "orbit_live")
+      $fatal(1, "scenario %s does not write the orbit change of %s", scenario, case_name);
 
     if (scenario == "case")
       run_case();
@@ -3570,6 +3774,8 @@ module tb_top;
       run_align_change();
     else if (scenario == "align_live")
       run_align_live();
+    else if (scenario == "orbit_live")
+      run_orbit_live();
     else if (scenario == "restart_core")
       run_restart_core();
     else if (scenario == "restart_relock")
@@ -3594,7 +3800,8 @@ module tb_top;
   // Scenarios that disturb the board and class the records around it
   function automatic logic disturbed();
     return scenario != "case" && scenario != "sdram_bringup" && scenario != "long" && scenario != "arrival" &&
-           scenario != "align_change" && scenario != "align_live" && scenario != "playback_silent" &&
+           scenario != "align_change" && scenario != "align_live" && scenario != "orbit_live" &&
+           scenario != "playback_silent" &&
            scenario != "ring_start";
   endfunction
 

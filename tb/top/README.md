@@ -65,7 +65,11 @@ The restart scenarios run `random` at `ORBIT_LENGTH` 1000, which `run.sh`
 sets in the copy of the case. `restart_core` and `restart_relock` start from
 `first_bunch` 84 with 95 warm-up events and four repeats, so that the links
 again start right after the first BCR. `align_live` and `align_live_edge`
-start there too, with two repeats. `restart_power` starts from
+start there too, with two repeats. The `orbit_live` runs also take `random`
+with 95 warm-up events and two repeats, from `first_bunch` 567 at
+`ORBIT_LENGTH` 1000 or from `first_bunch` 15 at `ORBIT_LENGTH` 960, with the
+orbit change that `run.sh` adds to the case (see ORBIT_LENGTH writes at an
+orbit change). `restart_power` starts from
 `first_bunch` 772 with the case's own 12 warm-up events and seven repeats,
 because its links lock before the first BCR. `playback_silent` plays `smoke`
 events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
@@ -86,6 +90,9 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change (see Landing and reads in flight) |
 | `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that the first lands in column 63 and the second lets the new point reach column 0 of the next event within the reads in flight | The same, except that the next event after the second write may send no record, and then the event after it must equal its zeroed copy |
+| `orbit_live` | The machine's orbit shortens from 1,000 to 960 BC at an orbit start, and `ORBIT_LENGTH` 960 is written with the outputs on so that it lands in the first `ALIGN_DELAY` BCs of the first short orbit (see ORBIT_LENGTH writes at an orbit change) | Records of the events read whole before the write at the old latency, no record of the event being read or of an event whose column 0 is read before the core can take the index again, the first event read whole after that equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them, every link locked and none zeroed in `RUN_STATUS` four events after it, `BCR_ERRORS` 0 |
+| `orbit_live_early` | `orbit_live` with the write launched 10 BC before the short orbit starts, so that it lands at BCN 992 or 993 of the last orbit of 1,000 BC and the machine's BCR then comes off schedule | The same, with `BCR_ERRORS` 1 and the BCR error of `RUN_STATUS` set |
+| `orbit_live_longer` | The orbit lengthens from 960 to 1,000 BC at `ALIGN_DELAY` 48, with the write launched in BCN 0 of the first long orbit | The same as `orbit_live`, at 133 BC |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record of an event whose column 0 is read before BCN `ALIGN_DELAY` after the BCR, the next event sent with any link flagged, exact records after it, every link locked and none zeroed and `status_led` bit 1 lit three events after the BCR |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
 | `restart_power` | Power-ups in which the links lock before the first BCR: the run's own and one after a board reset, each at an orbit phase of `+restart_phases` | The same after the first BCR |
@@ -178,6 +185,8 @@ and the other scenarios stop with an error on a case that has any.
 | `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn. `align_live` takes the first two |
 | `+back_column=N` | 44 | Column of the event, at the old read point, in which `align_live` launches the write from 10 to 48 |
 | `+forward_column=N` | 10 | The same for the write from 48 to 12 |
+| `+orbit_launch=N` | 3 | BC in which `orbit_live` launches the `ORBIT_LENGTH` write, counted as the board count of the first orbit at the new length, negative values counting back into the orbit before it |
+| `+orbit_write_ps=N` | 13000 | Time into that BC, in ps, at which the write is launched |
 | `+restart_holds=LIST` | set by `run.sh` | Lengths in BC of the core resets of `restart_core`, each at least one SPI frame (168 BC) |
 | `+restart_losses=LIST` | set by `run.sh` | Lengths in BC of the bunch clock losses of `restart_relock` |
 | `+restart_phases=LIST` | set by `run.sh` | BCs after an orbit BCR at which each restart releases the core reset, returns the bunch clock or releases `board_rst_n`, one for each restart |
@@ -435,6 +444,109 @@ allowed. The RTL gives these records:
 In the last case the new point first reads column 0 of event 17, in BC
 `W + 1`, and that read is lost.
 
+## ORBIT_LENGTH writes at an orbit change
+
+`orbit_live` follows a machine that shortens its orbit while events are sent.
+It runs `random` at `ORBIT_LENGTH` 1000 and `ALIGN_DELAY` 10 with the outputs
+on, four locked links and the cables of the stimulus table. `run.sh` adds the
+model's `orbit_change` setting to the case, so that the machine's orbit
+becomes 960 BC long at column 49 of case event 6, whose bunch number is 951.
+The BCR of that orbit start comes 1,000 BC after the one before, on schedule,
+and the next one 960 BC after it. From there the sources count 0 to 959, so
+case event 7 has bunch number 15 and every later orbit starts at column 49
+again. Event 6 keeps bunch number 951 and sends its columns 49 to 63 at
+counts 0 to 14.
+
+The host writes `ORBIT_LENGTH` 960 in the BC that has board count
+`+orbit_launch` in the first short orbit, `+orbit_write_ps` into that BC.
+`ORBIT_LENGTH` takes effect one `clk_core` cycle after a write of
+`ALIGN_DELAY` would (the interface description, Where requests meet), so the
+testbench takes the landing bounds of `align_live` one `clk_core` period later,
+50.3 to 74.8 ns after the launch, and the same reads in flight (see Landing and
+reads in flight). The default launch, 13.0 ns into BCN 3, lands in pass 2 of
+BCN 5 or in pass 0 or 1 of BCN 6, where the old read point is in columns 44
+and 45 of event 6. The run stops with an error when a landing could fall
+outside the first `ALIGN_DELAY` BCs of the orbit, or when a read lost at a
+landing could belong to another event than the one being read.
+
+After the change the core can take the column index again from the first read
+at BCN `ALIGN_DELAY` or later that follows the reads in flight, which is BCN 10
+here. The reads before it name counts of the orbit before, and they can pass
+the bunch check on the new length with entries sent 40 BC earlier. The records
+are classed as follows:
+
+| Event | Record |
+|---|---|
+| Read whole before the landing | Exact at `63 + ALIGN_DELAY + 22` BC |
+| Being read when the write lands | Must not arrive |
+| Column 0 read before the core can take the index again, for every landing | Must not arrive |
+| The first one whose column 0 is read after that, for every landing | Equal to the zeroed copy of the model's record (see ALIGN_DELAY changes) |
+| The first one whose column 0 is read after that for some landings only | No record, or the zeroed copy. When it sends no record, the event after it must equal its zeroed copy, and otherwise that event must be exact |
+| Every later one | Exact, at least 3 of them after the zeroed record |
+
+Column 0 of event 7 is read at BCN 25, so event 7 must equal its zeroed copy.
+When column 0 of the fourth event after it is read, `RUN_STATUS` must show the
+core running with every link locked, none zeroed and no BCR error, and
+`BCR_ERRORS` must read 0 after the stimulus.
+
+`orbit_live_early` launches the write 10 BC before the short orbit starts
+(`+orbit_launch=-10`), so that it lands at BCN 992 or 993 of the last orbit of
+1,000 BC, a count that the new length no longer holds. The machine's BCR then
+arrives off schedule. It sets the BCR error, restarts the board count on the
+machine's count and suppresses the records of the events that had entered the
+engines before it (the specification's Alignment section, on off-schedule
+BCRs), so the index can be taken again from BCN `ALIGN_DELAY` after that BCR.
+Every landing must lie in the last 20 BCs of that orbit, at BCN 960 or more,
+and leave at least one whole BC before the BC of the BCR (BCN 980 to 997
+here). The records are classed as in `orbit_live`, `RUN_STATUS` must show the
+BCR error and `BCR_ERRORS` must read 1. The record of event 5 ends 12 BC
+before the BCR. The run stops with an error when a record of an event read
+before the landing is still on the wire at the BCR, because the scenario does
+not class cut records.
+
+`orbit_live_longer` runs `random` at `ORBIT_LENGTH` 960 and `ALIGN_DELAY` 48
+from the bring-up, from `first_bunch` 15, so that case event 14 has bunch
+number 911 and the machine's orbit of 1,000 BC starts at its column 49. The
+write of `ORBIT_LENGTH` 1000 is launched 13.0 ns into BCN 0 of the first long
+orbit (`+orbit_launch=0`) and lands in BCN 2 or 3. Columns 41 to 48 of event 14
+pass the bunch check on the new length at BCN 0 to 7, so a read of the orbit
+before can still be accepted after the reads in flight. With a later launch
+the reads in flight cover them, and the run would not tell whether such a read
+can set the index. Column 0 of event 15 is read at BCN 63, after the index can
+be taken again at BCN 48, so event 15 must equal its zeroed copy.
+
+The RTL gives these records:
+
+| Run | Landing | Records | `RUN_STATUS` | `BCR_ERRORS` |
+|---|---|---|---|---|
+| `orbit_live` | BCs 10701 and 10702, BCN 5 and 6 | Events up to 5 exact, event 6 none, event 7 zeroed, events 8 on exact at 95 BC | 0x000007c1 | 0 |
+| `orbit_live_early` | BCs 10688 and 10689, BCN 992 and 993 | The same | 0x000007c3 | 1 |
+| `orbit_live_longer` | BCs 11378 and 11379, BCN 2 and 3 | Events up to 13 exact, event 14 none, event 15 zeroed, events 16 on exact at 133 BC | 0x000007c1 | 0 |
+
+### Release 1.5
+
+Release 1.5 took the index from any accepted entry after a start or a
+schedule change. You can run the scenarios on its RTL with a file list of its
+own:
+
+```
+mkdir -p build/old15
+git archive 6be755a rtl | tar -x -C build/old15
+sed 's#^#build/old15/rtl/#' build/old15/rtl/files.f > build/old15/files.f
+tb/top/run.sh --dut build/old15/files.f --scenario orbit_live
+```
+
+Release 1.5 reads `VERSION` 0x00000105, so each of these runs also fails the
+bring-up check of `VERSION`. They gave:
+
+| Run | Checks | Outcome |
+|---|---|---|
+| `orbit_live` | 120 passed, 118 failed | Event 7 and every later event have no record. `RUN_STATUS` reads 0x000007fd (every link locked and zeroed), and every 64 BC a record with links 1111, no jet and a bunch number of no event arrives, the first at BC 10845 with bunch 55 and event number 47 |
+| `orbit_live_early` | 120 passed, 118 failed | The same, with `RUN_STATUS` 0x000007ff and `BCR_ERRORS` 1, the first record at BC 10839 with bunch 49 and event number 48 |
+| `orbit_live_longer` | 136 passed, 103 failed | The same from event 15 on, with `RUN_STATUS` 0x000007fd, the first record at BC 11483 with bunch 975 and event number 55 |
+| `orbit_live_longer +orbit_launch=3` | 238 passed, 1 failed | Only `VERSION` fails. The write lands in BCN 5 or 6, and the reads in flight cover the reads that pass the bunch check |
+| `restart_core`, `restart_relock_80`, `restart_relock_320`, `restart_power` | 245, 201, 193 and 203 passed, 2 failed each | Event 108 (191 in `restart_power`) of bunch 996 sends a record that must be suppressed |
+
 ## Restarts
 
 After a core reset, a relock or a board reset the core runs again from the
@@ -571,6 +683,9 @@ must fail there:
 | `run.sh --case smoke +tx_shift_bits=1` | Latency inside the `clk_tx` cycle, every record at 95 BC |
 | `run.sh --scenario relock +monitor_expect_shift=1` | `PLL_LOSSES` |
 | `run.sh --scenario long +corrupt_ring=5` | Ring record equal to the model |
+| `run.sh --scenario orbit_live_early +monitor_expect_shift=1` | `BCR_ERRORS` after the orbit change |
+| `run.sh --scenario orbit_live +orbit_launch=8` | Landing inside the first `ALIGN_DELAY` BCs of the orbit (the run stops) |
+| `run.sh --scenario orbit_live_early +orbit_launch=-25` | Landing inside the last 20 BCs of the orbit (the run stops) |
 
 `plant.sh` runs the testbench on copies of the RTL with the behaviour of
 release 1.1 planted back, and fails unless a check fails on each. A copy that
