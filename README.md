@@ -173,6 +173,7 @@ known weakness and every part not yet built.
 | Live writes are classed by measured bounds | `align_live` and `align_live_edge` class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin (`tb/top/README.md`). A write landing outside these bounds fails the run. |
 | A read point moved back before the event's column 0 is not simulated | A write that moves the read point back by more than the columns already read of the event makes the core read that event again from its column 0. By a reading of the RTL, not by a run, the event is then sent with every link zeroed as the first event read whole after the change, which the row on `ALIGN_DELAY` writes in `doc/interface.rst` does not say. `align_live` keeps the new read point inside the event. |
 | A broken pass sequence gives no drop close | An engine flushes its decisions without a close when the pass sequence breaks, so the jets already sent of an open event would stay in the sorter and the sums. The sequence breaks only at a BCR edge outside pass 2, which by the clocking reaches the core only at the first BCR after a reset, before the core runs. The column feed's simulation assertion fails on a BCR edge in pass 1 while the core runs, and no run reaches one. |
+| An `ORBIT_LENGTH` write can corrupt the record on the wire | `orbit_live_early +orbit_launch=-22` lands the write of 960 in BCN 980 or 981 of a 1,000 BC orbit, while the record of the event before the one being read leaves. That record arrives with wrong words from jet 8 on and a bad CRC-16, although the specification sends every event but the one being read. The cause is not yet found. |
 | Live `ORBIT_LENGTH` writes are simulated at three landings | `orbit_live`, `orbit_live_early` and `orbit_live_longer` write `ORBIT_LENGTH` while the core runs, when the machine's orbit changes from 1,000 to 960 BC or from 960 to 1,000 BC. The writes land in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 of the orbit before it, and in BCN 2 or 3 of the first long orbit (`tb/top/README.md`, ORBIT_LENGTH writes at an orbit change). Other landings and lengths are not run, and the landing bounds are those of `align_live` moved by one `clk_core` period. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |

@@ -504,6 +504,13 @@ before the BCR. The run stops with an error when a record of an event read
 before the landing is still on the wire at the BCR, because the scenario does
 not class cut records.
 
+With `+orbit_launch=-22` the write lands in BCN 980 or 981, while the record
+of event 5 is on the wire, and that record fails. It arrives at 95 BC with its
+bunch and event numbers, but record bits from jet 8 on and its CRC-16 differ
+from the model's (jet 11 reads E 3969 in row 1, column 62). The specification
+keeps every event but the one being read, so this run fails and is not in the
+suite.
+
 `orbit_live_longer` runs `random` at `ORBIT_LENGTH` 960 and `ALIGN_DELAY` 48
 from the bring-up, from `first_bunch` 15, so that case event 14 has bunch
 number 911 and the machine's orbit of 1,000 BC starts at its column 49. The
