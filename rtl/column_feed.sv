@@ -223,7 +223,10 @@ module column_feed
   // Before the first accepted entry of the current orbit the core has no column index, so that
   // entry sets it and every accepted entry of the same BC counts as good. The candidates already
   // hold the core's own index once it is trained, so only the accept decisions are left for
-  // pass 1.
+  // pass 1. An accepted entry that cannot set the index, one of the previous orbit or one read
+  // in flight at a start or a schedule change, does not give the column either: the core's own
+  // count does. Otherwise its column 63 would close an event out of turn.
+  logic [3:0] adopted;
   logic [5:0] column_now;
   logic [5:0] column_now_next;
   logic [7:0] column_now_marks;
@@ -237,14 +240,15 @@ module column_feed
   (* keep *) logic [19:0] pick_high;
 
   always_comb begin
-    pick_low_found = accepted[0] || accepted[1];
-    pick_low = accepted[0] ? {adopt_column_marks[0], adopt_column_next[0], adopt_column[0]}
-                           : {adopt_column_marks[1], adopt_column_next[1], adopt_column[1]};
-    pick_last = accepted[3] ? {adopt_column_marks[3], adopt_column_next[3], adopt_column[3]}
-                            : {column_counter_marks, column_counter_next, column_counter};
-    pick_high = accepted[2] ? {adopt_column_marks[2], adopt_column_next[2], adopt_column[2]} : pick_last;
+    adopted = accepted & {4{entry_trains}};
+    pick_low_found = adopted[0] || adopted[1];
+    pick_low = adopted[0] ? {adopt_column_marks[0], adopt_column_next[0], adopt_column[0]}
+                          : {adopt_column_marks[1], adopt_column_next[1], adopt_column[1]};
+    pick_last = adopted[3] ? {adopt_column_marks[3], adopt_column_next[3], adopt_column[3]}
+                           : {column_counter_marks, column_counter_next, column_counter};
+    pick_high = adopted[2] ? {adopt_column_marks[2], adopt_column_next[2], adopt_column[2]} : pick_last;
     {column_now_marks, column_now_next, column_now} = pick_low_found ? pick_low : pick_high;
-    first_found = |accepted && entry_trains;
+    first_found = |adopted;
     column_ok = accepted & column_agrees & {4{entry_current}};
   end
 

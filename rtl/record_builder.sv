@@ -52,6 +52,10 @@ module record_builder
   initial abort = 1'b0;
 
   // count BCs from the close of an event
+  // Only a complete close opens a record. Two complete closes are at least 64 BC apart, since an
+  // event is complete only when its 64 columns are read in turn, but a close that sends nothing
+  // can follow a complete one within the 24 BC of its record after a schedule change, and it
+  // must not cut or replace that record.
   logic              pending;
   logic [4:0]        bc_since_close;
   event_info_t       held_event;
@@ -64,7 +68,7 @@ module record_builder
       held_event <= '0;
     end else if (abort) begin
       pending <= 1'b0;
-    end else if (pass == 2'd0 && event_info.valid) begin
+    end else if (pass == 2'd0 && event_info.valid && event_info.complete) begin
       pending <= 1'b1;
       bc_since_close <= 5'd0;
       held_event <= event_info;
@@ -74,6 +78,12 @@ module record_builder
         pending <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core)
+    if (!rst_core && pass == 2'd0 && event_info.valid && event_info.complete && pending)
+      $fatal(1, "record_builder: a complete close arrived while a record was pending");
+`endif
 
   // assemble the fields
   logic [RECORD_BITS-1:0] fields;
@@ -189,7 +199,7 @@ module record_builder
   end
 
   always_ff @(posedge clk_core) begin
-    if (rst_core || abort || (pass == 2'd0 && event_info.valid)) begin
+    if (rst_core || abort || (pass == 2'd0 && event_info.valid && event_info.complete)) begin
       for (int pair = 0; pair < 6; pair++)
         bc_word[pair] <= IDLE_WORD;
       bc_start <= 1'b0;
