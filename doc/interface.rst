@@ -223,7 +223,7 @@ Host write of ``SDRAM_DATA`` while recording    The write finishes when a one-wo
 Host write to playback during playback          The write lands between two column reads. The column read in the same cycle gets the old word or the new word, and the order is free.
 Host read of the input spy during a capture     Returns the word as stored, which can belong to the capture in progress.
 Threshold or band write during an event         ``SEED_THRESHOLD``, ``HT_THRESHOLD``, ``CENTRAL_BAND`` and ``CENTRAL_THRESHOLD`` are sampled when column 0 of an event enters the engines. A write applies to the first event whose column 0 enters after the write's acknowledge, at full rate too. The events already inside keep the values they sampled, so no event mixes old and new values, and the seam jets of an event are judged with its own values after the next event has started.
-``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        ``ALIGN_DELAY`` takes effect at once and ``ORBIT_LENGTH`` one ``clk_core`` cycle after the write. The event being read at the change is not sent, unless the new read point lies before its column 0 and the core has taken the index again by the read of that column 0. The core then reads that event again and sends it with every link zeroed. The core follows the link column index again from the next accepted entry read at BCN ``ALIGN_DELAY`` or later. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
+``ALIGN_DELAY`` or ``ORBIT_LENGTH`` write        ``ALIGN_DELAY`` takes effect at once and ``ORBIT_LENGTH`` one ``clk_core`` cycle after the write. The event being read at the change is not sent, unless the new read point lies before its column 0 and the core has taken the index again by the read of that column 0. The core then reads that event again and sends it with every link zeroed. Every event read whole before the change is sent as usual, also when its last columns are read again. The core follows the link column index again from the next accepted entry read at BCN ``ALIGN_DELAY`` or later. Change them with the outputs disabled, because the latency moves with ``ALIGN_DELAY``.
 Calibration write during an event               The lane uses the old or the new entry for a jet calibrated in the same cycle, and the order is free. Load the table with the outputs disabled.
 Access to a domain in reset                     Refused with IN_RESET, with no effect.
 Access while ``clk_core`` is stopped            ``clk_core`` stops only when the PLL unlocks, which resets the core. The access in flight is not performed, and later accesses answer IN_RESET until the core leaves reset (see :doc:`clocking`, Handshakes under reset).

@@ -201,7 +201,8 @@ and then counts modulo 64. An entry of the current orbit is one read at BCN
 orbit. Before the first BCR, or after an ``ORBIT_LENGTH`` change, that orbit
 may have been counted on another phase or length, and an entry left there can
 pass the bunch check although it was sent at another time. Such an entry is
-accepted while the core has no index, but it cannot set the index. An accepted
+accepted while the core has no index, but it cannot set the index, and the
+core reads it at its own count rather than at the entry's column. An accepted
 entry whose ``c`` differs from the core's index counts as bad.
 
 A change of ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` moves the read point, so the
@@ -214,10 +215,11 @@ the index again is not sent either, and the first event read whole after the
 change has every link zeroed. A change that moves the read point back before
 column 0 of the event being read makes the core read that event again. If the
 core has taken the index again by the read of that column 0, the event is read
-whole and sent with every link zeroed. Only an entry read on the count that the
-core runs at the time of the check can set the index or be accepted, so the
-reads in flight when the core starts or when the schedule changes are taken as
-missing.
+whole and sent with every link zeroed. The event before it is still sent whole,
+also when its last columns are read again while its record is built or sent.
+Only an entry read on the count that the core runs at the time of the check can
+set the index or be accepted, so the reads in flight when the core starts or
+when the schedule changes are taken as missing.
 
 ``ALIGN_DELAY`` must cover the cable delay of the latest link and the 7 BC
 from the first bit of a column at the pins to the end of its write into the
