@@ -9,9 +9,9 @@ usage: tb/top/run.sh [options] [+plusarg ...]
   --case NAME        case from tests/cases (repeat for several, or --all-cases)
   --all-cases        every case in tests/cases, scenario "case"
   --scenario NAME    case, reset_core, reset_tx, reset_capture, relock, tx_phase, bcr_error,
-                     sdram_bringup, arrival, align_change, align_live, align_live_edge, orbit_live,
-                     orbit_live_early, orbit_live_longer, restart_core, restart_relock, restart_power,
-                     playback_silent, board_reset, ring_start, long
+                     sdram_bringup, arrival, align_change, align_live, align_live_edge, align_reread,
+                     orbit_live, orbit_live_early, orbit_live_cut, orbit_live_longer, restart_core,
+                     restart_relock, restart_power, playback_silent, board_reset, ring_start, long
   --suite            every case, then every scenario except long
   --first-bunch N    run a copy of the case with settings.first_bunch = N
   --warm-up N        run a copy of the case with N warm-up events (0 keeps the case's)
@@ -75,9 +75,9 @@ done
 # the full-length run takes the generated case long. The restarts run random
 # at ORBIT_LENGTH 1000, from first_bunch 84 so that the links again start
 # right after the first BCR, and the power-ups with the case's own 12 warm-up
-# events, because the links lock before the first BCR. align_live and
-# align_live_edge run the same copy of random with its events repeated twice.
-# orbit_live and orbit_live_early run random at ORBIT_LENGTH 1000 from
+# events, because the links lock before the first BCR. align_live,
+# align_live_edge and align_reread run the same copy of random with its events
+# repeated twice. orbit_live, orbit_live_early and orbit_live_cut run random at ORBIT_LENGTH 1000 from
 # first_bunch 567, so that case event 6 has bunch 951 and the machine's orbit
 # of 960 starts at its column 49. orbit_live_longer runs random at
 # ORBIT_LENGTH 960 from first_bunch 15, so that case event 14 has bunch 911
@@ -101,10 +101,10 @@ scenario_run() {
     restart_power)
       echo "${cases[0]:-random} $1 ${first_bunch:-772} ${warm_up:-0} ${repeat:-7} orbit_length=1000"
       return ;;
-    align_live|align_live_edge)
+    align_live|align_live_edge|align_reread)
       echo "${cases[0]:-random} $1 ${first_bunch:-84} ${warm_up:-95} ${repeat:-2} orbit_length=1000"
       return ;;
-    orbit_live|orbit_live_early)
+    orbit_live|orbit_live_early|orbit_live_cut)
       echo "${cases[0]:-random} $1 ${first_bunch:-567} ${warm_up:-95} ${repeat:-2} orbit_length=1000,orbit_change=6:49:960"
       return ;;
     orbit_live_longer)
@@ -130,8 +130,8 @@ runs=()
 if [ "${suite:-0}" = 1 ]; then
   for f in tests/cases/*.json; do runs+=("$(basename "$f" .json) case - ${warm_up:-100} 1"); done
   for s in reset_core reset_tx reset_capture relock relock_slipped tx_phase bcr_error sdram_bringup arrival \
-           align_change align_live align_live_edge orbit_live orbit_live_early orbit_live_longer restart_core \
-           restart_relock restart_power playback_silent board_reset ring_start; do
+           align_change align_live align_live_edge align_reread orbit_live orbit_live_early orbit_live_cut \
+           orbit_live_longer restart_core restart_relock restart_power playback_silent board_reset ring_start; do
     while read -r line; do runs+=("$line"); done < <(scenario_run "$s")
   done
 elif [ "$simulator" = icarus ]; then
@@ -397,6 +397,7 @@ run_one() {
     arrival) args+=(+scenario=arrival +align_delay=20) ;;
     align_live_edge) args+=(+scenario=align_live +back_column=61 +forward_column=24) ;;
     orbit_live_early) args+=(+scenario=orbit_live +orbit_launch=-10) ;;
+    orbit_live_cut) args+=(+scenario=orbit_live +orbit_launch=-22) ;;
     orbit_live_longer) args+=(+scenario=orbit_live +align_delay=48 +orbit_launch=0) ;;
     playback_silent) args+=(+scenario=playback_silent +playback_sparse) ;;
     restart_core) args+=(+scenario=restart_core +restart_holds=168,1200,400 +restart_phases=40,100,500) ;;

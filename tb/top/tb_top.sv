@@ -164,6 +164,8 @@ module tb_top;
   string align_write_ps = "13000,21000,5000";
   int    back_column = 44;
   int    forward_column = 10;
+  string reread_delays = "22,44";
+  int    reread_column = 1;
   int    orbit_launch = 3;
   int    orbit_write_ps = 13000;
   int    orbit_change_bcs = -1;
@@ -3181,6 +3183,162 @@ module tb_top;
     close_scoreboard();
   endtask
 
+  // ALIGN_DELAY raised in the first columns of an event, by less than the time of a record
+  // Counted from a close, the builder latches the record in BC 17 and holds it to BC 23. Record BC 0
+  // leaves the pins 21 BC after the read of column 63, which precedes the close by the same amount
+  // in every event.
+  localparam int REREAD_MOST_BCS = 23;
+  localparam int RECORD_LATCH_BCS = 17;
+  localparam int RECORD_FIRST_BCS = 21;
+
+  // Raise ALIGN_DELAY while the given column of an event N is read at the old point, so that the new
+  // point lies in the last columns of event N - 1. Column 63 of N - 1 is then read again k BC after
+  // its first read, while the record of N - 1 is built or sent. N - 1 keeps its record at the old
+  // latency, N is read again and sent with every link zeroed, and later events are exact.
+  task automatic reread_align_change(input int new_delay, input int launch_column, input int write_ps);
+    logic [31:0] value;
+    logic clear;
+    longint write_bc, close_bc, reread_bc, column0_bc, landing_first, landing_last, first_lost, last_lost;
+    real launch_ps, cycle_ps;
+    int old_delay, old_latency, step_bcs, entry, due, exact;
+    string moment, previous_seen, event_seen, outcome;
+
+    // Keep the raise inside the record's time and the new point inside event N - 1
+    old_delay = align_delay;
+    old_latency = latency;
+    step_bcs = new_delay - old_delay;
+    if (step_bcs < 1 || step_bcs > REREAD_MOST_BCS)
+      $fatal(1, "align_reread: ALIGN_DELAY %0d to %0d is not a raise of 1 to %0d BC", old_delay, new_delay,
+             REREAD_MOST_BCS);
+    if (new_delay > 48 || (orbit % 128 != 0 && orbit % 128 < new_delay))
+      $fatal(1, "align_reread: ALIGN_DELAY %0d is above 48 or above ORBIT_LENGTH %0d modulo 128", new_delay, orbit);
+    if (launch_column < 0 || launch_column >= step_bcs)
+      $fatal(1, "align_reread: launch column %0d does not move the read point of ALIGN_DELAY %0d to %0d back into the event before",
+             launch_column, old_delay, new_delay);
+
+    // Take the first pair of case events with jets, clear of an orbit start, that leaves room for the SPI frame
+    entry = 1;
+    while (entry < event_count && exp_start[entry] + old_delay + 1 + launch_column < abs_bc + 140)
+      entry++;
+    for (; entry < event_count; entry++) begin
+      if (exp_index[entry - 1] < 0 || exp_index[entry] < 0 || exp_record[entry - 1][77:71] == 0 ||
+          exp_record[entry][77:71] == 0)
+        continue;
+
+      // Every read from the launch to column 0 of N at the new point must be of the current orbit
+      clear = 1'b1;
+      for (longint bc = exp_start[entry] + old_delay + launch_column; bc <= exp_start[entry] + new_delay + 1; bc++)
+        if (source_count(bc - 1) < new_delay)
+          clear = 1'b0;
+      if (clear)
+        break;
+    end
+    if (entry >= event_count || exp_index[entry] < 0)
+      $fatal(1, "align_reread: %s has no pair of events with jets from BC %0d on, clear of an orbit start", case_name,
+             abs_bc + 140);
+    require_stimulus(exp_start[entry] + 64 * 8, "align_reread");
+
+    // Column c of an event is read in the BC that starts ALIGN_DELAY + c + 1 BCs after its send
+    close_bc = exp_start[entry - 1] + old_delay + 64;
+    reread_bc = close_bc + step_bcs;
+    column0_bc = exp_start[entry] + new_delay + 1;
+    write_bc = exp_start[entry] + old_delay + 1 + launch_column;
+    launch_ps = bc_time(write_bc) + real'(write_ps);
+
+    // Try every clk_core cycle in which the write can land. The reads lost at the old point must
+    // belong to event N, and the second read of column 63 of N - 1 must follow the reads in flight.
+    // That read is of the current orbit, so the index is taken again before column 0 of N.
+    landing_first = -1;
+    landing_last = -1;
+    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS); bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS); bc++)
+      for (int step = 0; step < 3; step++) begin
+        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
+        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS || cycle_ps > launch_ps + WRITE_LAND_LAST_PS)
+          continue;
+        if (landing_first < 0)
+          landing_first = bc;
+        landing_last = bc;
+        first_lost = step == 0 ? bc - 1 : bc;
+        last_lost = bc + FLIGHT_MOST_BCS;
+        if (first_lost <= close_bc)
+          $fatal(1, "align_reread: a write launched in column %0d can land in pass %0d of BC %0d and lose a read outside event %0d",
+                 launch_column, step, bc, exp_index[entry]);
+        if (reread_bc <= last_lost)
+          $fatal(1, "align_reread: a landing in pass %0d of BC %0d can lose the second read of column 63 of event %0d in BC %0d, raise ALIGN_DELAY further or launch earlier",
+                 step, bc, exp_index[entry - 1], reread_bc);
+      end
+    if (landing_first < 0)
+      $fatal(1, "align_reread: no clk_core cycle lies within the landing bounds");
+
+    // Class the records: N - 1 exact at the old latency, N zeroed and later events exact at the new one
+    align_delay = new_delay;
+    latency = 63 + align_delay + 22;
+    set_class(entry - 1, REQUIRED, 1'b1, 4'h0, 4'h0);
+    for (int i = entry; i < event_count; i++) begin
+      exp_latency[i] = latency;
+      set_class(i, i == entry ? ZEROED : REQUIRED, 1'b1, 4'h0, 4'h0);
+    end
+    moment = "before its record is latched";
+    if (step_bcs >= RECORD_LATCH_BCS)
+      moment = "after its record is latched and before record BC 0 leaves";
+    if (step_bcs >= RECORD_FIRST_BCS)
+      moment = $sformatf("while record BC %0d of it leaves the pins", step_bcs - RECORD_FIRST_BCS);
+    $display("%0t ns: ALIGN_DELAY %0d to %0d with the outputs on, launched %0.1f ns into BC %0d in column %0d of event %0d (bunch %0d, %0d jets)",
+             longint'($realtime / 1000.0), old_delay, align_delay, write_ps / 1000.0, write_bc, launch_column,
+             exp_index[entry], exp_bunch[entry], exp_record[entry][77:71]);
+    $display("%0t ns: landing in columns %0d to %0d of event %0d, column 63 of event %0d (%0d jets) read in BC %0d and again in BC %0d %s, column 0 of event %0d again in BC %0d",
+             longint'($realtime / 1000.0), landing_first - close_bc - 1, landing_last - close_bc - 1, exp_index[entry],
+             exp_index[entry - 1], exp_record[entry - 1][77:71], close_bc, reread_bc, moment, exp_index[entry],
+             column0_bc);
+    $display("%0t ns: event %0d must be exact at %0d BC, event %0d zeroed at %0d BC, later events exact",
+             longint'($realtime / 1000.0), exp_index[entry - 1], old_latency, exp_index[entry], latency);
+
+    // Make the change
+    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
+    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
+    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
+
+    // Check the state five events later and the records once three exact ones are due after N
+    wait_bc(write_bc + 64 * 5 + latency);
+    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
+    wait_bc(exp_start[entry + 5] + latency + 11);
+    due = 0;
+    exact = 0;
+    for (int i = entry + 1; i < event_count; i++)
+      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
+        due++;
+        if (exp_matched[i])
+          exact++;
+      end
+    previous_seen = "not matched";
+    if (exp_matched[entry - 1])
+      previous_seen = "matched";
+    event_seen = "not matched";
+    if (exp_matched[entry])
+      event_seen = "matched";
+    outcome = $sformatf("event %0d %s at %0d BC, event %0d %s with every link zeroed", exp_index[entry - 1],
+                        previous_seen, old_latency, exp_index[entry], event_seen);
+    check(exp_matched[entry - 1] && exp_matched[entry] && due >= 3 && exact == due,
+          $sformatf("ALIGN_DELAY %0d: %s, %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
+                    align_delay, outcome, exact, due, latency));
+    $display("%0t ns: ALIGN_DELAY %0d: %s, %0d records matched at the new latency of %0d BC",
+             longint'($realtime / 1000.0), align_delay, outcome, exact, latency);
+  endtask
+
+  // Raise the read point twice so that the second read of column 63 falls during the build and during the send
+  task automatic run_align_reread();
+    for (int k = 0; k < 2; k++)
+      if (list_item(align_write_ps, k, "align_write_ps") >= BC_PS)
+        $fatal(1, "+align_write_ps: %0d ps is not inside a BC", list_item(align_write_ps, k, "align_write_ps"));
+    if (list_count(reread_delays) != 2)
+      $fatal(1, "align_reread needs two values in +reread_delays, not %s", reread_delays);
+    check_running_state(1'b1);
+    for (int k = 0; k < 2; k++)
+      reread_align_change(list_item(reread_delays, k, "reread_delays"), reread_column,
+                          list_item(align_write_ps, k, "align_write_ps"));
+    close_scoreboard();
+  endtask
+
   // ORBIT_LENGTH written with the outputs on when the machine changes its orbit length
   // ORBIT_LENGTH takes effect one clk_core cycle after the write, one cycle after ALIGN_DELAY would
   localparam real ORBIT_LAND_EXTRA_PS = BC_PS / 3.0;
@@ -3693,6 +3851,8 @@ module tb_top;
     void'($value$plusargs("align_write_ps=%s", align_write_ps));
     void'($value$plusargs("back_column=%d", back_column));
     void'($value$plusargs("forward_column=%d", forward_column));
+    void'($value$plusargs("reread_delays=%s", reread_delays));
+    void'($value$plusargs("reread_column=%d", reread_column));
     void'($value$plusargs("orbit_launch=%d", orbit_launch));
     void'($value$plusargs("orbit_write_ps=%d", orbit_write_ps));
     void'($value$plusargs("restart_holds=%s", restart_holds));
@@ -3774,6 +3934,8 @@ module tb_top;
       run_align_change();
     else if (scenario == "align_live")
       run_align_live();
+    else if (scenario == "align_reread")
+      run_align_reread();
     else if (scenario == "orbit_live")
       run_orbit_live();
     else if (scenario == "restart_core")
@@ -3800,7 +3962,8 @@ module tb_top;
   // Scenarios that disturb the board and class the records around it
   function automatic logic disturbed();
     return scenario != "case" && scenario != "sdram_bringup" && scenario != "long" && scenario != "arrival" &&
-           scenario != "align_change" && scenario != "align_live" && scenario != "orbit_live" &&
+           scenario != "align_change" && scenario != "align_live" && scenario != "align_reread" &&
+           scenario != "orbit_live" &&
            scenario != "playback_silent" &&
            scenario != "ring_start";
   endfunction
