@@ -299,4 +299,4 @@ was worked through against the specification and the RTL as they stand.
      - The specification and the interface row on ``ALIGN_DELAY`` writes said that the event being read at a change is never sent. A write that moves the read point back before that event's column 0 makes the core read it again, and it is sent with every link zeroed.
      - low
      - Both documents give the exception: the event is read again and sent with every link zeroed when the core has taken the index again by the read of its column 0.
-     - Documents only, checked against the RTL by reading. No run moves the read point back before column 0 of the event being read (README, Known issues).
+     - The top-level scenario ``align_reread`` (``ALIGN_DELAY`` 10 to 22 and 22 to 44 with the outputs on, landing in columns 3 and 4 of an event, so that column 63 of the event before is read again before its record is latched and while record BC 1 leaves): the event before exact at the old latency, the event read again equal to its zeroed copy, later records exact. It fails on release 1.5 and on commit 4563ebc with the record of the event before missing or wrong from jet 8 on. ``orbit_live_cut`` covers an ``ORBIT_LENGTH`` write that lands while a record leaves.

@@ -169,12 +169,10 @@ known weakness and every part not yet built.
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
 | The reset check leaves `spi_sck` out | The crossing report does not trace the 81 asynchronously set registers on `spi_sck`, because that clock runs only inside a frame and chip select and the board reset change them between frames by the host's protocol. A board reset in the middle of a frame is therefore not covered by the check. |
 | The BCR pad path carries no buffer delay | The routed figure of the `bcr` route is the SDF's delay from the pad cell to the IDDRX1F in its I/O cell. The input buffer delay is inside the budget's assumed 0.5 to 1.5 ns for the board and buffer (`doc/timing_budget.rst`). |
-| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the changes made with the outputs on, the last change of `align_change`, the four writes of `align_live` and `align_live_edge` and the three of the `orbit_live` runs. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
-| Live writes are classed by measured bounds | `align_live`, `align_live_edge` and the `orbit_live` runs class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin, and one period later for `ORBIT_LENGTH`, which takes effect a cycle after an `ALIGN_DELAY` write would (`tb/top/README.md`). A write landing outside these bounds fails the run. |
-| A read point moved back before the event's column 0 is not simulated | No top-level run moves the read point back before column 0 of the event being read, so the re-read of that event and its record with every link zeroed (`doc/spec.rst`, Alignment) are not simulated. `align_live` keeps the new read point inside the event. |
+| Restarts are simulated at chosen phases | The column index is checked after restarts at the orbit phases of the status table (40, 100 and 500 BC for core resets, 980 and 0 BC for relocks, 0 and 20 BC for power-ups) and after `ALIGN_DELAY` writes in each `clk_core` cycle of a BC (`tb/top/README.md`, Restarts and ALIGN_DELAY changes). Other phases are not run. A core reset in the testbench lasts at least one SPI frame (4.2 us), so the shortest reset of 1 us is not simulated, and the record of the event being read at a change is checked only at the changes made with the outputs on, the last change of `align_change`, the four writes of `align_live` and `align_live_edge`, the two of `align_reread` and the four of the `orbit_live` runs. `playback_silent` does not check the link bits of `RUN_STATUS`, which the specification leaves free for silent links. |
+| Live writes are classed by measured bounds | `align_live`, `align_live_edge`, `align_reread` and the `orbit_live` runs class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin, and one period later for `ORBIT_LENGTH`, which takes effect a cycle after an `ALIGN_DELAY` write would (`tb/top/README.md`). A write landing outside these bounds fails the run. |
 | A broken pass sequence gives no drop close | An engine flushes its decisions without a close when the pass sequence breaks, so the jets already sent of an open event would stay in the sorter and the sums. The sequence breaks only at a BCR edge outside pass 2, which by the clocking reaches the core only at the first BCR after a reset, before the core runs. The column feed's simulation assertion fails on a BCR edge in pass 1 while the core runs, and no run reaches one. |
-| An `ORBIT_LENGTH` write can corrupt the record on the wire | `orbit_live_early +orbit_launch=-22` lands the write of 960 in BCN 980 or 981 of a 1,000 BC orbit, while the record of the event before the one being read leaves. That record arrives with wrong words from jet 8 on and a bad CRC-16, although the specification sends every event but the one being read. The cause is not yet found. |
-| Live `ORBIT_LENGTH` writes are simulated at three landings | `orbit_live`, `orbit_live_early` and `orbit_live_longer` write `ORBIT_LENGTH` while the core runs, when the machine's orbit changes from 1,000 to 960 BC or from 960 to 1,000 BC. The writes land in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 of the orbit before it, and in BCN 2 or 3 of the first long orbit (`tb/top/README.md`, ORBIT_LENGTH writes at an orbit change). Other landings and lengths are not run, and the landing bounds are those of `align_live` moved by one `clk_core` period. |
+| Live `ORBIT_LENGTH` writes are simulated at four landings | `orbit_live`, `orbit_live_early`, `orbit_live_cut` and `orbit_live_longer` write `ORBIT_LENGTH` while the core runs, when the machine's orbit changes from 1,000 to 960 BC or from 960 to 1,000 BC. The writes land in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 and in BCN 980 or 981 of the orbit before it, and in BCN 2 or 3 of the first long orbit (`tb/top/README.md`, ORBIT_LENGTH writes at an orbit change). Other landings and lengths are not run, and the landing bounds are those of `align_live` moved by one `clk_core` period. |
 | No link counts on another orbit before the first BCR | By the RTL, a link that counts on the orbit of the BCRs from the first BCR on cannot set the column index with an entry counted before it, because such entries are read only in the first `ALIGN_DELAY` BCs after the BCR (`doc/design_review.rst`, LR-34 and LR-35). No run starts a source on another count before the first BCR, so this is not simulated. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |

@@ -64,8 +64,8 @@ runs its own generated case, both with 100 warm-up events.
 The restart scenarios run `random` at `ORBIT_LENGTH` 1000, which `run.sh`
 sets in the copy of the case. `restart_core` and `restart_relock` start from
 `first_bunch` 84 with 95 warm-up events and four repeats, so that the links
-again start right after the first BCR. `align_live` and `align_live_edge`
-start there too, with two repeats. The `orbit_live` runs also take `random`
+again start right after the first BCR. `align_live`, `align_live_edge` and
+`align_reread` start there too, with two repeats. The `orbit_live` runs also take `random`
 with 95 warm-up events and two repeats, from `first_bunch` 567 at
 `ORBIT_LENGTH` 1000 or from `first_bunch` 15 at `ORBIT_LENGTH` 960, with the
 orbit change that `run.sh` adds to the case (see ORBIT_LENGTH writes at an
@@ -90,8 +90,10 @@ events 2 to 4, whose playback columns take 20 non-zero `PLAYBACK` words, and
 | `align_change` | The last step of the `ALIGN_DELAY` procedure for each value of `+align_values`, then a write back to 10 with the outputs on (see ALIGN_DELAY changes) | No record while the outputs are off or of the event being read at a write, the next event after the write with the outputs on equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` from the second event read at the new point, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `align_live` | `ALIGN_DELAY` written from 10 to 48 and then from 48 to 12 with the outputs on, each time while an event with decided jets is read (see ALIGN_DELAY writes while events are sent) | Records of the events read whole before each write at the old latency, no record of the event being read, the next event equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them per change, every link locked and none zeroed in `RUN_STATUS` five events after each change (see Landing and reads in flight) |
 | `align_live_edge` | `align_live` with the writes launched in columns 61 and 24, so that the first lands in column 63 and the second lets the new point reach column 0 of the next event within the reads in flight | The same, except that the next event after the second write may send no record, and then the event after it must equal its zeroed copy |
+| `align_reread` | `ALIGN_DELAY` raised from 10 to 22 and then from 22 to 44 with the outputs on, each time landing in the first columns of an event with jets, so that column 63 of the event before is read again before its record is latched and while its record leaves the pins (see ALIGN_DELAY raised into the event before) | The record of the event before at the old latency and exact, the event being read at the write equal to the model's record with every link zeroed at `63 + ALIGN_DELAY + 22`, exact records after it, at least 3 of them per change, no second record of the event before, every link locked and none zeroed in `RUN_STATUS` five events after each change |
 | `orbit_live` | The machine's orbit shortens from 1,000 to 960 BC at an orbit start, and `ORBIT_LENGTH` 960 is written with the outputs on so that it lands in the first `ALIGN_DELAY` BCs of the first short orbit (see ORBIT_LENGTH writes at an orbit change) | Records of the events read whole before the write at the old latency, no record of the event being read or of an event whose column 0 is read before the core can take the index again, the first event read whole after that equal to the model's record with every link zeroed, exact records at `63 + ALIGN_DELAY + 22` after it, at least 3 of them, every link locked and none zeroed in `RUN_STATUS` four events after it, `BCR_ERRORS` 0 |
 | `orbit_live_early` | `orbit_live` with the write launched 10 BC before the short orbit starts, so that it lands at BCN 992 or 993 of the last orbit of 1,000 BC and the machine's BCR then comes off schedule | The same, with `BCR_ERRORS` 1 and the BCR error of `RUN_STATUS` set |
+| `orbit_live_cut` | `orbit_live_early` with the write launched 22 BC before the short orbit starts, so that it lands at BCN 980 or 981 while the record of event 5 leaves the pins | The same as `orbit_live_early` |
 | `orbit_live_longer` | The orbit lengthens from 960 to 1,000 BC at `ALIGN_DELAY` 48, with the write launched in BCN 0 of the first long orbit | The same as `orbit_live`, at 133 BC |
 | `restart_core` | `RESET_CONTROL` bit 0 held for each length of `+restart_holds` and released at the orbit phases of `+restart_phases` (see Restarts) | `status_led` bit 1 dark while held, no record of an event whose column 0 is read before BCN `ALIGN_DELAY` after the BCR, the next event sent with any link flagged, exact records after it, every link locked and none zeroed and `status_led` bit 1 lit three events after the BCR |
 | `restart_relock_80`, `restart_relock_320` | `restart_relock`: the bunch clock stops for 80 or 320 BC and returns at an orbit phase of `+restart_phases`, and the TTC holds its BCRs until every link has locked again (`run.sh` makes the two runs) | The same after the BCR |
@@ -182,9 +184,11 @@ and the other scenarios stop with an error on a case that has any.
 | `+cut_record_bc=J` | 2 | Record BC, 0 to 5, in which `bcr_error` cuts the record of the trigger event |
 | `+cut_slices_shift=N` | 0 | Add N to the expected number of slices of the cut record (the run must fail) |
 | `+align_values=LIST` | 11,9,20,48 | `ALIGN_DELAY` values that `align_change` sets in turn, comma-separated |
-| `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn. `align_live` takes the first two |
+| `+align_write_ps=LIST` | 13000,21000,5000 | Time into its BC, in ps, at which `align_change` launches each `ALIGN_DELAY` write, the items taken in turn. `align_live` and `align_reread` take the first two |
 | `+back_column=N` | 44 | Column of the event, at the old read point, in which `align_live` launches the write from 10 to 48 |
 | `+forward_column=N` | 10 | The same for the write from 48 to 12 |
+| `+reread_delays=LIST` | 22,44 | The two `ALIGN_DELAY` values that `align_reread` writes in turn, each 1 to 23 above the one before |
+| `+reread_column=N` | 1 | Column of the event, at the old read point, in which `align_reread` launches each write |
 | `+orbit_launch=N` | 3 | BC in which `orbit_live` launches the `ORBIT_LENGTH` write, counted as the board count of the first orbit at the new length, negative values counting back into the orbit before it |
 | `+orbit_write_ps=N` | 13000 | Time into that BC, in ps, at which the write is launched |
 | `+restart_holds=LIST` | set by `run.sh` | Lengths in BC of the core resets of `restart_core`, each at least one SPI frame (168 BC) |
@@ -420,6 +424,11 @@ launched. The records are classed as follows:
 | The next one, when every landing reads its column 0 within the reads in flight | Must not arrive, and the event after it must equal its zeroed copy |
 | Every later one | Exact at the new latency, at least 3 of them after the zeroed record |
 
+These classes hold because `align_live` keeps both read points inside one
+event. An event whose column 0 the new point reads again is sent with every
+link zeroed, and `align_reread` covers that case (see ALIGN_DELAY raised into
+the event before).
+
 A record that the bounds rule out fails the run. Examples are a record of the
 next event that differs from its zeroed copy, an exact record of the event
 after it when the next event sent none, and a missing record of the next
@@ -440,9 +449,71 @@ allowed. The RTL gives these records:
 | `align_live` | 48 to 12, column 10 of event 24, 21.0 ns | Column 13, pass 0 | Event 24 none, event 25 zeroed, events 26 on exact at 97 BC |
 | `align_live_edge` | 10 to 48, column 61 of event 4, 13.0 ns | Column 63, pass 2 | Event 4 none, event 5 zeroed, events 6 on exact at 133 BC |
 | `align_live_edge` | 48 to 12, column 24 of event 16, 21.0 ns | Column 27, pass 0 | Events 16 and 17 none, event 18 zeroed, events 19 on exact at 97 BC |
+| `align_reread` | 10 to 22, column 1 of event 7, 13.0 ns | Column 3, pass 2 | Events up to 6 exact at 95 BC, event 7 zeroed, events 8 on exact at 107 BC |
+| `align_reread` | 22 to 44, column 1 of event 19, 21.0 ns | Column 4, pass 0 | Events up to 18 exact at 107 BC, event 19 zeroed, events 20 on exact at 129 BC |
 
 In the last case the new point first reads column 0 of event 17, in BC
 `W + 1`, and that read is lost.
+
+## ALIGN_DELAY raised into the event before
+
+`align_reread` raises `ALIGN_DELAY` by less than 24 BC with the outputs on
+while the first columns of an event N are read. The new read point then lies
+in the last columns of event N - 1. These reads are of the current orbit, so
+the core takes the column index from them, reads column 63 of N - 1 a second
+time and closes N - 1 again, which sends nothing. The record that the first
+close started must leave unchanged at the old latency. N is then read again
+from its column 0. The core has taken the index by then, so N is sent with
+every link zeroed (the specification's Alignment section), and the later
+events are exact at `63 + ALIGN_DELAY + 22` BC. The run uses the same copy of
+`random` as `align_live`.
+
+Let `C` be the BC in which column 63 of N - 1 is read at the old point. At the
+pins the start word of its record leaves in BC `C + 20` and record BC `j` in
+BC `C + 21 + j` (see Latency). A raise of `k` BC moves the read point back by
+`k` columns, so the new point reads column 63 of N - 1 again in BC `C + k` and
+column 0 of N in BC `C + k + 1`. Each close follows its read of column 63 by
+the same pipeline, so the second close comes `k` BC after the first. Counted
+from the first close, the record builder latches the record in BC 17 and
+holds it to BC 23 (the specification's Latency section). A raise of 1 to 16 BC
+therefore puts the second close before the latch, and a raise of 21 to 23 BC
+puts it into the time in which record BC 0 to 2 leave the pins.
+
+Each write is launched in column `+reread_column` of N at the old point, at
+the time of `+align_write_ps` into its BC, and lands within the bounds of
+Landing and reads in flight. For every `clk_core` cycle within those bounds
+the testbench requires the reads lost at the old point to belong to N, so
+that the first read of column 63 of N - 1 is taken, and the second read of
+column 63 to come after the reads in flight. It stops with an error otherwise,
+and also when the raise is not 1 to 23 BC, when the launch column is not below
+the raise or when the new `ALIGN_DELAY` is above 48 or above `ORBIT_LENGTH`
+modulo 128. It takes the first event N after the SPI frame for which N - 1
+and N both hold jets and every read from the launch to column 0 of N at the
+new point is at BCN `ALIGN_DELAY` or later of the new value, so that these
+reads are of the current orbit.
+
+The second read of column 63 is taken for every landing, so the index is
+taken again before column 0 of N is read, and the bounds leave a single
+outcome for N. A launch that would let the reads in flight reach that read
+could also leave N unsent, and the run refuses it rather than class it. The
+records are classed as follows:
+
+| Event | Record |
+|---|---|
+| Read whole before the write, N - 1 included | Exact at the old latency |
+| N, being read when the write lands | Equal to the zeroed copy of the model's record (see ALIGN_DELAY changes), at the new latency |
+| Every later one | Exact at the new latency, at least 3 of them |
+
+A second record of N - 1 fails the run as an unexpected record. Five events
+after each write, `RUN_STATUS` must show every link locked and none zeroed.
+The default writes give these timings. The landings are those of the
+measured table in Landing and reads in flight for the two launch times, and
+the records of the RTL are listed with those of `align_live` there.
+
+| Write | Landing | Second read of column 63 of N - 1 |
+|---|---|---|
+| 10 to 22, column 1 of event 7, 13.0 ns | Column 3 of event 7, pass 2 | BC 10249, 12 BC after the first, before the latch of the record of event 6 |
+| 22 to 44, column 1 of event 19, 21.0 ns | Column 4 of event 19, pass 0 | BC 11039, 22 BC after the first, while record BC 1 of event 18 leaves the pins |
 
 ## ORBIT_LENGTH writes at an orbit change
 
@@ -504,12 +575,14 @@ before the BCR. The run stops with an error when a record of an event read
 before the landing is still on the wire at the BCR, because the scenario does
 not class cut records.
 
-With `+orbit_launch=-22` the write lands in BCN 980 or 981, while the record
-of event 5 is on the wire, and that record fails. It arrives at 95 BC with its
-bunch and event numbers, but record bits from jet 8 on and its CRC-16 differ
-from the model's (jet 11 reads E 3969 in row 1, column 62). The specification
-keeps every event but the one being read, so this run fails and is not in the
-suite.
+`orbit_live_cut` launches the write 22 BC before the short orbit starts
+(`+orbit_launch=-22`), so that it lands in BCN 980 or 981 (BCs 10676 and
+10677), while the start word and record BC 0 of event 5 leave the pins. Event 5
+was read whole before the landing, and every read lost at the landing belongs
+to event 6. The specification sends every
+event but the one being read, so the record of event 5 must be exact at 95 BC,
+and the other records are classed as in `orbit_live_early`. The run checks
+that the write cannot disturb a record that is already on the wire.
 
 `orbit_live_longer` runs `random` at `ORBIT_LENGTH` 960 and `ALIGN_DELAY` 48
 from the bring-up, from `first_bunch` 15, so that case event 14 has bunch
@@ -528,31 +601,41 @@ The RTL gives these records:
 |---|---|---|---|---|
 | `orbit_live` | BCs 10701 and 10702, BCN 5 and 6 | Events up to 5 exact, event 6 none, event 7 zeroed, events 8 on exact at 95 BC | 0x000007c1 | 0 |
 | `orbit_live_early` | BCs 10688 and 10689, BCN 992 and 993 | The same | 0x000007c3 | 1 |
+| `orbit_live_cut` | BCs 10676 and 10677, BCN 980 and 981 | The same as `orbit_live`, event 5 exact at 95 BC | 0x000007c3 | 1 |
 | `orbit_live_longer` | BCs 11378 and 11379, BCN 2 and 3 | Events up to 13 exact, event 14 none, event 15 zeroed, events 16 on exact at 133 BC | 0x000007c1 | 0 |
 
-### Release 1.5
+### Release 1.5 and commit 4563ebc
 
 Release 1.5 took the index from any accepted entry after a start or a
-schedule change. You can run the scenarios on its RTL with a file list of its
-own:
+schedule change. The RTL of commit 4563ebc takes it as the specification
+says, but its column feed still gives the column of an accepted entry that
+cannot set the index, and its record builder opens a record at any close,
+complete or not. You can run the scenarios on either RTL with a file list of
+its own. Give each list its own base name, because `run.sh` names the build
+folder after it:
 
 ```
 mkdir -p build/old15
 git archive 6be755a rtl | tar -x -C build/old15
-sed 's#^#build/old15/rtl/#' build/old15/rtl/files.f > build/old15/files.f
-tb/top/run.sh --dut build/old15/files.f --scenario orbit_live
+sed 's#^#build/old15/rtl/#' build/old15/rtl/files.f > build/old15/old15.f
+tb/top/run.sh --dut build/old15/old15.f --scenario orbit_live
 ```
 
-Release 1.5 reads `VERSION` 0x00000105, so each of these runs also fails the
-bring-up check of `VERSION`. They gave:
+Release 1.5 reads `VERSION` 0x00000105, so each of its runs also fails the
+bring-up check of `VERSION`. Commit 4563ebc reads 0x00000106 and passes it.
+The runs gave:
 
-| Run | Checks | Outcome |
-|---|---|---|
-| `orbit_live` | 120 passed, 118 failed | Event 7 and every later event have no record. `RUN_STATUS` reads 0x000007fd (every link locked and zeroed), and every 64 BC a record with links 1111, no jet and a bunch number of no event arrives, the first at BC 10845 with bunch 55 and event number 47 |
-| `orbit_live_early` | 120 passed, 118 failed | The same, with `RUN_STATUS` 0x000007ff and `BCR_ERRORS` 1, the first record at BC 10839 with bunch 49 and event number 48 |
-| `orbit_live_longer` | 136 passed, 103 failed | The same from event 15 on, with `RUN_STATUS` 0x000007fd, the first record at BC 11483 with bunch 975 and event number 55 |
-| `orbit_live_longer +orbit_launch=3` | 238 passed, 1 failed | Only `VERSION` fails. The write lands in BCN 5 or 6, and the reads in flight cover the reads that pass the bunch check |
-| `restart_core`, `restart_relock_80`, `restart_relock_320`, `restart_power` | 245, 201, 193 and 203 passed, 2 failed each | Event 108 (191 in `restart_power`) of bunch 996 sends a record that must be suppressed |
+| RTL | Run | Checks | Outcome |
+|---|---|---|---|
+| 4563ebc | `orbit_live_cut` | 238 passed, 1 failed | Event 5 arrives at 95 BC with its bunch and event numbers, but record bits 292 to 413 (record BC 4 and 5, jets 8 to 11 where the model has none) and its CRC-16 differ from the model's, with jet 11 reading E 3969 in row 1, column 62. Every other record is as on the current RTL |
+| 4563ebc | `align_reread` | 241 passed, 4 failed | Event 6 sends no record, where the second close falls before the latch, and event 18 arrives at 107 BC with the same bits 292 to 413 and the CRC-16 wrong as in `orbit_live_cut`, where it falls while record BC 1 leaves. Events 7 and 19 match their zeroed copies and the later events are exact |
+| 1.5 | `orbit_live_cut` | 119 passed, 119 failed | Event 5 as on 4563ebc, then as in `orbit_live_early` on 1.5 (`RUN_STATUS` 0x000007ff, `BCR_ERRORS` 1), the first record of no event at BC 10827 with bunch 37 and event number 47 |
+| 1.5 | `align_reread` | 240 passed, 5 failed | The same records as on 4563ebc |
+| 1.5 | `orbit_live` | 120 passed, 118 failed | Event 7 and every later event have no record. `RUN_STATUS` reads 0x000007fd (every link locked and zeroed), and every 64 BC a record with links 1111, no jet and a bunch number of no event arrives, the first at BC 10845 with bunch 55 and event number 47 |
+| 1.5 | `orbit_live_early` | 120 passed, 118 failed | The same, with `RUN_STATUS` 0x000007ff and `BCR_ERRORS` 1, the first record at BC 10839 with bunch 49 and event number 48 |
+| 1.5 | `orbit_live_longer` | 136 passed, 103 failed | The same from event 15 on, with `RUN_STATUS` 0x000007fd, the first record at BC 11483 with bunch 975 and event number 55 |
+| 1.5 | `orbit_live_longer +orbit_launch=3` | 238 passed, 1 failed | Only `VERSION` fails. The write lands in BCN 5 or 6, and the reads in flight cover the reads that pass the bunch check |
+| 1.5 | `restart_core`, `restart_relock_80`, `restart_relock_320`, `restart_power` | 245, 201, 193 and 203 passed, 2 failed each | Event 108 (191 in `restart_power`) of bunch 996 sends a record that must be suppressed |
 
 ## Restarts
 
@@ -693,6 +776,7 @@ must fail there:
 | `run.sh --scenario orbit_live_early +monitor_expect_shift=1` | `BCR_ERRORS` after the orbit change |
 | `run.sh --scenario orbit_live +orbit_launch=8` | Landing inside the first `ALIGN_DELAY` BCs of the orbit (the run stops) |
 | `run.sh --scenario orbit_live_early +orbit_launch=-25` | Landing inside the last 20 BCs of the orbit (the run stops) |
+| `run.sh --scenario align_reread +reread_column=8` | Second read of column 63 after the reads in flight (the run stops) |
 
 `plant.sh` runs the testbench on copies of the RTL with the behaviour of
 release 1.1 planted back, and fails unless a check fails on each. A copy that
