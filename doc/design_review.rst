@@ -300,3 +300,8 @@ was worked through against the specification and the RTL as they stand.
      - low
      - Both documents give the exception: the event is read again and sent with every link zeroed when the core has taken the index again by the read of its column 0.
      - The top-level scenario ``align_reread`` (``ALIGN_DELAY`` 10 to 22 and 22 to 44 with the outputs on, landing in columns 3 and 4 of an event, so that column 63 of the event before is read again before its record is latched and while record BC 1 leaves): the event before exact at the old latency, the event read again equal to its zeroed copy, later records exact. It fails on release 1.5 and on commit 4563ebc with the record of the event before missing or wrong from jet 8 on. ``orbit_live_cut`` covers an ``ORBIT_LENGTH`` write that lands while a record leaves.
+   * - LR-37
+     - A close that sends nothing restarted the record builder. After an ``ORBIT_LENGTH`` write that lands at BCN 980 of a 1,000 BC orbit, a read of the previous orbit presented its own column 63 while the core had no index, and the close it gave cut the record on the wire from record BC 4 on, with a bad CRC-16. An ``ALIGN_DELAY`` raise of less than 24 BC early in an event reads column 63 of the event before again on the current orbit, and the second close dropped or cut that event's record.
+     - high
+     - The record builder opens a record only at a complete close, and a simulation assertion checks that two complete closes are never within a record. An accepted entry gives the presented column only when it may set the index, so a read of another orbit or one in flight leaves the core on its own count.
+     - The top-level scenarios ``orbit_live_cut`` (the write landing at BCN 980 or 981 while the record of the event before leaves) and ``align_reread`` (``ALIGN_DELAY`` 10 to 22 and 22 to 44 landing in columns 3 and 4, the second close before the latch and while record BC 1 leaves), both failing on commit ``4563ebc`` and on release 1.5.
