@@ -111,7 +111,7 @@ Address     Name                  Access  Reset         Fields
 0x000001    STATUS                RO      \-            0: PLL locked, 1: core in reset, 2: transmitter in reset, 3 to 6: capture link 0 to 3 in reset, 15:8: status of the last core access
 0x000002    RESET_CONTROL         RW      0x0           0: hold core reset, 1: hold transmitter reset, 2 to 5: hold capture reset of link 0 to 3
 0x000003    PLL_LOSSES            RO      0             15:0, times the PLL has lost lock since the board reset, saturating
-0x000004    VERSION               RO      0x00000105    15:8: release major number, 7:0: release minor number
+0x000004    VERSION               RO      0x00000106    15:8: release major number, 7:0: release minor number
 0x000010    CONTROL               RW      0x12          0: playback, 1: recorder enable, 2: recorder freeze, 3: spy arm (write 1, reads 0), 4: output enable
 0x000011    RUN_STATUS            RO      0x0           0: running, 1: BCR error (sticky, cleared by writing ``RUN_STATUS``), 5:2: link zeroed, 9:6: link locked, 10: ``clk_tx`` phase correct, 11: spy capture done, 12: record tag mismatch (internal error, sticky until a core reset)
 0x000012    ORBIT_LENGTH          RW      3564          11:0, BCs per orbit. ``ORBIT_LENGTH mod 128`` must be 0 or at least ``ALIGN_DELAY``
