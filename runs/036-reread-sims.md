@@ -18,7 +18,7 @@ write that lands while a record leaves (`orbit_live_cut`) gave the same wrong
 bits. By the RTL, the record builder of `4563ebc` restarts its record at any
 close, complete or not. `19003db` opens a record only at a complete close,
 and its column feed gives the column only from reads that can set the index.
-The runs do not tell which of the two changes each fault needed.
+Copies of the RTL with one change each tell which change each fault needs.
 
 ## Results
 
@@ -42,6 +42,19 @@ run.sh: passed random (orbit_live_cut): 239 passed, 0 failed, 82 s
 Release 1.5 also fails the `VERSION` check at bring-up, and its
 `orbit_live_cut` run zeroes every link after the change as its `orbit_live`
 runs do. The records of each failing run are listed in `tb/top/README.md`.
+
+## One change at a time
+
+Copies of `19003db` with only one of its two changes, the other file taken
+from `4563ebc`, run with `tb/top/run.sh --dut`:
+
+| Run | Column feed change only | Record builder change only |
+|---|---|---|
+| `orbit_live_early +orbit_launch=-22` (`orbit_live_cut`) | 239 passed, 0 failed | 239 passed, 0 failed |
+| `align_reread` | 241 passed, 4 failed, event 6 not sent and event 18 wrong at 107 BC, as on `4563ebc` | 246 passed, 0 failed |
+
+The re-read of `align_reread` is a read of the current orbit, so only the
+record builder's change mends it. The orbit change is mended by either.
 
 ## Not checked here
 
