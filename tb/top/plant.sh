@@ -51,8 +51,8 @@ PY
 
 # the abort of release 1.1, one cycle after the BCR sample
 plant abort_one_cycle record_builder.sv \
-  "if (rst_core || abort || (pass == 2'd0 && event_info.valid)) begin" \
-  "if (rst_core || bcr_error || (pass == 2'd0 && event_info.valid)) begin" \
+  "if (rst_core || abort || (pass == 2'd0 && event_info.valid && event_info.complete)) begin" \
+  "if (rst_core || bcr_error || (pass == 2'd0 && event_info.valid && event_info.complete)) begin" \
   --scenario bcr_error
 
 # the local decode of release 1.1, which passes VERSION to the core
