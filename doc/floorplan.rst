@@ -143,7 +143,7 @@ four blocks of one memory were scattered over the region (run 011).
 Placement
 ---------
 
-The picture is seed 1 of the release 1.5 run (``runs/033-release.md``), drawn by
+The picture is seed 1 of the release 1.6 run (``runs/038-release.md``), drawn by
 ``scripts/placement_png.py`` from its ``placed.json``.
 
 .. image:: floorplan.png

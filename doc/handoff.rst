@@ -3,7 +3,7 @@ Hand-off to the board and firmware teams
 
 This is what you need to lay out the board, load the image and bring it up.
 It points into the other documents rather than repeating them. The image is
-release 1.5, commit ``2d9dd68``. Its release run is ``runs/033-release.md``,
+release 1.6, commit ``1ee38e3``. Its release run is ``runs/038-release.md``,
 and the README's status and known issues say what it meets and what not.
 
 Pins and banks
@@ -54,8 +54,8 @@ their own pull-ups, and the ten unused bank 8 pins stay unconnected.
 Flash and boot settings
 -----------------------
 
-The flash must hold the compressed image, which takes 1,448,003 bytes (about
-11.6 Mbit) in release 1.5 and is written to the flash as the ``.bit`` file is,
+The flash must hold the compressed image, which takes 1,448,127 bytes (about
+11.6 Mbit) in release 1.6 and is written to the flash as the ``.bit`` file is,
 from address 0. A
 16 Mbit flash holds it, and 32 Mbit leaves room for an uncompressed image of
 the 85k device (13,294 frames of 1,136 bits, about 15.1 Mbit, plus the block
@@ -70,7 +70,7 @@ on hand).
 The pack command writes the boot settings into the bitstream from
 ``flow/boot.env``: fast read, a 62.0 MHz master clock and compression.
 :doc:`spec` (Configuration and identification) argues the clock. The release
-1.5 image loads in 0.187 s at 62.0 MHz, one bit per clock, under the 0.5 s
+1.6 image loads in 0.187 s at 62.0 MHz, one bit per clock, under the 0.5 s
 that the specification allows.
 
 Clocks and resets
@@ -102,7 +102,7 @@ must meet the figures marked assumed there, in particular:
   lines, input buffer and ``clk_read`` skew, jitter and drift after bring-up),
 - the output link's pair-to-pair skew at the receiver.
 
-In release 1.5 the SDRAM read data take 0.62 to 0.83 ns from pad to capture
+In release 1.6 the SDRAM read data take 0.62 to 0.83 ns from pad to capture
 register on the seeds of the release run, a spread of at most 0.21 ns against
 the budget's largest spread of 2.7 ns, which leaves 2.84 ns on each side of the
 capture setting where 1.59 ns is needed. The capture registers are fixed
@@ -111,31 +111,31 @@ beside their pads (:doc:`floorplan`), so a rebuild places them the same way.
 Release image
 -------------
 
-The bitstream is not kept in the repository. Release 1.5 is built from commit
-``2d9dd68``:
+The bitstream is not kept in the repository. Release 1.6 is built from commit
+``1ee38e3``:
 
 ================  ==========================================================
 Property          Value
 ================  ==========================================================
-USERCODE          0x01055e6f (release 1.5, tree digest 0x5e6f, bit 31 clear)
-``VERSION``       0x00000105
+USERCODE          0x01061a2f (release 1.6, tree digest 0x1a2f, bit 31 clear)
+``VERSION``       0x00000106
 ``ID``            0x544D4801
-Size              1,448,003 bytes, compressed
-SHA-256           begins ``a43366d8c1528570``
+Size              1,448,127 bytes, compressed
+SHA-256           begins ``d23d509f9ba79dca``
 Boot settings     fast read (0Bh), master clock 62.0 MHz, compression on
 ================  ==========================================================
 
 ``scripts/check_bitstream.py`` read these boot settings and the USERCODE back
 from the release bitstream in the release run. To build it again, run this
-from a clean clone of ``2d9dd68`` or of any later commit that gives the same
+from a clean clone of ``1ee38e3`` or of any later commit that gives the same
 USERCODE:
 
 ::
 
    make bitstream COMMITTED_SEED=1 SEEDS=1
 
-This command, run from a clean clone of ``53f46e3``, whose build inputs
-equal those of ``2d9dd68``, gave the release bitstream byte for byte on the
+This command, run from a clean clone of ``51a9141``, whose build inputs
+equal those of ``1ee38e3``, gave the release bitstream byte for byte on the
 same machine and tools. The tool versions of the release run are:
 
 ==================  ==========================================
@@ -197,7 +197,7 @@ Bring the board up in this order:
    bit 31 marks an image built from uncommitted inputs.
 #. Release ``board_rst_n`` and read ``VERSION`` over SPI before any other
    register. It answers without the bunch clock and the PLL, and must read
-   0x00000105 for release 1.5. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
+   0x00000106 for release 1.6. Releases 1.0 and 1.1 answer BAD_ADDRESS there,
    and their records differ in bits 47 to 70.
 #. Apply ``bunch_clk`` and read ``STATUS`` until bit 0 (PLL locked) is set.
 #. Write ``ORBIT_LENGTH`` and start sending BCRs. ``RUN_STATUS.running`` rises

@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the core on the link column index after an
+``ORBIT_LENGTH`` change and keeps the record of the event before a schedule
+change whole. The record, the register map, the latency, the output link and
+the boot settings are those of release 1.5, and ``VERSION`` reads 0x00000106.
+It is made from commit ``1ee38e3``, whose release run from a clean checkout
+(``runs/038-release.md``) passed every stage. Every clock is met on all four
+seeds with hold checked, every record of the 46 test runs and of the
+1,000-event run equals the model at its ``clk_tx`` cycle, and the boot
+settings and the USERCODE 0x01061a2f were read back from the release
+bitstream. The image of 1,448,127 bytes loads in 0.187 s at 62.0 MHz.
+
+Behaviour
+~~~~~~~~~
+
+- The core takes the column index only from a read made at BCN
+  ``ALIGN_DELAY`` or later, where the read point names a count of the current
+  orbit. Release 1.5 could take it from an entry left from the previous orbit
+  after a shorter ``ORBIT_LENGTH`` took effect in the first ``ALIGN_DELAY``
+  BCs of an orbit, and then zeroed every link until a core reset.
+- A read of the previous orbit, or one in flight at a start or a schedule
+  change, no longer gives the core its column while the core has no index.
+  Its column 63 could close an event out of turn.
+- The record builder opens a record only for an event that is sent. In
+  release 1.5 the close of an event that is not sent, which can follow within
+  24 BC after a schedule change, dropped or cut the record of the event
+  before it, with a bad CRC-16 on the wire.
+- After a start or a change, the event whose column 0 is read in the first
+  ``ALIGN_DELAY`` BCs of an orbit is not sent, because the core has no index
+  by then. Release 1.5 could send it when a read of the previous orbit had set
+  the index. A start can therefore lose one event more than before.
+
+Documents
+~~~~~~~~~
+
+The specification's Alignment section and the interface row on
+``ALIGN_DELAY`` and ``ORBIT_LENGTH`` writes give the current-orbit rule, say
+that an event whose read point moves back before its column 0 is read again
+and sent with every link zeroed, and say that the event before it is still
+sent whole.
+
 Release 1.5
 -----------
 

@@ -80,7 +80,7 @@ sends 0 then 1, so the SDRAM clock rises half a period after the edge that
 launches a command. The clock and the commands therefore leave through the same
 kind of cell and buffer, and only their difference enters the budget.
 
-The routed figures come from the release 1.5 run (``runs/033-release.md``),
+The routed figures come from the release 1.6 run (``runs/038-release.md``),
 read from its SDF by ``make sdram-pins`` (``scripts/sdram_pins.py``). nextpnr
 gives the I/O cell register no clock-to-output delay and leaves the buffers out,
 so those remain assumed.
@@ -147,14 +147,14 @@ settings.
 seed's spread is above 2.7 ns, when an SDF, a data bit or the bound row above
 is missing, or when a line of an SDF is not one that nextpnr writes.
 
-The registers sit on the same sites on every seed of the release 1.5 run,
-and only one route of seed 1 differs:
+The registers sit on the same sites on every seed of the release 1.6 run,
+and the largest delay is that of bit 10 on seed 4:
 
 =====================================  ===============  ==========================================
 Figure                                 Value            Note
 =====================================  ===============  ==========================================
-Pad to capture register                0.62 to 0.83 ns  routed, seeds 1 to 4 (0.78 ns on 2, 3 and 4)
-Spread over the 16 data bits           0.21 ns          routed, seed 1 (0.15 ns on 2, 3 and 4), bound 2.7 ns
+Pad to capture register                0.62 to 0.83 ns  routed, seeds 1 to 4 (0.78 ns on 1, 2 and 3)
+Spread over the 16 data bits           0.21 ns          routed, seed 4 (0.15 ns on 1, 2 and 3), bound 2.7 ns
 Margin each side of the setting        2.84 ns          (5.9 - 0.21) / 2, 1.25 ns above the 1.59 ns needed
 Capture register to ``clk_core``       0.30 to 0.52 ns  routed, seed 1, bound 2.0 ns (:doc:`clocking`)
 =====================================  ===============  ==========================================

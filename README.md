@@ -44,10 +44,9 @@ against the model, synthesizes the whole design, packs it for the device,
 routes a small design and packs it with the release's pack command
 (`flow/pack.sh`) and reads its boot settings back, and checks that every
 planted fault in `tests/mutants/table.csv` is caught. `.ci/run` from a
-clean clone of commit `53f46e3`, the document commit of release 1.5, with
-an empty HOME passed in 8 minutes on the 15-core machine beside a rebuild,
-and `436e24a` in 7 minutes beside testbench runs
-(`runs/033-release.md`).
+clean clone of commit `51a9141`, a document commit of release 1.6, with an
+empty HOME passed in 7 minutes on the 15-core machine beside a rebuild
+(`runs/038-release.md`).
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -63,7 +62,7 @@ placement picture, the bitstream with its boot settings and USERCODE read
 back (`scripts/check_bitstream.py`), every test case and scenario in the
 top-level testbench, the 1,000-event run at full rate (`make release-long`),
 line coverage, the netlist smoke test and the four-state run in Icarus. The
-release run of 1.5 took 47 minutes from a clean clone (`runs/033-release.md`). `make tb-plants` plants the abort and the SPI
+release run of 1.6 took 47 minutes from a clean clone (`runs/038-release.md`). `make tb-plants` plants the abort and the SPI
 local decode of release 1.1 back into copies of the RTL and fails unless a
 top-level check catches each.
 
@@ -83,49 +82,52 @@ when the content of its inputs changes.
 
 ## Status
 
-Release 1.5 is made from commit `2d9dd68`. Its release run from a clean
-checkout (`make -k -j8 release`, `runs/033-release.md`) passed every stage,
+Release 1.6 is made from commit `1ee38e3`. Its release run from a clean
+checkout (`make -k -j8 release`, `runs/038-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-commits after `2d9dd68` change documents and run records only, none of them a
+commits after `1ee38e3` change documents and run records only, none of them a
 build input, so the USERCODE and the bitstream stay those of the release
-(`runs/033-release.md`, Rebuild and CI).
+(`runs/038-release.md`, Rebuild and CI). No ECO or patch was used, because the
+layout was made again from the RTL, so there are no ECO scripts to name.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 132.05, 135.24, 133.46 and 134.57 MHz against 120; clk_capture 183.96, 173.73, 182.18 and 189.47 MHz against 160 (0.49 ns of slack on seed 2, Known issues); clk_tx 275.71 to 339.10 MHz against 120; spi_sck 109.89 to 119.63 MHz against 20. Seed 1 is committed. No allow option is used | run 033 |
-| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 033, `tests/flow/test_hold.py` |
-| Every crossing within its routed bound | 1,822 crossings on seed 1, none failing; the `bcr` route 0.05 ns against the budget's 2.0 ns; the output word 0.31 to 0.83 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns; every path between `spi_sck` and `clk_core` ends at a named handshake register | run 033, run 030 |
-| Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear; the check fails on its bad inputs in CI | run 033, run 030, `tests/flow/test_crossing_report.py` |
-| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 20 scenario runs (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor, `ALIGN_DELAY` changes with the outputs off and on, restarts after a core reset, a relock and a power-up, playback from silent links, board reset, first ring records), 41 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 033 |
-| No record carries the jets of a dropped event | `ALIGN_DELAY` 10 to 48 and 48 to 12 written with the outputs on while events with jets decided before the write are read, also with the writes at the ends of their landing windows: the event being read is not sent, the next records are compared bit for bit, the first of them with every link zeroed; the engine, sorter and sums testbenches drop events broken by skipped, repeated and missing columns, a column 0 and a low valid | run 033 (`align_live`, 242 checks, `align_live_edge`, 240), `tb/unit/bank_engine`, `tb/unit/lanes` |
-| Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets released 40, 100 and 500 BC into the orbit, relocks that end 980 and 0 BC into it and power-ups released 0 and 20 BC into it, with locked links | run 033 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
-| Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost | run 033 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
-| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 033 |
-| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 033 |
-| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 033, run 025 |
-| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 033, `tests/model/test_release_records.py` |
-| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 033, `arrival` scenario |
-| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 033, `sdram_bringup` scenario |
-| SDRAM read capture spread within the budget on every seed | read data 0.62 to 0.78 ns from pad to capture register on seeds 2, 3 and 4 and 0.62 to 0.83 ns on seed 1, spreads of 0.15 and 0.21 ns against the largest spread of 2.7 ns that `doc/timing_budget.rst` derives; the check fails on its bad inputs in CI | run 033, run 027, `tests/flow/test_sdram_pins.py` |
-| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad on every seed | run 033 |
-| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 033, run 025 |
-| Boot settings and USERCODE read back | release bitstream: USERCODE 0x01055e6f, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 033, `make pack-check` |
-| Configuration time under 0.5 s | 1,448,003 bytes at 62.0 MHz, one bit per clock: 0.187 s (0.299 s at 38.8 MHz) | run 033 |
-| `VERSION` register | reads 0x00000105 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 033, `make ci` |
-| A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of `53f46e3`, the document commit after the release, gave USERCODE 0x01055e6f and the release bitstream byte for byte | run 033 |
+| Every clock met on the committed seed and one other | every clock met on all four seeds: clk_core 133.96, 134.43, 128.58 and 126.17 MHz against 120; clk_capture 188.22, 183.45, 190.69 and 181.23 MHz against 160; clk_tx 294.72 to 338.64 MHz against 120; spi_sck 112.60 to 114.88 MHz against 20. Seed 1 is committed. No allow option is used | run 038 |
+| Hold met | checked by nextpnr on every seed, 0 violations, within the limits of its model (Known issues) | run 038, `tests/flow/test_hold.py` |
+| Every crossing within its routed bound | 1,822 crossings on seed 1, none failing; the `bcr` route 0.05 ns against the budget's 2.0 ns; the output word 0.31 to 0.83 ns against 2.9 ns; the SDRAM read data 0.30 to 0.52 ns against 2.0 ns; every path between `spi_sck` and `clk_core` ends at a named handshake register | run 038, run 030 |
+| Every reset used as data asserts on the clock | the reset check traces the 20 asynchronously asserted registers outside `spi_sck` in the synthesized netlist and finds none that reaches the data or enable of a register it does not clear; the check fails on its bad inputs in CI | run 038, run 030, `tests/flow/test_crossing_report.py` |
+| Every output record matches the bit-exact model | 21 cases (6 of them for the central sums) and 25 scenario runs (resets, relocks, transmitter phase, BCR error, SDRAM bring-up at 0.5 and 3.0 ns, arrival monitor, `ALIGN_DELAY` changes with the outputs off and on, `ORBIT_LENGTH` changes at an orbit change of the machine, restarts after a core reset, a relock and a power-up, playback from silent links, board reset, first ring records), 46 runs, every record bit for bit, central fields included, and the first bit of every record at the expected `clk_tx` cycle | run 038 |
+| No record carries the jets of a dropped event | `ALIGN_DELAY` 10 to 48 and 48 to 12 written with the outputs on while events with jets decided before the write are read, also with the writes at the ends of their landing windows: the event being read is not sent, the next records are compared bit for bit, the first of them with every link zeroed; the engine, sorter and sums testbenches drop events broken by skipped, repeated and missing columns, a column 0 and a low valid | run 038 (`align_live`, 242 checks, `align_live_edge`, 240), `tb/unit/bank_engine`, `tb/unit/lanes` |
+| Column index after a schedule change or a restart | exact records at `63 + ALIGN_DELAY + 22` after `ALIGN_DELAY` 11, 9, 20 and 48 with the write in each `clk_core` cycle of a BC, and after core resets released 40, 100 and 500 BC into the orbit, relocks that end 980 and 0 BC into it and power-ups released 0 and 20 BC into it, with locked links | run 038 (`align_change`, `restart_core`, `restart_relock`, `restart_power`) |
+| Column index after an `ORBIT_LENGTH` change | `ORBIT_LENGTH` written with the outputs on while the machine's orbit changes from 1,000 to 960 BC, landing in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 and in BCN 980 or 981 of the orbit before it, and from 960 to 1,000 BC landing in BCN 2 or 3: the event being read is not sent, the next one equals its record with every link zeroed, and the later records are exact with no link zeroed. Release 1.5 zeroes every link for good in each of these runs | run 038 (`orbit_live`, `orbit_live_early`, `orbit_live_cut`, `orbit_live_longer`), run 036 |
+| The event before a change is sent whole | `ALIGN_DELAY` 10 to 22 and 22 to 44 landing in columns 3 and 4 of an event, so that column 63 of the event before is read again before its record is latched and while it leaves, and the `ORBIT_LENGTH` write landing while a record leaves: that record exact, the event read again equal to its record with every link zeroed. Commit `4563ebc` drops or cuts the record | run 038 (`align_reread`, `orbit_live_cut`), run 036 |
+| Playback, calibration restore, first ring record and running light | records from silent links with the playback bit set; the default `CALIBRATION` read back and used after a board reset; ring records 0 and 1 are the first two sent after the SDRAM's power-up; `status_led` bit 1 dark while the bunch clock is lost | run 038 (`playback_silent`, `board_reset`, `ring_start`, `relock`) |
+| Full-length run at the stated rate | 1,000 consecutive events with no gap, central band 12 and central threshold 45 (central fields differ from the full-grid fields in 772 events), every record matches, latency 95 BC and the same `clk_tx` cycle for all, 20 sampled ring records read back, 2,637 checks | run 038 |
+| Host-loaded events at full rate, read back from the spies and the SDRAM | `playback` case, 3,355 checks | run 038 |
+| Constant latency, within 40 BC | 95 BC from the send of column 0 to the first record bit at `ALIGN_DELAY` 10, checked to the `clk_tx` cycle and the bit inside it for every record, after every reset and relock; 35 BC against the limit of 40 by the budget of `doc/spec.rst`. The check fails on a record moved by one `clk_tx` cycle or one bit (`tb/top/README.md`, Checks that must fail) | run 038, run 025 |
+| Central HT and MHT | central fields in bits 47 to 70 with the band and threshold of each event, seam jets across a band change included; every regenerated record differs from its release 1.0 record only in bits 47 to 70 and the CRC, and zeroing bits 47 to 70 gives back the 1.0 CRC (111 records of 15 cases) | run 038, `tests/model/test_release_records.py` |
+| `ALIGN_DELAY` from a measurement | the arrival monitor reads 7, 7, 8 and 8 BC for cables of 2.1 to 37.4 ns, and the procedure's `ALIGN_DELAY` 9 gives exact records | run 038, `arrival` scenario |
+| SDRAM capture found on short and long boards | settings 9 to 31 pass at 0.5 ns each way and 28 to 50 at 3.0 ns, and the ring reads back exactly at the centre | run 038, `sdram_bringup` scenario |
+| SDRAM read capture spread within the budget on every seed | read data 0.62 to 0.78 ns from pad to capture register on seeds 1, 2 and 3 and 0.62 to 0.83 ns on seed 4, spreads of 0.15 and 0.21 ns against the largest spread of 2.7 ns that `doc/timing_budget.rst` derives; the check fails on its bad inputs in CI | run 038, run 027, `tests/flow/test_sdram_pins.py` |
+| SDRAM output registers in the I/O cells | 39 outputs with 0.10 ns from I/O logic to pad on every seed | run 038 |
+| Abort after an off-schedule BCR | the record builder aborts from its own register one cycle later; the `bcr_error` scenario checks the dropped and the sent records and the 8 slices of the cut record, and fails at the 7 slices of release 1.1 | run 038, run 025 |
+| Boot settings and USERCODE read back | release bitstream: USERCODE 0x01061a2f, fast read, 62.0 MHz, compressed, 13,294 frames with their CRCs; in CI the same check on a small routed design, and it fails on bitstreams packed with another mode, clock, USERCODE or compression | run 038, `make pack-check` |
+| Configuration time under 0.5 s | 1,448,127 bytes at 62.0 MHz, one bit per clock: 0.187 s (0.299 s at 38.8 MHz) | run 038 |
+| `VERSION` register | reads 0x00000106 over SPI in the smoke run and with the bunch clock stopped in the `relock` scenario; 0x000005 to 0x00000F answer BAD_ADDRESS (`tb/unit/control`) | run 038, `make ci` |
+| A document-only commit keeps the bitstream | `make bitstream COMMITTED_SEED=1 SEEDS=1` from a clean clone of `51a9141`, a document commit after the release, gave USERCODE 0x01061a2f and the release bitstream byte for byte | run 038 |
 | A release refuses a dirty tree first | `make -k -j8 release` in a clean clone of `69bb7cd` with one uncommitted RTL line stopped in `clean-tree` after 0.3 s, before any stage | run 028 |
-| Line coverage of 90% | 97.2% (2,430 of 2,499 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4%, the changed `bank_engine.sv`, `column_feed.sv`, `jet_sorter.sv` and `ht_mht.sv` 100% | run 033 |
-| Smoke test on the synthesized netlist | every record matches, 171 checks | run 033 |
-| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 033 |
-| Bitstream packs | seed 1, 1,448,003 bytes, SHA-256 beginning `a43366d8c1528570` | run 033 |
-| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 033, `doc/floorplan.rst` |
-| Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.5: the bank engine 184.1 and 176.1 MHz, the calibration lane 194.9 and 194.3 MHz, the sorter 177.1 and 178.2 MHz, the sums 168.5 and 163.7 MHz and the column feed 182.9 and 172.1 MHz against 160; the others are unchanged since their runs, among them the register block 194.9 and 195.2 MHz, the SDRAM recorder 202.1 and 197.7 MHz and the record builder 187.1 and 168.5 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026, 031 and 032 |
+| Line coverage of 90% | 97.2% (2,439 of 2,508 lines); lowest `mht_cordic.sv` 77.6% (a constant function evaluated at elaboration), `link_frame.sv` 86.4%, the changed `column_feed.sv` 100% and `record_builder.sv` 98.2% (its two tag mismatch flags are never set) | run 038 |
+| Smoke test on the synthesized netlist | every record matches, 171 checks | run 038 |
+| Four-state run with no unknown control output after reset | Icarus smoke run, 40 checks, `VERSION` read included | run 038 |
+| Bitstream packs | seed 1, 1,448,127 bytes, SHA-256 beginning `d23d509f9ba79dca` | run 038 |
+| Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 038, `doc/floorplan.rst` |
+| Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.6: the column feed 172.0 and 175.6 MHz and the record builder 169.4 and 187.1 MHz against 160; those changed for release 1.5: the bank engine 184.1 and 176.1 MHz, the calibration lane 194.9 and 194.3 MHz, the sorter 177.1 and 178.2 MHz and the sums 168.5 and 163.7 MHz; the others are unchanged since their runs, among them the register block 194.9 and 195.2 MHz and the SDRAM recorder 202.1 and 197.7 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026, 031, 032 and 038 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
-| Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025 and 033 |
-| CI from a clean clone with an empty HOME | every stage passed at `53f46e3` in 8 minutes beside a rebuild, and at `436e24a` in 7 minutes | run 033 |
-| Design review findings covered | DR-1 to DR-8, LR-1 to LR-36, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
+| Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants` at `92033e4`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025, 033 and 038 |
+| CI from a clean clone with an empty HOME | every stage passed at `51a9141` in 7 minutes beside a rebuild | run 038 |
+| Design review findings covered | DR-1 to DR-8, LR-1 to LR-37, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
 
@@ -140,8 +142,8 @@ known weakness and every part not yet built.
 
 | Item | Reason |
 |---|---|
-| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side, and the copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. It was the worst clk_core path of every release up to 1.2 and of seed 1 of run 027 (0.39 ns of slack), where it ended in two gates and a set/reset route. Each copy now counts with a gated next state, so the route ends in one LUT in the copy's slice. In run 031 the longest BCR route was 5.68 to 6.05 ns on the four seeds, read from their SDFs (6.08 to 6.56 ns to the first of the two gates in run 026), and in run 033 it is the worst path of no seed. The route itself still crosses the die, because the pin plan puts `bcr` on the left side. |
-| `clk_capture` margin depends on the placement | In run 033 `clk_capture` reaches 173.73 to 189.47 MHz, with 0.49 ns of slack on seed 2, on the receivers' framing and phase loops, which this release does not change. The same logic kept only 0.01 ns on one seed of run 031 and reached 184.95 to 202.80 MHz in the second trial of run 030, so the static placer's draw moves these paths by up to 1.3 ns. The receiver meets 213 MHz out of context (runs 022, 026). The regions bound the receivers to their side of the die but not to a small box (next row). |
+| BCR routes to the right side are long | Every pass copy of the bunch counter finds the BCR edge in one cycle from the input cell of the `bcr` pin on the left side, and the copies of engines 2 and 3 and of the record builder serve logic on the right side, so their BCR route crosses the die. It was the worst clk_core path of every release up to 1.2 and of seed 1 of run 027 (0.39 ns of slack), where it ended in two gates and a set/reset route. Each copy now counts with a gated next state, so the route ends in one LUT in the copy's slice. In run 031 the longest BCR route was 5.68 to 6.05 ns on the four seeds, read from their SDFs (6.08 to 6.56 ns to the first of the two gates in run 026), and in runs 033 and 038 it is the worst path of no seed. The route itself still crosses the die, because the pin plan puts `bcr` on the left side. |
+| `clk_capture` margin depends on the placement | In run 038 `clk_capture` reaches 181.23 to 190.69 MHz, with 0.73 ns of slack on seed 4, on the receivers' framing and phase loops, which this release does not change. The same logic kept only 0.49 ns on one seed of run 033 and 0.01 ns on one seed of run 031, and reached 184.95 to 202.80 MHz in the second trial of run 030, so the static placer's draw moves these paths by up to 1.3 ns. The receiver meets 213 MHz out of context (runs 022, 026). The regions bound the receivers to their side of the die but not to a small box (next row). |
 | Floorplan regions are wide | nextpnr's static placer ignores regions until it legalises, and a region's flip-flops need whole tiles per clock and set/reset, so tight regions stall the placer (`runs/011-floorplan-legalisation.md`). The regions keep each unit on its side of the die and overlap (`doc/floorplan.rst`); they do not bound a unit to a small box. |
 | Hold rests on nextpnr's model | nextpnr checks hold after routing within each clock edge and between related clocks, but gives every global clock net zero delay, so there is no clock skew inside a domain, and since the smallest clock-to-output of the database (328 ps) exceeds its largest hold time (323 ps), no path on one global clock can fail. The I/O cell registers have fixed figures in nextpnr (hold 0), routes use their maximum delay in the early analysis too, and one corner is analysed. A clock taken through a LUT onto a global buffer is timed without its route into the buffer (`tests/cases/flow/hold`, `global`). Hold inside a domain against real clock skew is therefore not verified by any run, and no hold tolerance is derived from the shortest paths, because nextpnr's single slow corner and maximum route delays would overstate it (BR-5). The timing summary takes the version of the installed nextpnr as that of the logs, because the logs do not name it. |
 | Crossing bounds rest on an assumed clock skew | nextpnr writes a delay of 0 from every global buffer to every clock pin and gives the PLL and CLKDIVF no delay arcs, so the skew between the CLKOP global and the CLKDIVF output stays assumed at 0.6 ns early to 1.0 ns late (`doc/clocking.rst`). |
@@ -163,7 +165,7 @@ known weakness and every part not yet built.
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
-| CI is close to 20 minutes | The aim is 20 minutes. CI took 7 and 8 minutes at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
+| CI is close to 20 minutes | The aim is 20 minutes. CI took 7 minutes at release 1.6 (run 038), 7 and 8 minutes at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
@@ -174,6 +176,7 @@ known weakness and every part not yet built.
 | A broken pass sequence gives no drop close | An engine flushes its decisions without a close when the pass sequence breaks, so the jets already sent of an open event would stay in the sorter and the sums. The sequence breaks only at a BCR edge outside pass 2, which by the clocking reaches the core only at the first BCR after a reset, before the core runs. The column feed's simulation assertion fails on a BCR edge in pass 1 while the core runs, and no run reaches one. |
 | Live `ORBIT_LENGTH` writes are simulated at four landings | `orbit_live`, `orbit_live_early`, `orbit_live_cut` and `orbit_live_longer` write `ORBIT_LENGTH` while the core runs, when the machine's orbit changes from 1,000 to 960 BC or from 960 to 1,000 BC. The writes land in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 and in BCN 980 or 981 of the orbit before it, and in BCN 2 or 3 of the first long orbit (`tb/top/README.md`, ORBIT_LENGTH writes at an orbit change). Other landings and lengths are not run, and the landing bounds are those of `align_live` moved by one `clk_core` period. |
 | No link counts on another orbit before the first BCR | By the RTL, a link that counts on the orbit of the BCRs from the first BCR on cannot set the column index with an entry counted before it, because such entries are read only in the first `ALIGN_DELAY` BCs after the BCR (`doc/design_review.rst`, LR-34 and LR-35). No run starts a source on another count before the first BCR, so this is not simulated. |
+| The receiver's write address is a running count | A receiver writes each column at a count that starts from the bunch number of the event's column 0 and wraps at `ORBIT_LENGTH` (`rtl/link_frame.sv`), where the specification gives `(b + c) mod ORBIT_LENGTH`. The two differ only for the columns of an event that are written across an `ORBIT_LENGTH` change, and that event is the one being read or read next, which the core drops. This was found by reading the RTL. The `orbit_live` runs write at such a change and pass, but no run looks at the addresses themselves. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |
 | `ORBIT_LENGTH` is not checked | The register stores the value as written. A value with `ORBIT_LENGTH mod 128` between 1 and `ALIGN_DELAY - 1` makes the core read overwritten entries at every orbit wrap and zero every link, and the specification forbids it. |
