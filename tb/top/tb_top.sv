@@ -2980,14 +2980,7 @@ module tb_top;
     // No link may stay zeroed, and the records must match at the new latency
     wait_bc(after_bc + 64 * 5 + latency);
     check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
-    due = 0;
-    exact = 0;
-    for (int i = first_exact; i >= 0 && i < event_count; i++)
-      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
-        due++;
-        if (exp_matched[i])
-          exact++;
-      end
+    count_due(first_exact, 1'b0, due, exact);
     check(first_exact >= 0 && due >= 3 && exact == due,
           $sformatf("ALIGN_DELAY %0d: %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
                     align_delay, exact, due, latency));
@@ -3025,6 +3018,50 @@ module tb_top;
   localparam int  FLIGHT_LEAST_BCS = 0;
   localparam int  FLIGHT_MOST_BCS = 2;
 
+  // List every clk_core cycle, as a BC and a pass, in which a write launched at a time can land
+  longint landing_bcs[$];
+  int     landing_steps[$];
+
+  function automatic void find_landings(input real launch_ps, input real extra_ps, input string name);
+    real cycle_ps;
+    landing_bcs.delete();
+    landing_steps.delete();
+    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS + extra_ps);
+         bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS + extra_ps); bc++)
+      for (int step = 0; step < 3; step++) begin
+        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
+        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS + extra_ps || cycle_ps > launch_ps + WRITE_LAND_LAST_PS + extra_ps)
+          continue;
+        landing_bcs.push_back(bc);
+        landing_steps.push_back(step);
+      end
+    if (landing_bcs.size() == 0)
+      $fatal(1, "%s: no clk_core cycle lies within the landing bounds", name);
+  endfunction
+
+  // Write ALIGN_DELAY live, check the state five events later and wait until event entry + 5 is due
+  task automatic write_live_align(input longint write_bc, input int write_ps, input int entry);
+    logic [31:0] value;
+    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
+    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
+    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
+    wait_bc(write_bc + 64 * 5 + latency);
+    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
+    wait_bc(exp_start[entry + 5] + latency + 11);
+  endtask
+
+  // Count the records from an event on that must be exact and are due by now, and those matched
+  function automatic void count_due(input int first, input bit with_chained, output int due, output int exact);
+    due = 0;
+    exact = 0;
+    for (int i = first; i >= 0 && i < event_count; i++)
+      if ((exp_class[i] == REQUIRED || (with_chained && exp_class[i] == CHAINED)) && exp_start[i] + latency + 6 < abs_bc - 4) begin
+        due++;
+        if (exp_matched[i])
+          exact++;
+      end
+  endfunction
+
   // Count the jets of a record whose seeds are decided in columns read before a given one. A seed in
   // column p is decided when column p + 4 is read, but the seam seeds of columns 0 to 3 and 60 to 63
   // wait for column 63.
@@ -3046,7 +3083,7 @@ module tb_top;
     logic [31:0] value;
     logic allow_whole, allow_absent, sent;
     longint write_bc, read_start, column0_bc, landing_first, landing_last;
-    real launch_ps, cycle_ps;
+    real launch_ps;
     int old_delay, old_latency, first_column, last_column, entry, chain, missing_column, due, exact;
     string outcome, next_sent, chain_matched;
 
@@ -3081,16 +3118,12 @@ module tb_top;
     // W + 2 when p is 2.
     allow_whole = 1'b0;
     allow_absent = 1'b0;
-    landing_first = -1;
-    landing_last = -1;
-    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS); bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS); bc++)
-      for (int step = 0; step < 3; step++) begin
-        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
-        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS || cycle_ps > launch_ps + WRITE_LAND_LAST_PS)
-          continue;
-        if (landing_first < 0)
-          landing_first = bc;
-        landing_last = bc;
+    find_landings(launch_ps, 0.0, $sformatf("ALIGN_DELAY %0d to %0d", old_delay, new_delay));
+    landing_first = landing_bcs[0];
+    landing_last = landing_bcs[$];
+    foreach (landing_bcs[k]) begin
+        longint bc = landing_bcs[k];
+        int step = landing_steps[k];
         missing_column = int'((step == 0 ? bc - 1 : bc) - read_start);
         if (missing_column < 0 || missing_column > 63)
           $fatal(1, "ALIGN_DELAY %0d to %0d: a write launched in column %0d can land in pass %0d of BC %0d and lose column %0d, outside event %0d",
@@ -3100,8 +3133,6 @@ module tb_top;
         if (column0_bc >= bc + (step == 2 ? 2 : 1) && column0_bc > bc + FLIGHT_LEAST_BCS)
           allow_whole = 1'b1;
       end
-    if (landing_first < 0)
-      $fatal(1, "ALIGN_DELAY %0d to %0d: no clk_core cycle lies within the landing bounds", old_delay, new_delay);
 
     // Class the records from the landings
     align_delay = new_delay;
@@ -3139,15 +3170,9 @@ module tb_top;
                           : $sformatf("events from %0d on exact", exp_index[entry] + 2),
              latency, old_latency);
 
-    // Make the change
-    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
-    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
-    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
-
-    // Check the state five events later and the records once three exact ones are due after the chain
-    wait_bc(write_bc + 64 * 5 + latency);
-    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
-    wait_bc(exp_start[entry + 5] + latency + 11);
+    // Make the change and check the state five events later, then the records once three exact ones
+    // are due after the chain
+    write_live_align(write_bc, write_ps, entry);
     sent = exp_seen[entry + 1];
     chain = (sent || !allow_absent) && allow_whole ? entry + 1 : entry + 2;
     next_sent = "not sent";
@@ -3156,14 +3181,7 @@ module tb_top;
     chain_matched = "not matched";
     if (exp_matched[chain])
       chain_matched = "matched";
-    due = 0;
-    exact = 0;
-    for (int i = chain + 1; i < event_count; i++)
-      if ((exp_class[i] == REQUIRED || exp_class[i] == CHAINED) && exp_start[i] + latency + 6 < abs_bc - 4) begin
-        due++;
-        if (exp_matched[i])
-          exact++;
-      end
+    count_due(chain + 1, 1'b1, due, exact);
     check(exp_matched[chain] && due >= 3 && exact == due,
           $sformatf("ALIGN_DELAY %0d: event %0d %s, zeroed record of event %0d %s, %0d of %0d due records matched at the new latency of %0d BC, expected at least 3",
                     align_delay, exp_index[entry] + 1, next_sent, exp_index[chain], chain_matched, exact, due, latency));
@@ -3199,7 +3217,7 @@ module tb_top;
     logic [31:0] value;
     logic clear;
     longint write_bc, close_bc, reread_bc, column0_bc, landing_first, landing_last, first_lost, last_lost;
-    real launch_ps, cycle_ps;
+    real launch_ps;
     int old_delay, old_latency, step_bcs, entry, due, exact;
     string moment, previous_seen, event_seen, outcome;
 
@@ -3248,16 +3266,12 @@ module tb_top;
     // Try every clk_core cycle in which the write can land. The reads lost at the old point must
     // belong to event N, and the second read of column 63 of N - 1 must follow the reads in flight.
     // That read is of the current orbit, so the index is taken again before column 0 of N.
-    landing_first = -1;
-    landing_last = -1;
-    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS); bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS); bc++)
-      for (int step = 0; step < 3; step++) begin
-        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
-        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS || cycle_ps > launch_ps + WRITE_LAND_LAST_PS)
-          continue;
-        if (landing_first < 0)
-          landing_first = bc;
-        landing_last = bc;
+    find_landings(launch_ps, 0.0, "align_reread");
+    landing_first = landing_bcs[0];
+    landing_last = landing_bcs[$];
+    foreach (landing_bcs[k]) begin
+        longint bc = landing_bcs[k];
+        int step = landing_steps[k];
         first_lost = step == 0 ? bc - 1 : bc;
         last_lost = bc + FLIGHT_MOST_BCS;
         if (first_lost <= close_bc)
@@ -3267,8 +3281,6 @@ module tb_top;
           $fatal(1, "align_reread: a landing in pass %0d of BC %0d can lose the second read of column 63 of event %0d in BC %0d, raise ALIGN_DELAY further or launch earlier",
                  step, bc, exp_index[entry - 1], reread_bc);
       end
-    if (landing_first < 0)
-      $fatal(1, "align_reread: no clk_core cycle lies within the landing bounds");
 
     // Class the records: N - 1 exact at the old latency, N zeroed and later events exact at the new one
     align_delay = new_delay;
@@ -3293,23 +3305,10 @@ module tb_top;
     $display("%0t ns: event %0d must be exact at %0d BC, event %0d zeroed at %0d BC, later events exact",
              longint'($realtime / 1000.0), exp_index[entry - 1], old_latency, exp_index[entry], latency);
 
-    // Make the change
-    write_launch_at(write_bc, ALIGN_DELAY, align_delay, OK, $sformatf("ALIGN_DELAY %0d", align_delay), real'(write_ps));
-    read_ok(ALIGN_DELAY, value, "ALIGN_DELAY read back");
-    check(value === align_delay, $sformatf("ALIGN_DELAY reads %0d, expected %0d", value, align_delay));
-
-    // Check the state five events later and the records once three exact ones are due after N
-    wait_bc(write_bc + 64 * 5 + latency);
-    check_restart_state($sformatf("after ALIGN_DELAY %0d", align_delay));
-    wait_bc(exp_start[entry + 5] + latency + 11);
-    due = 0;
-    exact = 0;
-    for (int i = entry + 1; i < event_count; i++)
-      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
-        due++;
-        if (exp_matched[i])
-          exact++;
-      end
+    // Make the change and check the state five events later, then the records once three exact ones
+    // are due after N
+    write_live_align(write_bc, write_ps, entry);
+    count_due(entry + 1, 1'b0, due, exact);
     previous_seen = "not matched";
     if (exp_matched[entry - 1])
       previous_seen = "matched";
@@ -3353,7 +3352,7 @@ module tb_top;
     logic early;
     longint launch_bc, read_bc, landing_first, landing_last, index_bc, index_first, index_last, column0_bc;
     longint first_lost, last_lost;
-    real launch_ps, cycle_ps;
+    real launch_ps;
     int old_length, new_length, entry, lost_entry, zeroed, chain, settled, due, exact, errors_expected;
     string outcome;
 
@@ -3380,17 +3379,14 @@ module tb_top;
     // Try every clk_core cycle in which the write can land. A landing in pass p of BC W loses the
     // reads of BCs W to W + FLIGHT_MOST_BCS, and that of W - 1 when p is 0.
     entry = -1;
-    landing_first = -1;
-    landing_last = -1;
     index_first = -1;
     index_last = -1;
-    for (longint bc = bc_at(launch_ps + WRITE_LAND_FIRST_PS + ORBIT_LAND_EXTRA_PS);
-         bc <= bc_at(launch_ps + WRITE_LAND_LAST_PS + ORBIT_LAND_EXTRA_PS); bc++)
-      for (int step = 0; step < 3; step++) begin
-        cycle_ps = bc_time(bc) + real'(step) * BC_PS / 3.0;
-        if (cycle_ps < launch_ps + WRITE_LAND_FIRST_PS + ORBIT_LAND_EXTRA_PS ||
-            cycle_ps > launch_ps + WRITE_LAND_LAST_PS + ORBIT_LAND_EXTRA_PS)
-          continue;
+    find_landings(launch_ps, ORBIT_LAND_EXTRA_PS, $sformatf("ORBIT_LENGTH %0d", new_length));
+    landing_first = landing_bcs[0];
+    landing_last = landing_bcs[$];
+    foreach (landing_bcs[k]) begin
+        longint bc = landing_bcs[k];
+        int step = landing_steps[k];
 
         // Keep the landing in the first ALIGN_DELAY BCs of the new orbit, or in the last BCs of the
         // old one at a count that the new length no longer holds, clear of the BCR
@@ -3402,9 +3398,6 @@ module tb_top;
           $fatal(1, "ORBIT_LENGTH %0d launched %0d BC before the new orbit can land in pass %0d of BCN %0d, outside BCN %0d to %0d of the last orbit of %0d BC",
                  new_length, -orbit_launch, step, old_length - 1 - (orbit_change_at - bc),
                  old_length - EARLY_LANDING_BCS, old_length - 3, old_length);
-        if (landing_first < 0)
-          landing_first = bc;
-        landing_last = bc;
 
         // Every lost read must name the same event at the old point
         first_lost = step == 0 ? bc - 1 : bc;
@@ -3428,8 +3421,6 @@ module tb_top;
         if (index_bc > index_last)
           index_last = index_bc;
       end
-    if (landing_first < 0)
-      $fatal(1, "ORBIT_LENGTH %0d: no clk_core cycle lies within the landing bounds", new_length);
 
     // Records still on the wire at an off-schedule BCR are cut, which this scenario does not class
     if (early)
@@ -3486,14 +3477,7 @@ module tb_top;
     settled = zeroed;
     if (chain >= 0 && !exp_seen[zeroed])
       settled = chain;
-    due = 0;
-    exact = 0;
-    for (int i = settled + 1; i < event_count; i++)
-      if (exp_class[i] == REQUIRED && exp_start[i] + latency + 6 < abs_bc - 4) begin
-        due++;
-        if (exp_matched[i])
-          exact++;
-      end
+    count_due(settled + 1, 1'b0, due, exact);
     outcome = "not matched";
     if (exp_matched[settled])
       outcome = "matched";
