@@ -3051,7 +3051,7 @@ module tb_top;
   endtask
 
   // Count the records from an event on that must be exact and are due by now, and those matched
-  function automatic void count_due(input int first, input bit with_chained, output int due, output int exact);
+  task automatic count_due(input int first, input bit with_chained, output int due, output int exact);
     due = 0;
     exact = 0;
     for (int i = first; i >= 0 && i < event_count; i++)
@@ -3060,7 +3060,7 @@ module tb_top;
         if (exp_matched[i])
           exact++;
       end
-  endfunction
+  endtask
 
   // Count the jets of a record whose seeds are decided in columns read before a given one. A seed in
   // column p is decided when column p + 4 is read, but the seam seeds of columns 0 to 3 and 60 to 63

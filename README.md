@@ -85,8 +85,8 @@ when the content of its inputs changes.
 Release 1.6 is made from commit `1ee38e3`. Its release run from a clean
 checkout (`make -k -j8 release`, `runs/038-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-commits after `1ee38e3` change documents, run records and the text that
-`tb/top/plant.sh` plants, none of them a build input, so the USERCODE and the bitstream stay those of the release
+commits after `1ee38e3` change documents, run records and the testbench, none
+of them a build input, so the USERCODE and the bitstream stay those of the release
 (`runs/038-release.md`, Rebuild and CI). No ECO or patch was used, because the
 layout was made again from the RTL, so there are no ECO scripts to name.
 

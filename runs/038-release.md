@@ -132,3 +132,12 @@ usercode: release 1.6, tree digest 0x1a2f of HEAD 51a914181482, clean
 pack: USERCODE 0x01061a2f (from the build inputs in git)
 d23d509f9ba79dca15f228d16cc5e7422f78540a5b8c3466ff42ec6c79949772  build/pnr/mht_top.bit
 ```
+
+`3951943` then moved three groups of lines that the live scenarios repeated
+into shared tasks of the testbench. Run after it, `align_change`, `align_live`,
+`align_live_edge`, `align_reread`, the four `orbit_live` runs and
+`restart_core` gave the same checks as in the release run, and the run that
+must stop (`align_reread +reread_column=8`) still stops. Its first form did
+not build in Icarus, because Icarus takes no output port on a function, so
+the due-record count is a task (`tb/top/run.sh --icarus`, 40 checks, passed).
+The rest of the suite was not run again on it.
