@@ -126,7 +126,7 @@ layout was made again from the RTL, so there are no ECO scripts to name.
 | Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.6: the column feed 172.0 and 175.6 MHz and the record builder 169.4 and 187.1 MHz against 160; those changed for release 1.5: the bank engine 184.1 and 176.1 MHz, the calibration lane 194.9 and 194.3 MHz, the sorter 177.1 and 178.2 MHz and the sums 168.5 and 163.7 MHz; the others are unchanged since their runs, among them the register block 194.9 and 195.2 MHz and the SDRAM recorder 202.1 and 197.7 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026, 031, 032 and 038 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
 | Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants` at `92033e4`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025, 033 and 038 |
-| CI from a clean clone with an empty HOME | every stage passed at `51a9141` in 7 minutes beside a rebuild | run 038 |
+| CI from a clean clone with an empty HOME | every stage passed at `51a9141` in 7 minutes beside a rebuild, and at `7058265`, after the testbench changes, in 8 minutes | run 038 |
 | Design review findings covered | DR-1 to DR-8, LR-1 to LR-37, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open

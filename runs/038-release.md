@@ -141,3 +141,6 @@ must stop (`align_reread +reread_column=8`) still stops. Its first form did
 not build in Icarus, because Icarus takes no output port on a function, so
 the due-record count is a task (`tb/top/run.sh --icarus`, 40 checks, passed).
 The rest of the suite was not run again on it.
+
+`.ci/run` with an empty HOME in a clean clone of `7058265` passed every stage
+in 8 minutes.
