@@ -11,6 +11,7 @@ import shutil
 import signal
 import subprocess
 import sys
+import time
 
 TABLE_FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "note"]
 
@@ -160,28 +161,95 @@ def tracked_files():
     return [line for line in output.stdout.splitlines() if line]
 
 
+def copy_checkout(files, copy):
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in files:
+        target = copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(name, target)
+
+
+def start_check(command, copy, environment):
+    """Start a check in its own session, so that a time-out can stop the whole tree."""
+    handle = (copy / "mutant_check.log").open("w")
+    process = subprocess.Popen(command, shell=True, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
+                               env=environment, start_new_session=True)
+    return process, handle
+
+
+def finish_check(process, handle, deadline):
+    """Exit code of a started check, or None when it outlives the deadline."""
+    try:
+        returncode = process.wait(timeout=max(deadline - time.monotonic(), 0))
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        returncode = None
+    handle.close()
+    return returncode
+
+
+def baseline(rows, files, timeout):
+    """Run every check once on unplanted copies, side by side; each must pass there.
+
+    A check that fails without a planted fault would count every fault as caught, so its catches
+    would show nothing. The baseline also keeps the checks themselves running on the tree as it is.
+    """
+    commands = list(dict.fromkeys(row["check"] for row in rows))
+    started = []
+    for index, command in enumerate(commands, start=1):
+        copy = pathlib.Path("build/mutants") / f"baseline-{index}"
+        copy_checkout(files, copy)
+        print(f"mutants: baseline {index} running {command}", flush=True)
+        started.append((index, command, copy, *start_check(command, copy, dict(os.environ))))
+    deadline = time.monotonic() + timeout
+    failed = 0
+    for index, command, copy, process, handle in started:
+        returncode = finish_check(process, handle, deadline)
+        log = copy / "mutant_check.log"
+        if returncode is None:
+            print(f"mutants: FAIL baseline {index} timed out after {timeout} s without a planted fault, see {log}",
+                  flush=True)
+            failed += 1
+        elif returncode != 0:
+            print(f"mutants: FAIL baseline {index} fails without a planted fault (exit code {returncode}), "
+                  f"see {log}", flush=True)
+            failed += 1
+        else:
+            print(f"mutants: baseline {index} passed", flush=True)
+    return failed
+
+
 def run(arguments):
     rows = read_table(pathlib.Path(arguments.table))
     if not rows:
         print("mutants: FAIL the table is empty")
         return 1
     files = tracked_files()
-    missed = 0
-    tried = 0
+    chosen = []
     for row in rows:
         if row["status"] in ("equivalent", "gone", "no-build"):
             print(f"mutants: {row['id']} listed as {row['status']}: {row['note']}", flush=True)
             continue
         if arguments.only and row["id"] not in arguments.only:
             continue
+        chosen.append(row)
+    if not chosen:
+        print("mutants: FAIL no row to plant")
+        return 1
 
+    # every check must pass before any fault is planted
+    failed = baseline(chosen, files, arguments.timeout)
+    if failed:
+        print(f"mutants: FAIL {failed} checks fail without a planted fault, so no fault is planted")
+        return 1
+
+    missed = 0
+    tried = 0
+    for row in chosen:
         # copy the checkout and plant the fault
         copy = pathlib.Path("build/mutants") / row["id"]
-        shutil.rmtree(copy, ignore_errors=True)
-        for name in files:
-            target = copy / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(name, target)
+        copy_checkout(files, copy)
         path = copy / row["file"]
         lines = path.read_text().splitlines(keepends=True)
         number = int(row["line"])
@@ -195,21 +263,14 @@ def run(arguments):
         path.write_text("".join(lines))
 
         # the check must fail on the planted fault
+        # A time-out is no catch.
         tried += 1
         print(f"mutants: {row['id']} {row['file']}:{number} {row['operator']}: running {row['check']}",
               flush=True)
-        # A time-out is no catch. The check runs in its own session so that the whole tree is stopped.
         log = copy / "mutant_check.log"
         environment = dict(os.environ, STOP_AT_FIRST_FAILURE="1")
-        with log.open("w") as handle:
-            process = subprocess.Popen(row["check"], shell=True, cwd=copy, stdout=handle, stderr=subprocess.STDOUT,
-                                       env=environment, start_new_session=True)
-            try:
-                returncode = process.wait(timeout=arguments.timeout)
-            except subprocess.TimeoutExpired:
-                os.killpg(process.pid, signal.SIGKILL)
-                process.wait()
-                returncode = None
+        returncode = finish_check(*start_check(row["check"], copy, environment),
+                                  time.monotonic() + arguments.timeout)
         if returncode is None:
             print(f"mutants: FAIL {row['id']} check timed out after {arguments.timeout} s, see {log}", flush=True)
             missed += 1

@@ -74,17 +74,49 @@ def run_scratch_table(tmp_path, check, *options):
                           cwd=tmp_path, capture_output=True, text=True, timeout=20)
 
 
+# The scratch checks pass on the unplanted line and fail, or do what the test asks, once it is planted.
+UNPLANTED = "grep -qF 'a = b;' unit.sv"
+
+
 def test_a_timed_out_check_is_no_catch(tmp_path):
     """A check that outlives the time-out is stopped and counted as a miss, not as a catch."""
-    result = run_scratch_table(tmp_path, "sleep 30; false", "--timeout", "1")
+    result = run_scratch_table(tmp_path, f"{UNPLANTED} || sleep 30", "--timeout", "1")
     assert result.returncode == 1
+    assert "mutants: baseline 1 passed" in result.stdout
     assert "mutants: FAIL M1 check timed out after 1 s" in result.stdout
     assert "0 passed, 1 failed" in result.stdout
 
 
 def test_the_check_is_asked_to_stop_at_its_first_failure(tmp_path):
-    """Every check sees STOP_AT_FIRST_FAILURE=1, which the unit scripts honour."""
-    result = run_scratch_table(tmp_path, '[ "$STOP_AT_FIRST_FAILURE" != 1 ]')
+    """Every check on a planted fault sees STOP_AT_FIRST_FAILURE=1, which the unit scripts honour."""
+    result = run_scratch_table(tmp_path, f'{UNPLANTED} || [ "$STOP_AT_FIRST_FAILURE" != 1 ]')
+    assert result.returncode == 0
     assert "mutants: M1 caught (exit code 1)" in result.stdout
     for script in ["tb/unit/control/run.sh", "tb/unit/lanes/run.sh"]:
         assert "STOP_AT_FIRST_FAILURE" in (ROOT / script).read_text(), script
+
+
+def test_a_check_that_fails_unplanted_fails_the_stage(tmp_path):
+    """A check that fails without a planted fault fails the stage, and no fault is planted."""
+    result = run_scratch_table(tmp_path, "false")
+    assert result.returncode == 1
+    assert "mutants: FAIL baseline 1 fails without a planted fault (exit code 1)" in result.stdout
+    assert "running false" in result.stdout
+    assert "M1 caught" not in result.stdout
+    assert not (tmp_path / "build/mutants/M1").exists()
+
+
+def test_a_check_that_times_out_unplanted_fails_the_stage(tmp_path):
+    """A baseline that outlives the time-out fails the stage."""
+    result = run_scratch_table(tmp_path, "sleep 30", "--timeout", "1")
+    assert result.returncode == 1
+    assert "mutants: FAIL baseline 1 timed out after 1 s" in result.stdout
+    assert "M1 caught" not in result.stdout
+
+
+def test_a_check_that_passes_planted_is_a_miss(tmp_path):
+    """A check that passes with the fault planted is counted as a miss."""
+    result = run_scratch_table(tmp_path, "true")
+    assert result.returncode == 1
+    assert "mutants: baseline 1 passed" in result.stdout
+    assert "mutants: M1 MISSED" in result.stdout
