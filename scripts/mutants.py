@@ -2,6 +2,7 @@
 """Planted faults for the checks."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import pathlib
@@ -189,22 +190,25 @@ def finish_check(process, handle, deadline):
     return returncode
 
 
-def baseline(rows, files, timeout):
-    """Run every check once on unplanted copies, side by side; each must pass there.
+def start_baseline(rows, files):
+    """Start every check once on an unplanted copy, side by side with each other and the planted checks.
 
     A check that fails without a planted fault would count every fault as caught, so its catches
     would show nothing. The baseline also keeps the checks themselves running on the tree as it is.
     """
-    commands = list(dict.fromkeys(row["check"] for row in rows))
     started = []
-    for index, command in enumerate(commands, start=1):
+    for index, command in enumerate(dict.fromkeys(row["check"] for row in rows), start=1):
         copy = pathlib.Path("build/mutants") / f"baseline-{index}"
         copy_checkout(files, copy)
         print(f"mutants: baseline {index} running {command}", flush=True)
-        started.append((index, command, copy, *start_check(command, copy, dict(os.environ))))
-    deadline = time.monotonic() + timeout
+        started.append((index, copy, *start_check(command, copy, dict(os.environ))))
+    return started
+
+
+def finish_baseline(started, deadline, timeout):
+    """Number of checks that failed or timed out without a planted fault."""
     failed = 0
-    for index, command, copy, process, handle in started:
+    for index, copy, process, handle in started:
         returncode = finish_check(process, handle, deadline)
         log = copy / "mutant_check.log"
         if returncode is None:
@@ -238,16 +242,15 @@ def run(arguments):
         print("mutants: FAIL no row to plant")
         return 1
 
-    # every check must pass before any fault is planted
-    failed = baseline(chosen, files, arguments.timeout)
-    if failed:
-        print(f"mutants: FAIL {failed} checks fail without a planted fault, so no fault is planted")
-        return 1
+    # every check must pass on the unplanted tree; it runs beside the planted checks
+    baseline_started = start_baseline(chosen, files)
+    baseline_deadline = time.monotonic() + arguments.timeout
 
+    # copy the checkout and plant each fault
+    planted = []
     missed = 0
-    tried = 0
+    caught = 0
     for row in chosen:
-        # copy the checkout and plant the fault
         copy = pathlib.Path("build/mutants") / row["id"]
         copy_checkout(files, copy)
         path = copy / row["file"]
@@ -261,26 +264,36 @@ def run(arguments):
         indent = original[:len(original) - len(original.lstrip())]
         lines[number - 1] = indent + row["mutated"] + "\n"
         path.write_text("".join(lines))
+        planted.append((row, copy))
 
-        # the check must fail on the planted fault
-        # A time-out is no catch.
-        tried += 1
-        print(f"mutants: {row['id']} {row['file']}:{number} {row['operator']}: running {row['check']}",
-              flush=True)
-        log = copy / "mutant_check.log"
+    # the check must fail on the planted fault; a time-out is no catch
+    def check_planted(entry):
+        row, copy = entry
         environment = dict(os.environ, STOP_AT_FIRST_FAILURE="1")
-        returncode = finish_check(*start_check(row["check"], copy, environment),
-                                  time.monotonic() + arguments.timeout)
+        return finish_check(*start_check(row["check"], copy, environment), time.monotonic() + arguments.timeout)
+
+    for row, copy in planted:
+        print(f"mutants: {row['id']} {row['file']}:{row['line']} {row['operator']}: running {row['check']}",
+              flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        returncodes = list(pool.map(check_planted, planted))
+    failed = finish_baseline(baseline_started, baseline_deadline, arguments.timeout)
+    if failed:
+        print(f"mutants: FAIL {failed} checks fail without a planted fault, so no catch counts")
+        return 1
+    for (row, copy), returncode in zip(planted, returncodes):
+        log = copy / "mutant_check.log"
         if returncode is None:
             print(f"mutants: FAIL {row['id']} check timed out after {arguments.timeout} s, see {log}", flush=True)
             missed += 1
         elif returncode != 0:
             print(f"mutants: {row['id']} caught (exit code {returncode})", flush=True)
+            caught += 1
         else:
             print(f"mutants: {row['id']} MISSED, see {log}", flush=True)
             missed += 1
-    print(f"mutants: {tried - missed} passed, {missed} failed")
-    return 1 if missed or tried == 0 else 0
+    print(f"mutants: {caught} passed, {missed} failed")
+    return 1 if missed or caught == 0 else 0
 
 
 def main():
@@ -294,7 +307,8 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--table", required=True)
     run_parser.add_argument("--only", nargs="*")
-    run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--timeout", type=int, default=900, help="seconds each check may take")
+    run_parser.add_argument("--jobs", type=int, default=3, help="planted faults checked side by side")
     arguments = parser.parse_args()
     return draw(arguments) if arguments.command == "draw" else run(arguments)
 

@@ -97,13 +97,13 @@ def test_the_check_is_asked_to_stop_at_its_first_failure(tmp_path):
 
 
 def test_a_check_that_fails_unplanted_fails_the_stage(tmp_path):
-    """A check that fails without a planted fault fails the stage, and no fault is planted."""
+    """A check that fails without a planted fault fails the stage, and no catch counts."""
     result = run_scratch_table(tmp_path, "false")
     assert result.returncode == 1
     assert "mutants: FAIL baseline 1 fails without a planted fault (exit code 1)" in result.stdout
     assert "running false" in result.stdout
+    assert "so no catch counts" in result.stdout
     assert "M1 caught" not in result.stdout
-    assert not (tmp_path / "build/mutants/M1").exists()
 
 
 def test_a_check_that_times_out_unplanted_fails_the_stage(tmp_path):
@@ -120,3 +120,20 @@ def test_a_check_that_passes_planted_is_a_miss(tmp_path):
     assert result.returncode == 1
     assert "mutants: baseline 1 passed" in result.stdout
     assert "mutants: M1 MISSED" in result.stdout
+
+
+def test_rows_are_checked_side_by_side_and_counted_apart(tmp_path):
+    """Two rows: one caught and one whose line no longer matches; each is counted once."""
+    subprocess.run(["git", "init", "-q"], cwd=tmp_path, check=True)
+    (tmp_path / "unit.sv").write_text("assign a = b;\n")
+    subprocess.run(["git", "add", "unit.sv"], cwd=tmp_path, check=True)
+    table = tmp_path / "table.csv"
+    table.write_text("id,file,line,operator,original,mutated,check,status,note\n"
+                     f"M1,unit.sv,1,drop_not,assign a = b;,assign a = !b;,{UNPLANTED},open,\n"
+                     f"M2,unit.sv,1,drop_not,assign a = c;,assign a = !c;,{UNPLANTED},open,\n")
+    result = subprocess.run([sys.executable, str(ROOT / "scripts/mutants.py"), "run", "--table", str(table),
+                             "--jobs", "2"], cwd=tmp_path, capture_output=True, text=True, timeout=20)
+    assert result.returncode == 1
+    assert "mutants: M1 caught (exit code 1)" in result.stdout
+    assert "mutants: FAIL M2 line unit.sv:1 no longer matches the table" in result.stdout
+    assert "mutants: 1 passed, 1 failed" in result.stdout
