@@ -43,10 +43,12 @@ tests, the unit testbenches and the smoke case of the top-level testbench
 against the model, synthesizes the whole design, packs it for the device,
 routes a small design and packs it with the release's pack command
 (`flow/pack.sh`) and reads its boot settings back, and checks that every
-planted fault in `tests/mutants/table.csv` is caught. `.ci/run` from a
-clean clone of commit `51a9141`, a document commit of release 1.6, with an
-empty HOME passed in 7 minutes on the 15-core machine beside a rebuild
-(`runs/038-release.md`).
+planted fault in `tests/mutants/table.csv` is caught. Each fault's check
+must first pass on an unplanted copy of the tree, so the top-level cases
+`link_parity` and `link_crc`, the check of the link error flag's fault, run
+there against the model too. `.ci/run` from a clean clone of commit
+`ff7ac08`, after the release, with an empty HOME passed in 9 minutes on the
+15-core machine (`runs/039-link-error-flag.md`).
 
 The full-size runs are one target, run from a clean checkout at a release:
 
@@ -85,8 +87,8 @@ when the content of its inputs changes.
 Release 1.6 is made from commit `1ee38e3`. Its release run from a clean
 checkout (`make -k -j8 release`, `runs/038-release.md`) passed every stage,
 and every figure below comes from that run unless a row names another. The
-commits after `1ee38e3` change documents, run records and the testbench, none
-of them a build input, so the USERCODE and the bitstream stay those of the release
+commits after `1ee38e3` change documents, run records, the testbench and the
+planted-fault check, none of them a build input, so the USERCODE and the bitstream stay those of the release
 (`runs/038-release.md`, Rebuild and CI). No ECO or patch was used, because the
 layout was made again from the RTL, so there are no ECO scripts to name.
 
@@ -125,8 +127,8 @@ layout was made again from the RTL, so there are no ECO scripts to name.
 | Floorplan applied | all 23 regions bound on every seed, the 80 lane multipliers in their four regions, the 64 SDRAM read capture, sample and hold registers fixed beside their 16 pads | run 038, `doc/floorplan.rst` |
 | Out-of-context margin of a third | every unit on both seeds; the units changed for release 1.6: the column feed 172.0 and 175.6 MHz and the record builder 169.4 and 187.1 MHz against 160; those changed for release 1.5: the bank engine 184.1 and 176.1 MHz, the calibration lane 194.9 and 194.3 MHz, the sorter 177.1 and 178.2 MHz and the sums 168.5 and 163.7 MHz; the others are unchanged since their runs, among them the register block 194.9 and 195.2 MHz and the SDRAM recorder 202.1 and 197.7 MHz against 160, the SPI slave 119.6 and 129.2 MHz against 27 and the link receiver 233.8 and 244.3 MHz against 213 on `clk_capture` | runs 018, 022, 026, 031, 032 and 038 |
 | Pin plan with every port's pin, bank, I/O standard and bank VCCIO | 166 pins, the flash chip select on CSSPIN (R2) with bank 8 at 3.3 V, LVDS outputs on true pairs in bank 2, bunch clock on URC_GPLL0, `BANK_VCC` on every IOBUF, checked against the Trellis database; the check fails on a port on T2 or on another bank 8 pin | `make ci` |
-| Planted faults caught | 6 of 6 in CI, one of them in the central band and one in the flow settings; 2 of 2 release 1.1 behaviours in `make tb-plants` at `92033e4`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025, 033 and 038 |
-| CI from a clean clone with an empty HOME | every stage passed at `51a9141` in 7 minutes beside a rebuild, and at `7058265`, after the testbench changes, in 8 minutes | run 038 |
+| Planted faults caught | 7 of 7 in CI, each check passing first on the unplanted tree, one of the faults in the central band, one in the flow settings and one in the column feed's link error flag, which the `link_parity` and `link_crc` cases catch and the smoke case does not (run 039); 2 of 2 release 1.1 behaviours in `make tb-plants` at `92033e4`; 10 of 10 in `tb/unit/control/mutation.sh`; 17 of 17 in `tb/unit/lanes/mutants.py`, the sorter's load and a result of the sums at a drop among them | `make ci`, runs 025, 033, 038 and 039 |
+| CI from a clean clone with an empty HOME | every stage passed at `51a9141` in 7 minutes beside a rebuild, at `7058265`, after the testbench changes, in 8 minutes, and at `ff7ac08`, with the planted-fault baseline and the two link error cases, in 9 minutes | runs 038 and 039 |
 | Design review findings covered | DR-1 to DR-8, LR-1 to LR-37, CR-1 to CR-4 and BR-1 to BR-5 in `doc/design_review.rst`, with the gaps named there | |
 
 ### Open
@@ -165,7 +167,8 @@ known weakness and every part not yet built.
 | No cycle left in the latency budget | The stages from the read of column 63 to record BC 0 take the whole 20 BC of the fixed offset (`doc/spec.rst`, Latency). The sums register their codes at the last edge before the record builder's latch, and the central codes come one cycle later, between the latch and the load of record BC 0. A stage added to the engines, lanes or sums would change the latency. |
 | The sums unit relies on jets never arriving with a close | The central sums are handed to the full-grid accumulators in the cycle after the close, when the adder tree must be empty. The engines send jets in pass 1 and the close in pass 2, and the lanes delay both alike, so this holds by construction. Only a simulation check in `ht_mht` guards it. |
 | Case writes are three events apart | One SPI frame takes at least 160 BC at 20 MHz, so the model refuses case writes closer than three events, or two in one event, and the top-level testbench launches each write in the event before. The spacing is set in both the model and the testbench and must change with the host's SPI clock. |
-| CI is close to 20 minutes | The aim is 20 minutes. CI took 7 minutes at release 1.6 (run 038), 7 and 8 minutes at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
+| CI is close to 20 minutes | The aim is 20 minutes. CI took 9 minutes at `ff7ac08` and 16 minutes at `788d172`, before the planted-fault baseline ran beside the planted checks (run 039), 7 minutes at release 1.6 (run 038), 7 and 8 minutes at release 1.5 (run 033), 7 to 9 minutes at release 1.4 beside a rebuild or the release run (run 031), but 19 minutes beside one place and route job and 23 minutes beside the release run at release 1.2 (run 024), so its time depends on what shares the machine. The central sums added about 19,000 checks to each simulator's run of the sums testbench, and release 1.2 added the pack check and the control testbench's local decode. |
+| Most top-level runs are outside CI | CI runs three of the 21 cases of the top-level testbench: `smoke`, and `link_parity` and `link_crc` as the check of a planted fault. The other 18 cases and the 25 scenario runs, among them every reset, relock, live register write and the 1,000-event run, run only in `make release`, so a fault that only they show passes CI. No unit testbench takes the column feed, the record builder or the output link, so in CI they are simulated only in these three cases. |
 | Lockstep checks are outside CI | `tb/unit/control/lockstep.sh` and `tb/unit/link_rx/run.sh --lockstep` compare the register block and the receiver against the commit before their timing changes. They need the git history, so CI does not run them. The framing lockstep saw only 4 frame counts cleared by a strobe without the pattern in 600,000 cycles. |
 | Central phi of the hand-worked case | The hand-worked codes of `central_hand` rest on the CORDIC error bound of the specification rather than on an exact rotation, and the central phi of one event lies near a code boundary, so its hand value is only as good as that bound. |
 | Engine and sums resources | Each engine uses 4 EBR instead of the 2 planned and about 6,900 flip-flops instead of about 2,700, because its window keeps every pass's slice in registers and its seam store holds maxima and saturation marks. The sums take 2,559 LUT4 and 2,337 carry cells out of context (run 018) against the estimate of 2,000 LUTs, because phi has a rotation of its own and the central sums add a second adder tree and set of accumulators. |
