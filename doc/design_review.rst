@@ -288,12 +288,12 @@ was worked through against the specification and the RTL as they stand.
    * - LR-34
      - No document said that the links must start after the BCRs. A link that delivers entries on an orbit of its own before the board's first BCR can set the column index, and every link then stays zeroed until a core reset.
      - medium
-     - Step 5 of the bring-up in :doc:`handoff` says to start the links after the BCRs. The core takes the column index only from reads of the current orbit (LR-35), so a link that counts on the orbit of the BCRs from the first BCR on cannot set the index with an entry counted before it.
+     - Step 5 of the bring-up in :doc:`handoff` says to start the links after the BCRs, and that before the board's first BCR a link must be silent or count on the orbit of the BCRs. The design relies on this rule, because taking the index only from reads of the current orbit (LR-35) does not keep out an entry counted on another orbit before the first BCR (:doc:`spec`, Alignment).
      - ``restart_power`` runs power-ups whose sources count on the orbit of the BCRs. No run starts a source on another count before the first BCR.
    * - LR-35
      - After an ``ORBIT_LENGTH`` change the column index could be set by an entry of another orbit. In the first ``ALIGN_DELAY`` BCs of an orbit the read point names counts of the previous orbit, and after a shorter orbit those counts hold entries sent 40 BC before the data due, which pass the bunch check on the new count. Every later entry then disagreed with the index, and every link stayed zeroed until a core reset.
      - high
-     - The index is taken only from an accepted entry read at BCN ``ALIGN_DELAY`` or later, where the read point does not wrap. A flag follows each send count to the check and marks such a read. The same rule keeps entries counted before the first BCR from setting the index.
+     - The index is taken only from an accepted entry read at BCN ``ALIGN_DELAY`` or later, where the read point does not wrap. A flag follows each send count to the check and marks such a read.
      - The top-level scenarios ``orbit_live`` (1,000 to 960 BC, landing in BCN 5 or 6 of the first short orbit), ``orbit_live_early`` (landing at BCN 992 or 993 of the last long orbit, with the BCR error that follows) and ``orbit_live_longer`` (960 to 1,000 BC at ``ALIGN_DELAY`` 48), each failing on release 1.5 with every link zeroed from the first event after the change, and the restart scenarios, whose classes follow the rule.
    * - LR-36
      - The specification and the interface row on ``ALIGN_DELAY`` writes said that the event being read at a change is never sent. A write that moves the read point back before that event's column 0 makes the core read it again, and it is sent with every link zeroed.

@@ -204,11 +204,10 @@ Bring the board up in this order:
    after the first BCR, and ``BCR_ERRORS`` must stay at 0.
 #. Start the four links. Each ``LINK_STATUS.locked`` rises once its link has
    trained, which takes about 130 us of traffic. Start the links after the
-   BCRs, which is the order that the testbench runs. A link that sends
-   before the first BCR must count on the orbit of the BCRs from that BCR
-   on. Its entries of the earlier count are then read only in the first
-   ``ALIGN_DELAY`` BCs after the BCR, where no read can set the column
-   index.
+   BCRs. Before the board's first BCR a link must be silent or count on the
+   orbit of the BCRs, because an entry counted otherwise can set the column
+   index, and every link is then zeroed until a core reset (:doc:`spec`,
+   Alignment).
 #. Set ``ALIGN_DELAY`` from the link arrival monitor by the procedure in
    :doc:`interface` (Procedures).
 #. Find the SDRAM read capture setting by the sweep in :doc:`interface`

@@ -205,6 +205,17 @@ accepted while the core has no index, but it cannot set the index, and the
 core reads it at its own count rather than at the entry's column. An accepted
 entry whose ``c`` differs from the core's index counts as bad.
 
+Taking the index only from entries of the current orbit keeps out only the
+entries read in the first ``ALIGN_DELAY`` BCs of an orbit. An entry that a link
+sent before the board's first BCR while it counted on another orbit stays at
+its address until an entry of the orbit of the BCRs is written there. When the
+core reads that entry's own ``s`` at BCN ``ALIGN_DELAY`` or later before then,
+the entry passes the bunch check, and the core cannot tell it from an entry of
+the current orbit, so it can set the index. Every later entry then disagrees
+with the index, and every link is zeroed until a core reset. The design relies
+on the bring-up rule of :doc:`handoff` (Bring-up, step 5): before the board's
+first BCR a link is silent or counts on the orbit of the BCRs.
+
 A change of ``ALIGN_DELAY`` or ``ORBIT_LENGTH`` moves the read point, so the
 core then follows the first accepted entry of the current orbit again, and the
 event whose columns are being read at the change is not sent. The engines drop

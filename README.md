@@ -178,7 +178,7 @@ known weakness and every part not yet built.
 | Live writes are classed by measured bounds | `align_live`, `align_live_edge`, `align_reread` and the `orbit_live` runs class the records around a write from when it lands and how many reads are then in flight. The specification gives neither figure, so the testbench takes them from a probe of the RTL (2 to 3 BC from launch to landing, and the reads of the landing BC and the next one lost), with one `clk_core` period of margin, and one period later for `ORBIT_LENGTH`, which takes effect a cycle after an `ALIGN_DELAY` write would (`tb/top/README.md`). A write landing outside these bounds fails the run. |
 | A broken pass sequence gives no drop close | An engine flushes its decisions without a close when the pass sequence breaks, so the jets already sent of an open event would stay in the sorter and the sums. The sequence breaks only at a BCR edge outside pass 2, which by the clocking reaches the core only at the first BCR after a reset, before the core runs. The column feed's simulation assertion fails on a BCR edge in pass 1 while the core runs, and no run reaches one. |
 | Live `ORBIT_LENGTH` writes are simulated at four landings | `orbit_live`, `orbit_live_early`, `orbit_live_cut` and `orbit_live_longer` write `ORBIT_LENGTH` while the core runs, when the machine's orbit changes from 1,000 to 960 BC or from 960 to 1,000 BC. The writes land in BCN 5 or 6 of the first short orbit, in BCN 992 or 993 and in BCN 980 or 981 of the orbit before it, and in BCN 2 or 3 of the first long orbit (`tb/top/README.md`, ORBIT_LENGTH writes at an orbit change). Other landings and lengths are not run, and the landing bounds are those of `align_live` moved by one `clk_core` period. |
-| No link counts on another orbit before the first BCR | By the RTL, a link that counts on the orbit of the BCRs from the first BCR on cannot set the column index with an entry counted before it, because such entries are read only in the first `ALIGN_DELAY` BCs after the BCR (`doc/design_review.rst`, LR-34 and LR-35). No run starts a source on another count before the first BCR, so this is not simulated. |
+| Links before the first BCR rest on the bring-up | The design relies on the bring-up rule that before the board's first BCR a link is silent or counts on the orbit of the BCRs (`doc/handoff.rst`, Bring-up, step 5). The RTL keeps out only the entries read in the first `ALIGN_DELAY` BCs of an orbit, so an entry that a link counted on another orbit before the first BCR can set the column index and zero every link until a core reset (`doc/spec.rst`, Alignment). The board cannot tell such an entry from a good one. No run starts a source on another count before the first BCR. |
 | The receiver's write address is a running count | A receiver writes each column at a count that starts from the bunch number of the event's column 0 and wraps at `ORBIT_LENGTH` (`rtl/link_frame.sv`), where the specification gives `(b + c) mod ORBIT_LENGTH`. The two differ only for the columns of an event that are written across an `ORBIT_LENGTH` change, and that event is the one being read or read next, which the core drops. This was found by reading the RTL. The `orbit_live` runs write at such a change and pass, but no run looks at the addresses themselves. |
 | Training under drift | A line converges only when its last delay moves alternate, which a steady drift never gives, so a link may not lock while its cable delay drifts. Once locked, the loop follows 60 ps/us. The testbench drifts each cable by at most 200 ps over a run and does not test training under drift. |
 | Recovery after a step in a source's phase | After a half-bit step the receiver restarts at step 2 with delays that no longer fit and can take hundreds of microseconds to be normal again, so the specification asks for `LINK_RETRAIN` after a source restarts. No run measures the recovery time. |
